@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, by
+working concrete cases through it: ordinary operation, limits and mode changes,
+and the budgets. A second reading of the plan added cases 11 to 14. Each finding
+below held for the plan as first written. The fixes are in *Tyrone-TXM
+specification* and *Tyrone-TXM interface*, and the last column names the test
+or run that covers each.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The divider phased at the release of the core reset re-phases against
+       the chip's AXI4-Lite master after a core reset alone when the reset
+       pipeline is odd, and in a four-state run ``reg_clk`` never toggles.
+     - high
+     - ``reg_phase`` input from the chip's divider, sampled every core cycle.
+       The divider needs no reset.
+     - bench: core reset alone with an access in the first cycle after it; the
+       four-state simulation
+   * - 2
+     - A divider balanced with the core flops, then the scan mux and a tree,
+       puts the register flops 700 to 800 ps from the pin and about 250 ps
+       after the core flops on synchronous paths.
+     - high
+     - Divider and scan mux on an early tap of the core tree. The register tree
+       lands at the core flops' arrival.
+     - insertion and skew script after the clock tree (not run yet)
+   * - 3
+     - A core reset alone resets the tiles' coefficients while the register
+       file still reads back the programmed set. A write accepted during a core
+       reset is lost in all tiles.
+     - high
+     - Register file and the tiles' shadow and active sets are configuration,
+       reset by ``reg_rst_n`` (tile ``cfg_rst_n``). No AXI4-Lite request is
+       accepted while either reset is active.
+     - bench: each reset alone in mid-traffic, readback and samples after it,
+       and a write in the first cycle after each reset
+   * - 4
+     - Two encoder gaps per superframe deliver 254 beats per 256 cycles and
+       underrun about one superframe in five. Counting the input register late
+       shrinks the write window to 256 cycles.
+     - medium
+     - Tolerance stated as one idle cycle per superframe on average and two
+       within a bank's 257-cycle write window. ``s_axis_tready`` counts the
+       beat in the input register and rises after the last read of the
+       released bank.
+     - bench: gaps at the tolerance and one beyond it
+   * - 5
+     - One copy edge for coefficients and shift gives one cycle with the old
+       coefficients and the new shift. An apply from shift 9 to 10 halves the
+       samples of cycle 255.
+     - medium
+     - Coefficients switch when the swap flag enters the window register and
+       the shift one edge later. ``3 c`` is formed on the shadow side.
+     - bench: apply of the shift alone, and of doubled coefficients with the
+       shift plus one, checked around the boundary
+   * - 6
+     - Registers behind a clock gate whose enable is the write strobe see no
+       edge during a reset without a write, so ENABLE, seeds and tables keep
+       old or unknown values.
+     - medium
+     - Every clock gate's enable includes its registers' reset.
+     - four-state simulation after each reset; lost-reset mutants
+   * - 7
+     - A tree inside the 100 ps window can clock the stream registers 69 ps
+       before the output registers, over the sign-off's 50 ps port window.
+     - medium
+     - 25 ps target for the stream, ``s_axis_tready``, output and
+       ``dac_valid`` registers, from one balanced branch.
+     - sign-off clocks check and the post-tree skew report (not run yet)
+   * - 8
+     - The north-going wrap was budgeted at 480 um, but tile 0's south pins
+       and tile 7's north pins are about 540 um apart and the registers 600 to
+       650 um. Tile budgets split from 480 um leave the top 30 to 40 ps short.
+     - medium
+     - Wrap budgeted at 650 um with the registers next to their pins and
+       repeater sites in every channel. The south-going wrap passes one
+       register at mid-column.
+     - flat timing of both wraps and the quadrant loop at placement
+   * - 9
+     - In the first valid cycle tile 0 takes tile 7's symbols of a cycle that
+       was never framed, and in the last valid cycle tile 7 takes tile 0's
+       next cycle.
+     - low
+     - The framer sends zero symbols while the line is not running, in the
+       model as in the RTL.
+     - bench: first and last valid cycles after enable, disable and underrun
+   * - 10
+     - The tile's own IR run feeds its M5 straps along their length, but the
+       top feeds the tile only at its M8 landings, so the drop between
+       landings is counted nowhere.
+     - low
+     - Fixed landing pitch of the top's M8 on each tile, and the tile's IR run
+       fed only at those points.
+     - tile sign-off IR run with the landing points as sources (not run yet)
+   * - 11
+     - With set A and shift 6 active and set B and shift 8 applied, a core
+       reset on the edge at which the swap flag enters the partial-sum stage
+       clears the flag's next register. The tiles run with B and shift 6, four
+       times too large, until another apply. An earlier reset loses the apply.
+     - high
+     - The swap flag is held from its issue to the tiles' rounding stage in
+       registers that only the configuration reset clears, so an issued apply
+       always completes.
+     - bench: core reset while an apply is in flight; tile bench: ``rst_n``
+       alone leaves the coefficient sets and swap flags alone
+   * - 12
+     - One valid flag per cycle cannot carry an idle superframe's pilots
+       together with zero data symbols: with valid low the pilots vanish, with
+       valid high data 0000 becomes a rotated 16QAM point.
+     - medium
+     - A zero flag per lane (``sym_zero``) forces I = Q = 0 and d = 0. The
+       framer sets it on the data lanes of an idle superframe and on every lane
+       while the line is stopped.
+     - bench: underrun run, compared with the model in every slot
+   * - 13
+     - The plan does not say whether beats accepted before ENABLE is cleared
+       survive a disable. One reading restarts with them, the other drops them,
+       and the encoder, the model and the buffer control must agree.
+     - medium
+     - Disabling keeps both banks, their fill and order. The partial bank is
+       completed after re-enabling and the line restarts at the first edge
+       with a full bank. A register reset alone behaves the same.
+     - bench: disable in mid-superframe, then enable
+   * - 14
+     - The divider register samples ``reg_phase`` directly, so it is a port
+       register, yet it must sit on an early tap, well outside the 50 ps port
+       window. ``reg_phase`` also had no input delay.
+     - medium
+     - ``reg_phase`` goes into a port register balanced with the others, whose
+       inverse feeds the early divider register and keeps the phase.
+       ``reg_phase`` has a 500 ps input budget.
+     - sign-off clocks check at the port registers (not run yet); bench
+       register accesses through every run
