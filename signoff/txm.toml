@@ -1,0 +1,53 @@
+include = "signoff/txm.limits.toml"
+design = "designs/txm.json"
+patience = 6
+
+[files]
+synth = "build/txm/1_synth.v"
+odb = "build/txm/6_final.odb"
+gds = "build/txm/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txm_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "txm_tile"
+lef = "build/txm_tile/views/txm_tile.lef"
+gds = "build/txm_tile/6_final.gds"
+lib = { slow = "build/txm_tile/views/txm_tile_ss.lib", typical = "build/txm_tile/views/txm_tile_tt.lib", fast = "build/txm_tile/views/txm_tile_ff.lib" }
+report = "build/signoff/txm_tile/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement; scan_out is tied low in the RTL"
+
+[[timing.port]]
+name = "s_axis_tready"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "reg_phase"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "reg_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.8]
