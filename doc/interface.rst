@@ -70,7 +70,7 @@ Offset   Name          Bits    Reset       Use
 0x00C    PRBS_SEED     [14:0]  0x7FFF      X seed
                        [30:16] 0x7FFF      Y seed
 0x040    COEF k        [9:0]   0           shadow coefficient ``h[k]``, signed, at 0x040 + 4 k
-                                           for k = 0 to 24
+                                           for k = 0 to 18
 0x100    TRAIN_X w     [31:0]  0           X training entries 8 w to 8 w + 7, entry 8 w + e in
                                            bits [4 e + 3 : 4 e], at 0x100 + 4 w, w = 0 to 7
 0x120    TRAIN_Y w     [31:0]  0           Y training entries, at 0x120 + 4 w
@@ -148,7 +148,7 @@ Tile ports
 ----------
 
 The tile is a hardened block inside the top. Its ports are listed here for its
-own bench and for integration of the tile views. ``E`` is 4 at 25 taps. A mapped
+own bench and for integration of the tile views. ``E`` is 3 at 19 taps. A mapped
 symbol is five bits, ``{q_big, q_neg, i_big, i_neg, zero}``: ``zero`` set means
 I = Q = 0, otherwise each axis is +1, +3, -1 or -3 by its ``big`` and ``neg``
 bits.
@@ -166,7 +166,7 @@ Port                      Dir    Use
 ``sym_swap``              in     the cycle carries the swap flag
 ``qsum_out[1:0]``         out    registered mod-4 sum of the data lanes' increments
 ``qoff_in[1:0]``          in     quadrant state before lane 0 of this tile
-``coef_addr[5:0]``        in     shadow write address: 0 to 24 coefficients, 63 shift
+``coef_addr[5:0]``        in     shadow write address: 0 to 18 coefficients, 63 shift
 ``coef_data[9:0]``        in     coefficient, or the shift in bits [3:0]
 ``coef_we``               in     write strobe
 ``last_tile``             in     static, high on tile 7 of each column

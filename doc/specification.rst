@@ -156,8 +156,9 @@ sent and nothing is dropped.
 Shaper
 ------
 
-The prototype has ``TAPS`` = 25 coefficients ``h[k]`` of 10 bits, signed,
-programmable (odd lengths from 19 to 33 are accepted by the RTL parameter). With
+The prototype has ``TAPS`` = 19 coefficients ``h[k]`` of 10 bits, signed and
+programmable. The RTL parameter accepts odd lengths from 19 to 33, and 19 was
+chosen after trial synthesis (see Sizes). With
 ``C = (TAPS - 1) / 2`` and the symbols of a polarization numbered continuously
 (``i = 64 n + s`` for slot ``s`` of cycle ``n``), the upsampled sequence is
 ``u[3 i]`` = the symbol's level and zero elsewhere. Output sample ``m`` of a
@@ -165,8 +166,8 @@ polarization (``m = 96 n + j``) is
 
     y[m] = sum over k of h[k] u[2 m + C - k]
 
-computed separately for I and for Q. Each output uses one polyphase branch of 8
-or 9 taps. Samples ``96 n`` to ``96 n + 95`` form output cycle ``n``. They use
+computed separately for I and for Q. Each output uses one polyphase branch of 6
+or 7 taps. Samples ``96 n`` to ``96 n + 95`` form output cycle ``n``. They use
 symbols of cycles ``n - 1``, ``n`` and ``n + 1``. Whatever the framer sends counts
 here, so samples next to the start and stop of the line use zero symbols.
 
@@ -226,7 +227,7 @@ the top to the tile's offset register.
 Tile exchange and wraps
 -----------------------
 
-With ``E = (C + 1) / 3`` (4 at 25 taps), a tile needs ``E`` symbols from each
+With ``E = (C + 1) / 3`` (3 at 19 taps), a tile needs ``E`` symbols from each
 neighbour. It sends its first ``E`` mapped symbols south (``south_out``) and its
 last ``E`` north (``north_out``), and registers what it receives at edge 6.
 
@@ -259,10 +260,16 @@ and timed, and the block has no clock-domain crossing.
 Coefficient and shift writes go into the register file and, over a broadcast
 bus registered in the core domain (``coef_addr``, ``coef_data``, ``coef_we``),
 into every tile's shadow registers, where ``3 c`` is formed as each coefficient
-loads. The swap flag travels with the symbols of the superframe's first cycle.
-The tiles change the active coefficients at the edge at which the flag enters
-the window register, and the active shift one edge later, so that the cycle that
-carries the flag is the first to use the new set in both stages.
+loads. The tile registers the bus at its pins, so a write reaches the shadow set
+two edges after the bus carries it.
+
+The swap flag travels with the symbols of the superframe's first cycle. The
+tiles change the active coefficients at the edge at which the flag enters the
+window register, and the active shift one edge later, so that the cycle that
+carries the flag is the first to use the new set in both stages. The
+configuration reset reaches the active shift one edge after the active
+coefficients for the same reason, so no output cycle is rounded with the shift
+of another set.
 
 The swap flag is held, from its issue at the top to the tiles' rounding stage,
 in registers that only the configuration reset clears. An APPLY that has been
@@ -340,14 +347,28 @@ Tile (``txm_tile``):
 Sizes
 -----
 
+The tile was planned at about 22,000 cells with 25 taps. The first synthesis
+of the full tile (LVT and SLVT at the slow corner, before any buffering) gave
+the counts below, and ``TAPS`` was then set to the odd length that comes
+nearest 22,000.
+
+=====  ===========  =======  ================
+Taps   Tile cells   Flops    Cell area (um2)
+=====  ===========  =======  ================
+25     29,530       2,308    3,724
+21     26,405       2,143    3,330
+19     24,891       2,033    3,120
+=====  ===========  =======  ================
+
+The ASAP7 flops have only an inverted output, which accounts for about 3,400
+inverters of the 25-tap count. Throughput does not depend on ``TAPS``.
+
 ===================================  ==============================
 Item                                 Planned
 ===================================  ==============================
-Tile cells                           22,000 at 25 taps
+Tile cells                           about 25,000 at 19 taps
 Top cells of its own                 14,000, with 3,073 output flops
-Whole block                          about 366,000 cells and 4 SRAMs
-Tile outline                         about 76 by 63 um at 58%
-Top outline                          about 240 by 540 um
+Whole block                          about 410,000 cells and 4 SRAMs
 Channels                             10 um at most
 ===================================  ==============================
 

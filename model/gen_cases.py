@@ -285,7 +285,7 @@ def random_tile_steps(seed, last_tile, cycles):
     schedule.reset(6, core=True, config=True)
     schedule.write_set(*random_set(rng))
     schedule.swap()
-    # Bus addresses 25 to 62 hold nothing, so writes to them must change neither set.
+    # Bus addresses from TAPS to 62 hold nothing, so writes to them must change neither set.
     unused = list(range(model.TAPS, model.SHIFT_ADDR))
     for address in rng.permutation(unused):
         schedule.write(int(address), int(rng.integers(0, 1024)))
@@ -366,7 +366,7 @@ def random_tile_steps(seed, last_tile, cycles):
 # ones for the outcomes still missing.
 ROUNDING_WINDOWS = 64
 ROUNDING_CYCLES = 12
-MAX_SUM = 9 * 3 * 512
+MAX_SUM = -(-model.TAPS // 3) * 3 * 512
 
 
 def outcomes(sums, shift):
@@ -563,15 +563,11 @@ def rounding_steps(seed):
         if missed:
             print(f"tile_round: shift {shift} leaves {len(missed)} targets out of reach")
 
-    # Ties exist up to shift 14, odd multiples of 2^S up to 13 and the rails up to 6,
-    # because |y| never exceeds MAX_SUM.
+    # Every tie, odd multiple of 2^S and rail that a sum within MAX_SUM can
+    # give must have been met.
     for shift in range(16):
-        ties = {event for event in found_by_shift[shift] if event[0] == "tie"}
-        exact = {event for event in found_by_shift[shift] if event[0] == "exact"}
-        rails = found_by_shift[shift] - ties - exact
-        assert len(ties) >= (4 if 1 <= shift <= 13 else 2 if shift == 14 else 0), shift
-        assert len(exact) == (2 if 1 <= shift <= 13 else 0), shift
-        assert len(rails) == (6 if shift <= 6 else 0), shift
+        reachable = outcomes(range(-MAX_SUM, MAX_SUM + 1), shift)
+        assert found_by_shift[shift] >= reachable, (shift, sorted(reachable - found_by_shift[shift]))
     return schedule.steps[:frame + 12]
 
 

@@ -1,7 +1,7 @@
 import numpy as np
 
 # SIZES
-TAPS = 25
+TAPS = 19
 CENTER = (TAPS - 1) // 2
 EDGE = (CENTER + 1) // 3
 LANES = 8
@@ -296,6 +296,8 @@ class TileModel:
         self.sums = None
         self.samples = None
         self.swap = [None] * 6
+        self.bus = (None, None, None)
+        self.shift_rst_n = None
         self.shadow_coef = [None] * TAPS
         self.shadow_shift = None
         self.active_coef = [None] * TAPS
@@ -376,13 +378,16 @@ class TileModel:
 
     # SHADOW AND ACTIVE SETS
 
-    def write_shadow(self, inputs):
+    # The bus is registered at the tile's pins, so a write lands two edges
+    # after it is driven.
+    def write_shadow(self):
         shadow_coef = list(self.shadow_coef)
         shadow_shift = self.shadow_shift
-        if inputs.coef_we and inputs.coef_addr < TAPS:
-            shadow_coef[inputs.coef_addr] = signed(inputs.coef_data, 10)
-        if inputs.coef_we and inputs.coef_addr == SHIFT_ADDR:
-            shadow_shift = inputs.coef_data & 15
+        we, addr, data = self.bus
+        if we and addr < TAPS:
+            shadow_coef[addr] = signed(data, 10)
+        if we and addr == SHIFT_ADDR:
+            shadow_shift = data & 15
         return shadow_coef, shadow_shift
 
     @staticmethod
@@ -420,13 +425,22 @@ class TileModel:
         # The swap flags and both sets answer to the configuration reset only.
         if inputs.cfg_rst_n:
             swap = [inputs.sym_swap] + self.swap[:-1]
-            shadow_coef, shadow_shift = self.write_shadow(inputs)
+            bus = (inputs.coef_we, inputs.coef_addr, inputs.coef_data)
+            shadow_coef, shadow_shift = self.write_shadow()
             active_coef = self.swap_value(self.swap[4], self.shadow_coef, self.active_coef)
-            active_shift = self.swap_value(self.swap[5], self.shadow_shift, self.active_shift)
         else:
             swap = [0] * 6
+            bus = (0, inputs.coef_addr, inputs.coef_data)
             shadow_coef = active_coef = [0] * TAPS
-            shadow_shift = active_shift = 0
+            shadow_shift = 0
+
+        # The active shift sees the configuration reset one edge late, like a swap.
+        if self.shift_rst_n == 0:
+            active_shift = 0
+        elif self.shift_rst_n is None:
+            active_shift = None
+        else:
+            active_shift = self.swap_value(self.swap[5], self.shadow_shift, self.active_shift)
 
         self.lanes_in = lanes_in
         self.lanes_sum, self.qsum = lanes_sum, qsum
@@ -437,6 +451,8 @@ class TileModel:
         self.sums = sums
         self.samples = samples
         self.swap = swap
+        self.bus = bus
+        self.shift_rst_n = inputs.cfg_rst_n
         self.shadow_coef, self.shadow_shift = shadow_coef, shadow_shift
         self.active_coef, self.active_shift = active_coef, active_shift
 

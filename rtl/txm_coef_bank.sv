@@ -37,15 +37,34 @@ module txm_coef_bank
   assign swap_coef = swap_pipe[SWAP_STAGES-2];
   assign swap_shift = swap_pipe[SWAP_STAGES-1];
 
+  // BUS INPUT REGISTER
+  // The bus crosses the column from the top, so it is registered at the pins
+  // before 3c is formed.
+  logic [COEF_ADDR_BITS-1:0] bus_addr;
+  logic [COEF_BITS-1:0]      bus_data;
+  logic                      bus_we;
+
+  always_ff @(posedge clk) begin
+    if (!cfg_rst_n) begin
+      bus_we <= 1'b0;
+    end else begin
+      bus_we <= coef_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_addr <= coef_addr;
+    bus_data <= coef_data;
+  end
+
   // SHADOW SET
-  // 3c takes the prefix adder because the bus arrives late in the cycle.
   logic [COEF3_BITS-1:0] triple;
 
   txm_tile_prefix_adder #(
     .WIDTH (COEF3_BITS)
   ) u_triple (
-    .a        ({coef_data[COEF_BITS-1], coef_data, 1'b0}),
-    .b        ({{2{coef_data[COEF_BITS-1]}}, coef_data}),
+    .a        ({bus_data[COEF_BITS-1], bus_data, 1'b0}),
+    .b        ({{2{bus_data[COEF_BITS-1]}}, bus_data}),
     .carry_in (1'b0),
     .total    (triple)
   );
@@ -60,7 +79,7 @@ module txm_coef_bank
     logic [COEF_BITS-1:0]  coef;
     logic [COEF3_BITS-1:0] coef3;
 
-    assign write = coef_we && (coef_addr == COEF_ADDR_BITS'(tap));
+    assign write = bus_we && (bus_addr == COEF_ADDR_BITS'(tap));
 
     txm_clock_gate u_gate (
       .clk         (clk),
@@ -74,7 +93,7 @@ module txm_coef_bank
         coef  <= '0;
         coef3 <= '0;
       end else begin
-        coef  <= coef_data;
+        coef  <= bus_data;
         coef3 <= triple;
       end
     end
@@ -86,7 +105,7 @@ module txm_coef_bank
   logic shift_write;
   logic shadow_shift_clk;
 
-  assign shift_write = coef_we && (coef_addr == COEF_ADDR_BITS'(SHIFT_ADDR));
+  assign shift_write = bus_we && (bus_addr == COEF_ADDR_BITS'(SHIFT_ADDR));
 
   txm_clock_gate u_shadow_shift_gate (
     .clk         (clk),
@@ -99,7 +118,7 @@ module txm_coef_bank
     if (!cfg_rst_n) begin
       shadow_shift <= '0;
     end else begin
-      shadow_shift <= coef_data[SHIFT_BITS-1:0];
+      shadow_shift <= bus_data[SHIFT_BITS-1:0];
     end
   end
 
@@ -124,9 +143,18 @@ module txm_coef_bank
     end
   end
 
+  // The shift takes the configuration reset one edge after the coefficients,
+  // as it takes a swap, so that the sample in the rounding stage when the
+  // reset arrives is still rounded with the set that made it.
+  logic shift_rst_n;
+
+  always_ff @(posedge clk) begin
+    shift_rst_n <= cfg_rst_n;
+  end
+
   txm_clock_gate u_active_shift_gate (
     .clk         (clk),
-    .enable      (swap_shift || !cfg_rst_n),
+    .enable      (swap_shift || !shift_rst_n),
     .test_enable (scan_en),
     .gated_clk   (active_shift_clk)
   );
@@ -134,7 +162,7 @@ module txm_coef_bank
   // The active shift is kept one-hot to spare the rounding stage a decoder in
   // front of its bias and selects.
   always_ff @(posedge active_shift_clk) begin
-    if (!cfg_rst_n) begin
+    if (!shift_rst_n) begin
       active_shift_onehot <= (2**SHIFT_BITS)'(1);
     end else begin
       active_shift_onehot <= (2**SHIFT_BITS)'(1) << shadow_shift;

@@ -2,7 +2,7 @@
 package txm_pkg;
 
   // PROTOTYPE
-  localparam int TAPS = 25;                    // odd, 19 to 33
+  localparam int TAPS = 19;                    // odd, 19 to 33; set by trial synthesis
   localparam int CENTER = (TAPS - 1) / 2;
   localparam int EDGE = (CENTER + 1) / 3;      // symbols taken from each neighbour
   localparam int COEF_BITS = 10;
