@@ -105,9 +105,7 @@ module txm_tb;
     if (verbose) $display("model cycle %0d: %s", now, text);
   endfunction
 
-  // ================================================================
   // REFERENCE MODEL
-  // ================================================================
 
   // REGISTER MIRROR
   bit          enable = 1'b0;
@@ -148,15 +146,15 @@ module txm_tb;
   bit   busy[2];
   int   full_order[2];
   int   order_count = 0;
-  bit   in_valid = 1'b0;
-  int   in_bank = 0;
-  int   in_addr = 0;
-  logic [BEAT_BITS-1:0] in_data = '0;
+  bit   input_valid = 1'b0;
+  int   input_bank = 0;
+  int   input_addr = 0;
+  logic [BEAT_BITS-1:0] input_data = '0;
   int   write_bank = 0;
   bit   waiting = 1'b0;
   int   read_bank = -1;
   logic [BEAT_BITS-1:0] sram_q = '0;
-  bit   rdy = 1'b0;                 // s_axis_tready in the cycle after the last edge
+  bit   ready_model = 1'b0;                 // s_axis_tready in the cycle after the last edge
   int   release_edge = -1;
   int   release_train = -1;
   bit   release_waited = 1'b0;
@@ -182,25 +180,27 @@ module txm_tb;
   // STATUS HISTORY
   logic [31:0] status_hist[64];
 
-  // OUTPUT EXPECTATION for the cycle after the last edge
-  bit   exp_valid = 1'b0;
-  logic [DAC_BITS-1:0] exp_data = '0;
-  logic [DAC_BITS-1:0] exp_alt = '0;
-  bit   exp_has_alt = 1'b0;
-  int   exp_frame = 0;
+  // OUTPUT EXPECTATION
+  bit   expect_valid = 1'b0;
+  logic [DAC_BITS-1:0] expect_data = '0;
+  logic [DAC_BITS-1:0] expect_alt = '0;
+  bit   expect_has_alt = 1'b0;
+  int   expect_frame = 0;
 
   // JUDGING WINDOWS
   int   valid_skip_to = 15;         // dac_valid and s_axis_tready not judged up to this edge
   int   follow_to = 15;             // the model takes s_axis_tready from the port up to this edge
-  int   core_skip_from = 0;
-  int   core_skip_to = NEVER;
-  int   reg_skip_from = 0;
-  int   reg_skip_to = NEVER;
+  int   core_skip_from = 0;         // dac_data not judged while a core reset takes effect
+  int   core_skip_to = 16;
+  int   release_skip_from = 0;      // nor while the pipelines refill after it
+  int   release_skip_to = NEVER;
+  int   reg_alt_set = 0;            // set in use before a register reset
+  int   reg_alt_until = -1;
 
   // FILTER TAP TABLE
-  int   tap_k[SAMPLES][9];
-  int   tap_s[SAMPLES][9];
-  int   tap_n[SAMPLES];
+  int   tap_index[SAMPLES][9];
+  int   tap_slot[SAMPLES][9];
+  int   tap_count[SAMPLES];
 
   // ROUNDING COVERAGE
   bit   count_rounding = 1'b0;
@@ -215,13 +215,13 @@ module txm_tb;
 
   function automatic void build_taps();
     for (int j = 0; j < SAMPLES; j++) begin
-      tap_n[j] = 0;
+      tap_count[j] = 0;
       for (int k = 0; k < TAPS; k++) begin
         int t = 2 * j + CENTER - k;
         if (((t % 3) + 3) % 3 == 0) begin
-          tap_k[j][tap_n[j]] = k;
-          tap_s[j][tap_n[j]] = t / 3;
-          tap_n[j]++;
+          tap_index[j][tap_count[j]] = k;
+          tap_slot[j][tap_count[j]] = t / 3;
+          tap_count[j]++;
         end
       end
     end
@@ -236,20 +236,20 @@ module txm_tb;
   endfunction
 
   // SHAPER
-  function automatic logic [DAC_BITS-1:0] shape(int frame, int set, bit stats);
+  function automatic logic [DAC_BITS-1:0] shape(int frame, int set, bit stats, int shift_set = -1);
     logic [DAC_BITS-1:0] word = '0;
-    int shift = set_s[set];
+    int shift = set_s[shift_set < 0 ? set : shift_set];
     for (int p = 0; p < 2; p++)
       for (int a = 0; a < 2; a++)
         for (int j = 0; j < SAMPLES; j++) begin
           int y = 0;
           int v;
-          for (int t = 0; t < tap_n[j]; t++) begin
-            int s = tap_s[j][t];
+          for (int t = 0; t < tap_count[j]; t++) begin
+            int s = tap_slot[j][t];
             int f = frame;
             if (s < 0) begin f = frame - 1; s += 64; end
             else if (s >= 64) begin f = frame + 1; s -= 64; end
-            y += set_h[set][tap_k[j][t]] * int'(level[ring(f)][p][a][s]);
+            y += set_h[set][tap_index[j][t]] * int'(level[ring(f)][p][a][s]);
           end
           v = round_shift(y, shift);
           if (stats) begin
@@ -266,7 +266,8 @@ module txm_tb;
     return word;
   endfunction
 
-  // REGISTER READ VALUE, before any write at the same edge
+  // REGISTER READ VALUE
+  // A read sees the registers as they were before a write at the same edge.
   function automatic logic [31:0] reg_value(reg_kind_t kind, int index);
     case (kind)
       REG_CTRL:  return {31'b0, enable} | (apply_state == APPLY_IDLE ? 32'd0 : 32'd2);
@@ -297,11 +298,11 @@ module txm_tb;
       busy[b] = 1'b0;
       full_order[b] = 0;
     end
-    in_valid = 1'b0;
+    input_valid = 1'b0;
     write_bank = 0;
     waiting = 1'b0;
     read_bank = -1;
-    rdy = 1'b0;
+    ready_model = 1'b0;
     running = 1'b0;
     idle_frame = 1'b0;
     underruns = 0;
@@ -316,7 +317,7 @@ module txm_tb;
     return pick;
   endfunction
 
-  // FRAMER, PILOTS AND MAPPING for the cycle framed at edge e
+  // FRAMER, PILOTS AND MAPPING
   function automatic void frame_cycle(int e, bit training);
     int slot = ring(e);
     int pos = running ? e - train_edge : -1;
@@ -343,7 +344,7 @@ module txm_tb;
     frame_valid[slot] = running;
     frame_pos[slot] = pos;
     frame_set[slot] = e <= alt_until ? alt_old_set : active_set;
-    frame_alt[slot] = e <= alt_until ? active_set : -1;
+    frame_alt[slot] = e <= alt_until ? active_set : e <= reg_alt_until ? reg_alt_set : -1;
 
     for (int p = 0; p < 2; p++) begin
       logic [3:0] pilot[2];
@@ -360,7 +361,7 @@ module txm_tb;
       for (int s = 0; s < 64; s++) begin
         logic [3:0] symbol = '0;
         int kind = 0;                    // 0 zero, 1 fixed, 2 data
-        int li = 0, lq = 0;
+        int level_i = 0, level_q = 0;
         if (!running) kind = 0;
         else if (pos == 0) begin
           symbol = train_word[8 * p + s / 8][4 * (s % 8) +: 4];
@@ -373,13 +374,13 @@ module txm_tb;
           symbol = sram_q[248 * p + 4 * j +: 4];
           kind = 2;
         end
-        if (kind == 1) point_levels(symbol, int'(symbol[3:2]), li, lq);
+        if (kind == 1) point_levels(symbol, int'(symbol[3:2]), level_i, level_q);
         else if (kind == 2) begin
           quadrant[p] = (quadrant[p] + int'(symbol[3:2])) & 3;
-          point_levels(symbol, quadrant[p], li, lq);
+          point_levels(symbol, quadrant[p], level_i, level_q);
         end
-        level[slot][p][0][s] = byte'(li);
-        level[slot][p][1][s] = byte'(lq);
+        level[slot][p][0][s] = byte'(level_i);
+        level[slot][p][1][s] = byte'(level_q);
       end
     end
   endfunction
@@ -395,7 +396,7 @@ module txm_tb;
         for (int s = 0; s < 64; s++) level[slot][p][a][s] = 0;
   endfunction
 
-  // RESETS, sampled at this edge
+  // RESET SAMPLING
   function automatic void model_resets(int e);
     if (!core_rst_n) begin
       if (!core_rst) begin
@@ -411,7 +412,8 @@ module txm_tb;
         end
         if (apply_state == APPLY_ISSUED) apply_done_at = NEVER;
         core_skip_from = e;
-        core_skip_to = NEVER;
+        core_skip_to = e + 16;
+        release_skip_from = NEVER;
         if (valid_skip_to < e + 15) valid_skip_to = e + 15;
         if (follow_to < e + 15) follow_to = e + 15;
       end
@@ -419,7 +421,8 @@ module txm_tb;
     end else if (core_rst) begin
       core_rst = 1'b0;
       core_rst_to = e;
-      core_skip_to = e + 16;
+      release_skip_from = e;
+      release_skip_to = e + 17;
       if (follow_to < e + 8) follow_to = e + 8;
       if (apply_state == APPLY_ISSUED && apply_done_at == NEVER) apply_done_at = e + APPLY_DONE + 8;
     end
@@ -430,25 +433,28 @@ module txm_tb;
           reg_rst = 1'b1;
           reg_rst_from = e;
           trace("register reset");
-          reg_skip_from = e;
-          reg_skip_to = NEVER;
+          // cycles framed shortly before the reset may leave with the reset set, later ones with the old set
+          reg_alt_set = active_set;
+          reg_alt_until = NEVER;
+          for (int f = e - 10; f < e; f++)
+            if (frame_alt[ring(f)] < 0) frame_alt[ring(f)] = 0;
         end
         reset_registers();
       end else if (reg_rst) begin
         reg_rst = 1'b0;
         reg_rst_to = e;
-        reg_skip_to = e + 26;
+        reg_alt_until = e + 16;
       end
     end
     if (reg_rst && follow_to < e + 2) follow_to = e + 2;
   endfunction
 
-  // CORE DATAPATH at edge e
+  // CORE DATAPATH
   function automatic void model_core(int e);
     bit free_before[2];
     bit training = 1'b0;
     int released = -1;
-    logic [BEAT_BITS-1:0] sram_next;
+    logic [BEAT_BITS-1:0] sram_read;
     bit ready_before;
     bit accept;
 
@@ -492,10 +498,10 @@ module txm_tb;
     end
 
     // reader
-    sram_next = sram_q;
+    sram_read = sram_q;
     if (read_bank >= 0) begin
       int word = e - train_edge;
-      sram_next = bank_mem[read_bank][word];
+      sram_read = bank_mem[read_bank][word];
       if (word == BANK_BEATS - 1) begin
         busy[read_bank] = 1'b0;
         fill[read_bank] = 0;
@@ -508,31 +514,31 @@ module txm_tb;
     end
 
     frame_cycle(e, training);
-    sram_q = sram_next;
+    sram_q = sram_read;
 
     // writer
-    if (in_valid) begin
-      bank_mem[in_bank][in_addr] = in_data;
-      if (in_addr == BANK_BEATS - 1) begin
-        full[in_bank] = 1'b1;
-        full_order[in_bank] = ++order_count;
+    if (input_valid) begin
+      bank_mem[input_bank][input_addr] = input_data;
+      if (input_addr == BANK_BEATS - 1) begin
+        full[input_bank] = 1'b1;
+        full_order[input_bank] = ++order_count;
       end
     end
-    in_valid = 1'b0;
+    input_valid = 1'b0;
     if (waiting && released == 1 - write_bank) begin
       write_bank = 1 - write_bank;
       fill[write_bank] = 0;
       waiting = 1'b0;
     end
-    ready_before = e <= follow_to ? (s_axis_tready === 1'b1) : rdy;
+    ready_before = e <= follow_to ? (s_axis_tready === 1'b1) : ready_model;
     if (e <= follow_to && e > valid_skip_to && s_axis_tready === 1'b1 && waiting)
       fail("s_axis_tready high while the writer waits for a bank");
     accept = s_axis_tvalid && ready_before;
     if (accept) begin
-      in_valid = 1'b1;
-      in_data = s_axis_tdata;
-      in_bank = write_bank;
-      in_addr = fill[write_bank];
+      input_valid = 1'b1;
+      input_data = s_axis_tdata;
+      input_bank = write_bank;
+      input_addr = fill[write_bank];
       fill[write_bank]++;
       if (fill[write_bank] == BANK_BEATS) begin
         int other = 1 - write_bank;
@@ -544,21 +550,19 @@ module txm_tb;
     end
   endfunction
 
-  // ================================================================
   // REGISTER PORT MONITOR
-  // ================================================================
 
-  typedef enum int {RESP_WANT_OKAY, RESP_WANT_SLVERR, RESP_WANT_EITHER} resp_want_t;
+  typedef enum int {WANT_OKAY, WANT_SLVERR, WANT_EITHER} response_t;
 
   typedef struct {
     logic [11:0] addr;
     logic [31:0] data;
     reg_kind_t   kind;
     int          index;
-    resp_want_t  want;
+    response_t   response;
     bit          discard;
     int          accepted;
-  } write_rec_t;
+  } write_record_t;
 
   typedef struct {
     logic [11:0] addr;
@@ -567,18 +571,18 @@ module txm_tb;
     int          count;
     logic [31:0] value[6];
     int          accepted;
-  } read_rec_t;
+  } read_record_t;
 
-  write_rec_t write_queue[$];
-  read_rec_t  read_queue[$];
+  write_record_t write_queue[$];
+  read_record_t  read_queue[$];
 
-  bit          mon_aw_acc = 1'b0;
-  bit          mon_ar_acc = 1'b0;
-  bit          mon_b_done = 1'b0;
-  bit          mon_r_done = 1'b0;
-  logic [1:0]  mon_bresp = '0;
-  logic [1:0]  mon_rresp = '0;
-  logic [31:0] mon_rdata = '0;
+  bit          write_taken = 1'b0;
+  bit          read_taken = 1'b0;
+  bit          write_answered = 1'b0;
+  bit          read_answered = 1'b0;
+  logic [1:0]  write_resp = '0;
+  logic [1:0]  read_resp = '0;
+  logic [31:0] read_data = '0;
   bit          last_bvalid = 1'b0;
   bit          last_rvalid = 1'b0;
   logic [31:0] last_rdata = '0;
@@ -588,13 +592,13 @@ module txm_tb;
     return (core_rst && e >= core_rst_from + 4) || (reg_rst && e >= reg_rst_from + 4);
   endfunction
 
-  function automatic resp_want_t config_response(int e);
-    if (apply_state == APPLY_PENDING) return RESP_WANT_SLVERR;
-    if (apply_state == APPLY_ISSUED) return e <= apply_sure_until ? RESP_WANT_SLVERR : RESP_WANT_EITHER;
-    return RESP_WANT_OKAY;
+  function automatic response_t config_response(int e);
+    if (apply_state == APPLY_PENDING) return WANT_SLVERR;
+    if (apply_state == APPLY_ISSUED) return e <= apply_sure_until ? WANT_SLVERR : WANT_EITHER;
+    return WANT_OKAY;
   endfunction
 
-  function automatic void apply_write(write_rec_t w);
+  function automatic void apply_write(write_record_t w);
     case (w.kind)
       REG_SHIFT: shadow_shift = int'(w.data[3:0]);
       REG_COEF:  shadow_coef[w.index] = coef_value(w.data);
@@ -604,10 +608,10 @@ module txm_tb;
 
   function automatic void axil_monitor(int e);
     bit aw, ar;
-    mon_aw_acc = 1'b0;
-    mon_ar_acc = 1'b0;
-    mon_b_done = 1'b0;
-    mon_r_done = 1'b0;
+    write_taken = 1'b0;
+    read_taken = 1'b0;
+    write_answered = 1'b0;
+    read_answered = 1'b0;
     if (e % 2 != 0) return;
     if (e < 16) begin
       last_bvalid = 1'b0;
@@ -623,28 +627,28 @@ module txm_tb;
     last_rvalid = s_axil_rvalid === 1'b1 && !s_axil_rready;
     last_rdata = s_axil_rdata;
     if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
-      mon_b_done = 1'b1;
-      mon_bresp = s_axil_bresp;
+      write_answered = 1'b1;
+      write_resp = s_axil_bresp;
       if (write_queue.size() == 0) fail("s_axil_bvalid with no write outstanding");
       else begin
-        write_rec_t w = write_queue.pop_front();
+        write_record_t w = write_queue.pop_front();
         bit okay = s_axil_bresp === RESP_OKAY;
         bit slverr = s_axil_bresp === RESP_SLVERR;
         if (!okay && !slverr) fail($sformatf("write to 0x%03h: s_axil_bresp %b", w.addr, s_axil_bresp));
-        else if (w.want == RESP_WANT_OKAY && !okay)
+        else if (w.response == WANT_OKAY && !okay)
           fail($sformatf("write to 0x%03h accepted at cycle %0d: s_axil_bresp expected OKAY, seen SLVERR", w.addr, w.accepted - 1));
-        else if (w.want == RESP_WANT_SLVERR && !slverr)
+        else if (w.response == WANT_SLVERR && !slverr)
           fail($sformatf("write to 0x%03h accepted at cycle %0d: s_axil_bresp expected SLVERR, seen OKAY", w.addr, w.accepted - 1));
         if (okay && !w.discard) apply_write(w);
       end
     end
     if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
-      mon_r_done = 1'b1;
-      mon_rresp = s_axil_rresp;
-      mon_rdata = s_axil_rdata;
+      read_answered = 1'b1;
+      read_resp = s_axil_rresp;
+      read_data = s_axil_rdata;
       if (read_queue.size() == 0) fail("s_axil_rvalid with no read outstanding");
       else begin
-        read_rec_t r = read_queue.pop_front();
+        read_record_t r = read_queue.pop_front();
         bit match = 1'b0;
         string list = "";
         if (r.slverr) begin
@@ -675,9 +679,9 @@ module txm_tb;
       fail("AXI4-Lite request accepted while a reset is active");
     end
     if (ar) begin
-      read_rec_t r;
+      read_record_t r;
       int index;
-      mon_ar_acc = 1'b1;
+      read_taken = 1'b1;
       r.addr = s_axil_araddr;
       r.kind = decode(s_axil_araddr, index);
       r.slverr = r.kind == REG_NONE;
@@ -701,18 +705,18 @@ module txm_tb;
       read_queue.push_back(r);
     end
     if (aw) begin
-      write_rec_t w;
-      mon_aw_acc = 1'b1;
+      write_record_t w;
+      write_taken = 1'b1;
       w.addr = s_axil_awaddr;
       w.data = s_axil_wdata;
       w.kind = decode(s_axil_awaddr, w.index);
       w.discard = reg_rst;
       w.accepted = e;
-      w.want = RESP_WANT_OKAY;
+      w.response = WANT_OKAY;
       trace($sformatf("write 0x%03h = 0x%08h", w.addr, w.data));
       case (w.kind)
-        REG_NONE: w.want = RESP_WANT_SLVERR;
-        REG_SHIFT, REG_COEF: w.want = config_response(e);
+        REG_NONE: w.response = WANT_SLVERR;
+        REG_SHIFT, REG_COEF: w.response = config_response(e);
         REG_CTRL: if (!w.discard) begin
           if (enable != w.data[0] && follow_to < e + 1) follow_to = e + 1;
           enable = w.data[0];
@@ -737,21 +741,19 @@ module txm_tb;
     end
   endfunction
 
-  // reset discards writes that are waiting for their response
+  // writes lost to a register reset
   function automatic void discard_outstanding();
     foreach (write_queue[i]) write_queue[i].discard = 1'b1;
   endfunction
 
-  // ================================================================
   // ENCODER
-  // ================================================================
 
-  typedef enum int {ENC_OFF, ENC_ALWAYS, ENC_RANDOM} enc_mode_t;
-  typedef enum int {SRC_RANDOM, SRC_FILE, SRC_LEVELS} enc_source_t;
+  typedef enum int {ENCODER_OFF, ENCODER_ALWAYS, ENCODER_RANDOM} encoder_mode_t;
+  typedef enum int {SOURCE_RANDOM, SOURCE_FILE, SOURCE_LEVELS} encoder_source_t;
 
-  enc_mode_t   enc_mode = ENC_OFF;
-  enc_source_t enc_source = SRC_RANDOM;
-  int          enc_percent = 100;
+  encoder_mode_t   encoder_mode = ENCODER_OFF;
+  encoder_source_t encoder_source = SOURCE_RANDOM;
+  int          encoder_percent = 100;
   int          gap_edges[$];
   int          gaps_on_stall = 0;
   int          gaps_taken = 0;
@@ -759,7 +761,7 @@ module txm_tb;
   bit          beat_held = 1'b0;
   int          beats_made = 0;
   int          beats_accepted = 0;
-  int          gen_quadrant[2];
+  int          source_quadrant[2];
   bit          file_beats_out = 1'b0;
 
   function automatic logic [BEAT_BITS-1:0] random_beat();
@@ -784,23 +786,21 @@ module txm_tb;
     int pattern = index % 6;
     for (int p = 0; p < 2; p++)
       for (int j = 0; j < DATA_SYMBOLS; j++) begin
-        int li, lq, after;
+        int level_i, level_q, after;
         case (pattern)
-          0: begin li = 3; lq = -3; end
-          1: begin li = -3; lq = 3; end
-          2: begin li = j % 2 ? 1 : 3; lq = j % 2 ? -1 : -3; end
-          3: begin li = j % 2 ? -1 : -3; lq = j % 2 ? 1 : 3; end
-          default: begin li = random_level(); lq = random_level(); end
+          0: begin level_i = 3; level_q = -3; end
+          1: begin level_i = -3; level_q = 3; end
+          2: begin level_i = j % 2 ? 1 : 3; level_q = j % 2 ? -1 : -3; end
+          3: begin level_i = j % 2 ? -1 : -3; level_q = j % 2 ? 1 : 3; end
+          default: begin level_i = random_level(); level_q = random_level(); end
         endcase
-        beat[248 * p + 4 * j +: 4] = symbol_for(li, lq, gen_quadrant[p], after);
-        gen_quadrant[p] = after;
+        beat[248 * p + 4 * j +: 4] = symbol_for(level_i, level_q, source_quadrant[p], after);
+        source_quadrant[p] = after;
       end
     return beat;
   endfunction
 
-  // ================================================================
   // VECTOR FILES
-  // ================================================================
 
   localparam string CONFIG_FILE = "tests/cases/workload_config.hex";
   localparam string BEATS_FILE = "tests/cases/workload_beats.hex";
@@ -849,9 +849,7 @@ module txm_tb;
     file_config_words = 2 * config_lines;
   endfunction
 
-  // ================================================================
   // FIGURES
-  // ================================================================
 
   bit   measure = 1'b0;
   bit   window_open = 1'b0;
@@ -866,9 +864,7 @@ module txm_tb;
   bit   last_tready = 1'b0;
   bit   last_tvalid = 1'b0;
 
-  // ================================================================
   // PORT CHECKS
-  // ================================================================
 
   function automatic string describe_frame(int frame);
     int pos = frame_pos[ring(frame)];
@@ -877,32 +873,39 @@ module txm_tb;
   endfunction
 
   function automatic void check_ports(int e);
-    bit judge_data = !(e >= core_skip_from && e <= core_skip_to) && !(e >= reg_skip_from && e <= reg_skip_to);
+    bit judge_data = !(e >= core_skip_from && e <= core_skip_to) && !(e >= release_skip_from && e <= release_skip_to);
 
     if (e > valid_skip_to) begin
-      if (dac_valid !== exp_valid)
-        fail($sformatf("dac_valid expected %0d, seen %b (%s)", exp_valid, dac_valid, describe_frame(exp_frame)));
-      if (e > follow_to && s_axis_tready !== rdy)
-        fail($sformatf("s_axis_tready expected %0d, seen %b", rdy, s_axis_tready));
+      if (dac_valid !== expect_valid)
+        fail($sformatf("dac_valid expected %0d, seen %b (%s)", expect_valid, dac_valid, describe_frame(expect_frame)));
+      if (e > follow_to && s_axis_tready !== ready_model)
+        fail($sformatf("s_axis_tready expected %0d, seen %b", ready_model, s_axis_tready));
     end
 
-    if (judge_data && dac_data !== exp_data && !(exp_has_alt && dac_data === exp_alt)) begin
+    if (judge_data && dac_data !== expect_data && !(expect_has_alt && dac_data === expect_alt)) begin
       int differ = 0;
       int first = -1;
       string quadrature;
       string either = "";
       for (int x = 0; x < DAC_BITS / 8; x++)
-        if (dac_data[8 * x +: 8] !== exp_data[8 * x +: 8]) begin
+        if (dac_data[8 * x +: 8] !== expect_data[8 * x +: 8]) begin
           differ++;
           if (first < 0) first = x;
         end
       quadrature = "I";
       if (first % 192 >= 96) quadrature = "Q";
-      if (exp_has_alt) either = ", either of two sets allowed";
+      if (expect_has_alt) begin
+        int slot = ring(expect_frame);
+        either = ", either of two sets allowed";
+        if (dac_data === shape(expect_frame, frame_set[slot], 1'b0, frame_alt[slot]))
+          either = $sformatf(", seen matches the coefficients of set %0d with the shift of set %0d", frame_set[slot], frame_alt[slot]);
+        else if (dac_data === shape(expect_frame, frame_alt[slot], 1'b0, frame_set[slot]))
+          either = $sformatf(", seen matches the coefficients of set %0d with the shift of set %0d", frame_alt[slot], frame_set[slot]);
+      end
       fail($sformatf("dac_data sample %0d (pol %0d, %s, m %0d) expected %0d, seen %0d, %0d samples differ (%s%s)",
                      first, first / 192, quadrature, first % 96,
-                     $signed(exp_data[8 * first +: 8]), $signed(dac_data[8 * first +: 8]), differ,
-                     describe_frame(exp_frame), either));
+                     $signed(expect_data[8 * first +: 8]), $signed(dac_data[8 * first +: 8]), differ,
+                     describe_frame(expect_frame), either));
     end
 
     // reference vectors
@@ -912,7 +915,7 @@ module txm_tb;
         if (file_mismatch <= 5)
           fail($sformatf("dac_data differs from workload_samples.hex line %0d", file_index + 1));
       end
-      if (exp_data !== file_samples[file_index]) model_file_mismatch++;
+      if (expect_data !== file_samples[file_index]) model_file_mismatch++;
       file_index++;
     end
 
@@ -935,28 +938,28 @@ module txm_tb;
         if (latency < 0) fail("latency: the samples of superframe cycle 255 never reached dac_data");
       end
     end
+    if (core_rst_to >= 0 && e > core_rst_to && e <= core_rst_to + 9 && s_axis_tready === 1'b1 && !last_tready)
+      note($sformatf("s_axis_tready rose %0d cycles after the core reset was released", e - 1 - core_rst_to));
     last_tready = s_axis_tready === 1'b1;
     last_tvalid = s_axis_tvalid;
   endfunction
 
-  // EXPECTATION for the cycle after edge e
+  // NEXT CYCLE
   function automatic void expect_next(int e);
     int frame = e - 9;
     int slot = ring(frame);
-    exp_frame = frame;
-    exp_valid = frame_valid[slot];
-    exp_data = shape(frame, frame_set[slot], count_rounding && frame_valid[slot]);
-    exp_has_alt = frame_alt[slot] >= 0 && frame_alt[slot] != frame_set[slot];
-    if (exp_has_alt) exp_alt = shape(frame, frame_alt[slot], 1'b0);
+    expect_frame = frame;
+    expect_valid = frame_valid[slot];
+    expect_data = shape(frame, frame_set[slot], count_rounding && frame_valid[slot]);
+    expect_has_alt = frame_alt[slot] >= 0 && frame_alt[slot] != frame_set[slot];
+    if (expect_has_alt) expect_alt = shape(frame, frame_alt[slot], 1'b0);
     if (frame == latency_frame && !latency_word_set) begin
-      latency_word = exp_data;
+      latency_word = expect_data;
       latency_word_set = 1'b1;
     end
   endfunction
 
-  // ================================================================
   // EDGE PROCESS
-  // ================================================================
 
   always @(posedge clk) begin
     int e;
@@ -969,7 +972,7 @@ module txm_tb;
     expect_next(e);
 
     // tready for the next cycle
-    rdy = !core_rst && enable && !waiting;
+    ready_model = !core_rst && enable && !waiting;
 
     // settled APPLY
     if (apply_state == APPLY_ISSUED && e >= apply_done_at) apply_state = APPLY_IDLE;
@@ -992,23 +995,23 @@ module txm_tb;
       beats_accepted++;
       beat_held = 1'b0;
     end
-    want = enc_mode == ENC_ALWAYS || (enc_mode == ENC_RANDOM && int'($urandom % 100) < enc_percent);
+    want = encoder_mode == ENCODER_ALWAYS || (encoder_mode == ENCODER_RANDOM && int'($urandom % 100) < encoder_percent);
     foreach (gap_edges[i])
       if (gap_edges[i] == e + 1) begin
         want = 1'b0;
         gaps_taken++;
-        if (!rdy) gaps_on_stall++;
+        if (!ready_model) gaps_on_stall++;
       end
     if (want) begin
       if (!beat_held) begin
-        case (enc_source)
-          SRC_FILE:
+        case (encoder_source)
+          SOURCE_FILE:
             if (beats_made < file_beat_count) beat_now = file_beats[beats_made];
             else begin
               beat_now = random_beat();
               file_beats_out = 1'b1;
             end
-          SRC_LEVELS: beat_now = level_beat(beats_made);
+          SOURCE_LEVELS: beat_now = level_beat(beats_made);
           default: beat_now = random_beat();
         endcase
         beats_made++;
@@ -1022,9 +1025,7 @@ module txm_tb;
     end
   endtask
 
-  // ================================================================
   // STIMULUS HELPERS
-  // ================================================================
 
   // Stimulus waits for the model's edge and then a quarter period, so that what it
   // drives never races the DUT's flops, in RTL or in a netlist without delays.
@@ -1067,12 +1068,12 @@ module txm_tb;
     do begin
       step();
       waited++;
-    end while (!mon_aw_acc && waited < 2 * AXIL_TIMEOUT);
+    end while (!write_taken && waited < 2 * AXIL_TIMEOUT);
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
     last_write_accepted = now - 1;
     if (write_delay < 0 && !any_cycle && !core_rst && !reg_rst) write_delay = last_write_accepted - offered;
-    if (!mon_aw_acc) begin
+    if (!write_taken) begin
       fail($sformatf("write to 0x%03h never accepted", addr));
       resp = 2'bxx;
       return;
@@ -1081,9 +1082,9 @@ module txm_tb;
     do begin
       step();
       waited++;
-    end while (!mon_b_done && waited < 2 * AXIL_TIMEOUT);
-    if (!mon_b_done) fail($sformatf("write to 0x%03h got no response", addr));
-    resp = mon_bresp;
+    end while (!write_answered && waited < 2 * AXIL_TIMEOUT);
+    if (!write_answered) fail($sformatf("write to 0x%03h got no response", addr));
+    resp = write_resp;
   endtask
 
   task automatic axil_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
@@ -1095,23 +1096,23 @@ module txm_tb;
     do begin
       step();
       waited++;
-    end while (!mon_ar_acc && waited < 2 * AXIL_TIMEOUT);
+    end while (!read_taken && waited < 2 * AXIL_TIMEOUT);
     s_axil_arvalid = 1'b0;
     last_read_accepted = now - 1;
-    if (!mon_ar_acc) begin
+    if (!read_taken) begin
       fail($sformatf("read of 0x%03h never accepted", addr));
       data = 'x;
       resp = 2'bxx;
       return;
     end
     waited = 0;
-    while (!mon_r_done && waited < 2 * AXIL_TIMEOUT) begin
+    while (!read_answered && waited < 2 * AXIL_TIMEOUT) begin
       step();
       waited++;
     end
-    if (!mon_r_done) fail($sformatf("read of 0x%03h got no response", addr));
-    data = mon_rdata;
-    resp = mon_rresp;
+    if (!read_answered) fail($sformatf("read of 0x%03h got no response", addr));
+    data = read_data;
+    resp = read_resp;
   endtask
 
   task automatic write(logic [11:0] addr, logic [31:0] data);
@@ -1228,25 +1229,24 @@ module txm_tb;
     hard_reset(20);
     configure(range, shift);
     write(ADDR_CTRL, 32'd1);
-    enc_mode = ENC_ALWAYS;
+    encoder_mode = ENCODER_ALWAYS;
     wait_running();
   endtask
 
   task automatic finish_run();
+    if (verbose) note($sformatf("test %s ends", test_name));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in test %s", errors, test_name);
     $finish;
   endtask
 
-  // ================================================================
   // TESTS
-  // ================================================================
 
   task automatic test_workload();
     int target;
     logic [1:0] resp;
     load_files();
-    max_edges = 6000;
+    max_edges = 3000;
     hard_reset(20);
     if (files_present) begin
       note($sformatf("vector files found: %0d beats, %0d samples", file_beat_count, file_sample_count));
@@ -1256,18 +1256,18 @@ module txm_tb;
       end
       wait_apply_clear();
       write(ADDR_CTRL, 32'd1);
-      enc_source = SRC_FILE;
+      encoder_source = SOURCE_FILE;
       compare_file = 1'b1;
       target = file_sample_count;
     end else begin
       note("vector files not found, the run checks against the bench model alone");
       configure(300, 8);
       write(ADDR_CTRL, 32'd1);
-      enc_source = SRC_RANDOM;
+      encoder_source = SOURCE_RANDOM;
       target = 700;
     end
     measure = 1'b1;
-    enc_mode = ENC_ALWAYS;
+    encoder_mode = ENCODER_ALWAYS;
     while ((window_valid < target || latency < 0) && now < max_edges - 50) step();
     cycles(2);
 
@@ -1320,31 +1320,28 @@ module txm_tb;
   task automatic test_core_reset();
     logic [31:0] data;
     logic [1:0] resp;
-    int coef3;
     max_edges = 4500;
     startup();
 
     // an underrun first, so that STATUS has something to clear
     after_train(0);
-    enc_mode = ENC_OFF;
+    encoder_mode = ENCODER_OFF;
     cycles(120);
-    enc_mode = ENC_ALWAYS;
+    encoder_mode = ENCODER_ALWAYS;
     after_train(60);
     if (underruns == 0) fail("bench schedule: no underrun before the core reset");
     read(ADDR_STATUS, data);
 
     // a read whose response is held across the reset, and a write offered during it
     after_train(100);
-    coef3 = shadow_coef[3];
     s_axil_rready = 1'b0;
     reg_align();
     s_axil_araddr = ADDR_COEF + 12'd12;
     s_axil_arvalid = 1'b1;
-    while (!mon_ar_acc) step();
+    while (!read_taken) step();
     s_axil_arvalid = 1'b0;
     core_rst_n = 1'b0;
     cycles(4);
-    reg_align();
     s_axil_awaddr = ADDR_TRAIN;
     s_axil_wdata = 32'h1234_5678;
     s_axil_awvalid = 1'b1;
@@ -1353,19 +1350,18 @@ module txm_tb;
     s_axil_rready = 1'b1;
     cycles(8);
 
-    // release at a register clock edge, with a read offered in the same cycle
-    reg_align();
+    // a read offered in the first cycle after the release
     core_rst_n = 1'b1;
     s_axil_araddr = ADDR_CTRL;
     s_axil_arvalid = 1'b1;
     fork
       begin
-        while (!mon_aw_acc) step();
+        while (!write_taken) step();
         s_axil_awvalid = 1'b0;
         s_axil_wvalid = 1'b0;
       end
       begin
-        while (!mon_ar_acc) step();
+        while (!read_taken) step();
         s_axil_arvalid = 1'b0;
       end
     join
@@ -1391,7 +1387,7 @@ module txm_tb;
     logic [1:0] resp;
     int coef[TAPS];
     int target;
-    max_edges = 7500;
+    max_edges = 9000;
     startup();
 
     // re-enabled at once, so the line does not stop
@@ -1463,11 +1459,11 @@ module txm_tb;
   task automatic test_resets();
     logic [31:0] data;
     logic [1:0] resp;
-    max_edges = 3000;
+    max_edges = 4000;
 
     // from time zero with junk on the stream
-    enc_mode = ENC_RANDOM;
-    enc_percent = 50;
+    encoder_mode = ENCODER_RANDOM;
+    encoder_percent = 50;
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     cycles(16);
@@ -1475,7 +1471,7 @@ module txm_tb;
     reg_rst_n = 1'b1;
     axil_read(ADDR_CTRL, data, resp, 1'b1);
     read_all();
-    enc_mode = ENC_ALWAYS;
+    encoder_mode = ENCODER_ALWAYS;
     cycles(300);
     if (running) fail("the line started without ENABLE");
     configure(250, 7);
@@ -1502,7 +1498,7 @@ module txm_tb;
   task automatic test_transfer();
     int coef[TAPS];
     logic [31:0] data;
-    max_edges = 10000;
+    max_edges = 11000;
     startup(250, 7);
 
     // coefficient bus write
@@ -1537,7 +1533,7 @@ module txm_tb;
     int coef[TAPS];
     int base[TAPS];
     logic [31:0] data;
-    max_edges = 5000;
+    max_edges = 6000;
     hard_reset(20);
     random_coefs(base, 250);
     write_set(base, 5);
@@ -1545,7 +1541,7 @@ module txm_tb;
     apply_set_now();
     wait_apply_clear();
     write(ADDR_CTRL, 32'd1);
-    enc_mode = ENC_ALWAYS;
+    encoder_mode = ENCODER_ALWAYS;
     wait_running();
 
     // shift alone
@@ -1630,7 +1626,7 @@ module txm_tb;
     if (!running) fail("the line stopped although ENABLE was set again");
 
     // an underrun, then disabled during the second idle superframe with a full bank waiting
-    enc_mode = ENC_OFF;
+    encoder_mode = ENCODER_OFF;
     waited = 0;
     target = underruns;
     while (underruns == target && waited < 800) begin
@@ -1639,7 +1635,7 @@ module txm_tb;
     end
     if (!idle_frame) fail("bench schedule: no idle superframe");
     after_train(40);
-    enc_mode = ENC_ALWAYS;
+    encoder_mode = ENCODER_ALWAYS;
     read(ADDR_STATUS, data);
     waited = 0;
     while (!(idle_frame && oldest_full() >= 0 && next_train() - now > 12) && waited < 1000) begin
@@ -1670,11 +1666,11 @@ module txm_tb;
     int target;
     logic [11:0] unmapped[7] = '{12'h010, 12'h03C, 12'h0A4, 12'h0FC, 12'h140, 12'h800, 12'hFFC};
     logic [11:0] meet[5] = '{ADDR_SHIFT, ADDR_COEF + 12'd28, ADDR_TRAIN + 12'h02C, ADDR_SEED, ADDR_CTRL};
-    max_edges = 5000;
+    max_edges = 4500;
     hard_reset(20);
     configure(250, 7);
     write(ADDR_CTRL, 32'd1);
-    enc_mode = ENC_ALWAYS;
+    encoder_mode = ENCODER_ALWAYS;
 
     // one gap during the first fill puts the training edges on register clock edges
     while (beats_accepted == 0) step();
@@ -1693,16 +1689,16 @@ module txm_tb;
       s_axil_araddr = meet[i];
       s_axil_arvalid = 1'b1;
       step();
-      while (!mon_aw_acc && !mon_ar_acc) step();
-      if (!(mon_aw_acc && mon_ar_acc)) fail($sformatf("read and write to 0x%03h were not accepted together", meet[i]));
+      while (!write_taken && !read_taken) step();
+      if (!(write_taken && read_taken)) fail($sformatf("read and write to 0x%03h were not accepted together", meet[i]));
       fork
         begin
-          while (!mon_aw_acc) step();
+          while (!write_taken) step();
           s_axil_awvalid = 1'b0;
           s_axil_wvalid = 1'b0;
         end
         begin
-          while (!mon_ar_acc) step();
+          while (!read_taken) step();
           s_axil_arvalid = 1'b0;
         end
       join
@@ -1757,12 +1753,12 @@ module txm_tb;
     s_axil_wdata = 32'h0101_0101;
     s_axil_awvalid = 1'b1;
     s_axil_wvalid = 1'b1;
-    while (!mon_aw_acc) step();
+    while (!write_taken) step();
     s_axil_wdata = 32'h0202_0202;
     cycles(12);
     if (write_queue.size() != 1) fail("a second write was accepted while s_axil_bvalid was high");
     s_axil_bready = 1'b1;
-    while (!mon_aw_acc) step();
+    while (!write_taken) step();
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
     cycles(12);
@@ -1773,13 +1769,13 @@ module txm_tb;
   // rounding ties and saturation at every shift
   task automatic test_rounding();
     int coef[TAPS];
-    max_edges = 6500;
+    max_edges = 7500;
     hard_reset(20);
     for (int w = 0; w < 16; w++) write(ADDR_TRAIN + 12'(4 * w), $urandom);
     write(ADDR_SEED, 32'h0);
     write(ADDR_CTRL, 32'd1);
-    enc_source = SRC_LEVELS;
-    enc_mode = ENC_ALWAYS;
+    encoder_source = SOURCE_LEVELS;
+    encoder_mode = ENCODER_ALWAYS;
     count_rounding = 1'b1;
     wait_running();
     for (int shift = 0; shift < 16; shift++) begin
@@ -1811,9 +1807,7 @@ module txm_tb;
     end
   endtask
 
-  // ================================================================
   // MAIN
-  // ================================================================
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1831,8 +1825,8 @@ module txm_tb;
       sat_high[i] = 0;
       sat_low[i] = 0;
     end
-    gen_quadrant[0] = 0;
-    gen_quadrant[1] = 0;
+    source_quadrant[0] = 0;
+    source_quadrant[1] = 0;
     prbs[0] = '1;
     prbs[1] = '1;
     reset_registers();

@@ -1,0 +1,54 @@
+# CLOCK
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# scan_en selects the scan input of every flop and opens the clock gates.
+set_case_analysis $shifting [get_ports scan_en]
+
+# VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# SYMBOLS AND COEFFICIENTS
+set_input_delay {*}$outside -max 600 [get_ports {sym_* coef_*}]
+set_input_delay {*}$outside -min 0 [get_ports {sym_* coef_*}]
+
+# QUADRANT LOOP
+set_input_delay {*}$outside -max 850 [get_ports qoff_in]
+set_input_delay {*}$outside -min 0 [get_ports qoff_in]
+set_output_delay {*}$outside -max 850 [get_ports qsum_out]
+set_output_delay {*}$outside -min 0 [get_ports qsum_out]
+
+# NEIGHBOUR TILES
+set_input_delay {*}$outside -max 800 [get_ports {north_in south_in}]
+set_input_delay {*}$outside -min 0 [get_ports {north_in south_in}]
+set_output_delay {*}$outside -max 800 [get_ports {north_out south_out}]
+set_output_delay {*}$outside -min 0 [get_ports {north_out south_out}]
+
+# SAMPLES
+set_output_delay {*}$outside -max 700 [get_ports {samp_i samp_q}]
+set_output_delay {*}$outside -min 0 [get_ports {samp_i samp_q}]
+
+# SCAN CHAIN
+# The scan ports get half the period in both modes. In func mode this binds
+# nothing, but it leaves no port without a delay.
+set_input_delay {*}$outside -max [expr {$clock_period / 2}] [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_output_delay {*}$outside -max [expr {$clock_period / 2}] [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]
+
+# RESETS AND TILE POSITION
+set_input_delay {*}$outside -max 500 [get_ports {rst_n cfg_rst_n last_tile}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n cfg_rst_n last_tile}]

@@ -1,0 +1,43 @@
+TILE_DIR := $(BUILD)/txm_tile
+TILE_RTL ?= $(addprefix rtl/,txm_pkg.sv txm_clock_gate.sv txm_tile_prefix_adder.sv txm_tile_csa_tree.sv \
+  txm_tile_round.sv txm_mapper.sv txm_exchange.sv txm_coef_bank.sv txm_shaper.sv txm_tile.sv)
+TILE_SDC := constraints/txm_tile_common.sdc constraints/txm_tile_func.sdc constraints/txm_tile_shift.sdc
+
+TILE_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+TILE_TIMED = /usr/bin/time -f '%e s, %M kB' -o $(TILE_DIR)/logs/$(basename $(notdir $@)).time
+
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-check tile-clean
+
+tile-synth: $(TILE_DIR)/1_synth.v
+tile-floorplan: $(TILE_DIR)/2_2_pdn.odb
+tile-gpl: $(TILE_DIR)/3_1_gpl.odb
+tile-place: $(TILE_DIR)/3_2_place.odb $(TILE_DIR)/reports/3_2_place_func.rpt $(TILE_DIR)/reports/3_2_place_shift.rpt
+
+tile-check: $(TILE_DIR)/3_2_place.odb
+	TILE_DIR=$(TILE_DIR) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/check_floorplan.log scripts/check_floorplan_tile.tcl
+
+tile-clean:
+	rm -rf $(TILE_DIR)
+
+# SYNTHESIS
+$(TILE_DIR)/1_synth.v: $(TILE_RTL) flow/synth.tcl flow/common.tcl
+	@mkdir -p $(TILE_DIR)/logs $(TILE_DIR)/reports
+	DESIGN=txm_tile RTL="$(TILE_RTL)" NETLIST=$@ REPORTS=$(TILE_DIR)/reports LIB_DIR=$(TILE_DIR)/lib TMPDIR=/tmp \
+	  $(TILE_TIMED) yosys -q -l $(TILE_DIR)/logs/1_synth.log -c flow/synth.tcl
+
+# FLOORPLAN AND POWER GRID
+$(TILE_DIR)/2_1_floorplan.odb: $(TILE_DIR)/1_synth.v flow/tile/floorplan.tcl flow/tile/scan.tcl flow/common.tcl $(TILE_SDC)
+	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/2_1_floorplan.log flow/tile/floorplan.tcl
+
+$(TILE_DIR)/2_2_pdn.odb: $(TILE_DIR)/2_1_floorplan.odb flow/tile/pdn.tcl flow/common.tcl
+	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/2_2_pdn.log flow/tile/pdn.tcl
+
+# PLACEMENT
+$(TILE_DIR)/3_1_gpl.odb: $(TILE_DIR)/2_2_pdn.odb flow/tile/gpl.tcl flow/tile/scan.tcl flow/common.tcl $(TILE_SDC)
+	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/3_1_gpl.log flow/tile/gpl.tcl
+
+$(TILE_DIR)/3_2_place.odb: $(TILE_DIR)/3_1_gpl.odb flow/tile/place.tcl flow/common.tcl $(TILE_SDC)
+	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/3_2_place.log flow/tile/place.tcl
+
+$(TILE_DIR)/reports/3_2_place_%.rpt: $(TILE_DIR)/3_2_place.odb flow/tile/report.tcl $(TILE_SDC)
+	TILE_DIR=$(TILE_DIR) STAGE=3_2_place MODE=$* $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/3_2_place_$*.log flow/tile/report.tcl
