@@ -51,3 +51,9 @@ input_ns = [0.0, 0.5]
 name = "reg_rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.8]
+
+[[fault]]
+name = "dac_valid_no_reset"
+patch = "tests/faults/dac_valid_no_reset.patch"
+command = "scripts/fourstate.sh"
+says = "FOURSTATE FAIL"
