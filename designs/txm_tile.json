@@ -28,7 +28,7 @@
   "model": "model/txm_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/txm_tile_func.sdc", "constraints/txm_tile_shift.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/txm_tile_func.sdc"]},
   "goal": {"figure": "bench_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

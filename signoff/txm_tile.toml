@@ -22,47 +22,68 @@ stage = "layout"
 reason = "the scan chain is stitched after placement; scan_out is tied low in the RTL"
 
 # TILE PORT BUDGETS
+# The budgets hold in both modes, since shift mode keeps the func delays.
 [[timing.port]]
 name = "sym_*"
-modes = ["func"]
 input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "coef_*"
-modes = ["func"]
 input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "qoff_in"
-modes = ["func"]
 input_ns = [0.0, 0.85]
 
 [[timing.port]]
 name = "qsum_out"
-modes = ["func"]
 output_ns = [0.0, 0.85]
 
 [[timing.port]]
 name = "north_in"
-modes = ["func"]
 input_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = "south_in"
-modes = ["func"]
 input_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = "north_out"
-modes = ["func"]
 output_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = "south_out"
-modes = ["func"]
 output_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = "samp_*"
-modes = ["func"]
 output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "*_rst_n"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "last_tile"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
