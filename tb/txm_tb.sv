@@ -120,7 +120,6 @@ module txm_tb;
   int apply_set = 0;
   int apply_sure_until = -1;        // APPLY reads 1 for certain up to this edge
   int apply_done_at = 0;            // APPLY must read 0 from this edge
-  bit apply_by_reset = 1'b0;
 
   // COEFFICIENT SETS
   // Set 0 is the reset set, all zero.
@@ -154,7 +153,7 @@ module txm_tb;
   bit   waiting = 1'b0;
   int   read_bank = -1;
   logic [BEAT_BITS-1:0] sram_q = '0;
-  bit   ready_model = 1'b0;                 // s_axis_tready in the cycle after the last edge
+  bit   ready_model = 1'b0;        // s_axis_tready in the cycle after the last edge
   int   release_edge = -1;
   int   release_train = -1;
   bit   release_waited = 1'b0;
@@ -164,9 +163,7 @@ module txm_tb;
   bit   idle_frame = 1'b0;
   int   train_edge = -NEVER;
   int   underruns = 0;
-  int   underrun_edge = -NEVER;
   int   start_count = 0;
-  int   stop_count = 0;
   logic [14:0] prbs[2];
   int   quadrant[2];
 
@@ -198,8 +195,8 @@ module txm_tb;
   int   reg_alt_until = -1;
 
   // FILTER TAP TABLE
-  int   tap_index[SAMPLES][9];
-  int   tap_slot[SAMPLES][9];
+  int   tap_index[SAMPLES][(TAPS + 2) / 3];
+  int   tap_slot[SAMPLES][(TAPS + 2) / 3];
   int   tap_count[SAMPLES];
 
   // ROUNDING COVERAGE
@@ -404,11 +401,10 @@ module txm_tb;
         core_rst_from = e;
         trace("core reset");
         if (apply_state == APPLY_PENDING) begin
-          // an APPLY that is waiting completes across a core reset
+          // waiting APPLY completes
           active_set = apply_set;
           apply_state = APPLY_ISSUED;
           apply_sure_until = -1;
-          apply_by_reset = 1'b1;
         end
         if (apply_state == APPLY_ISSUED) apply_done_at = NEVER;
         core_skip_from = e;
@@ -433,7 +429,8 @@ module txm_tb;
           reg_rst = 1'b1;
           reg_rst_from = e;
           trace("register reset");
-          // cycles framed shortly before the reset may leave with the reset set, later ones with the old set
+          // Cycles framed shortly before the reset may leave with the reset set and later ones
+          // with the old set, so both are allowed until 16 cycles after the release.
           reg_alt_set = active_set;
           reg_alt_until = NEVER;
           for (int f = e - 10; f < e; f++)
@@ -471,7 +468,6 @@ module txm_tb;
     if (running && e - train_edge == SUPERFRAME) begin
       if (!enable) begin
         running = 1'b0;
-        stop_count++;
         trace("line stops");
       end else training = 1'b1;
     end else if (!running && enable && oldest_full() >= 0) begin
@@ -492,7 +488,6 @@ module txm_tb;
       end else begin
         idle_frame = 1'b1;
         underruns = (underruns + 1) % 256;
-        underrun_edge = e;
         trace("training edge, idle superframe");
       end
     end
@@ -586,7 +581,6 @@ module txm_tb;
   bit          last_bvalid = 1'b0;
   bit          last_rvalid = 1'b0;
   logic [31:0] last_rdata = '0;
-  int          accepts_in_reset = 0;
 
   function automatic bit port_blocked(int e);
     return (core_rst && e >= core_rst_from + 4) || (reg_rst && e >= reg_rst_from + 4);
@@ -674,10 +668,7 @@ module txm_tb;
       fail("s_axil_awready and s_axil_wready differ");
     aw = s_axil_awvalid && s_axil_wvalid && s_axil_awready === 1'b1 && s_axil_wready === 1'b1;
     ar = s_axil_arvalid && s_axil_arready === 1'b1;
-    if ((aw || ar) && port_blocked(e)) begin
-      accepts_in_reset++;
-      fail("AXI4-Lite request accepted while a reset is active");
-    end
+    if ((aw || ar) && port_blocked(e)) fail("AXI4-Lite request accepted while a reset is active");
     if (ar) begin
       read_record_t r;
       int index;
@@ -718,13 +709,13 @@ module txm_tb;
         REG_NONE: w.response = WANT_SLVERR;
         REG_SHIFT, REG_COEF: w.response = config_response(e);
         REG_CTRL: if (!w.discard) begin
+          // ENABLE may reach s_axis_tready one cycle after the write, so that cycle is not judged.
           if (enable != w.data[0] && follow_to < e + 1) follow_to = e + 1;
           enable = w.data[0];
           if (w.data[1]) begin
             if (apply_state == APPLY_IDLE) begin
               apply_state = APPLY_PENDING;
               apply_edge = e;
-              apply_by_reset = 1'b0;
               apply_set = new_set(shadow_coef, shadow_shift);
             end else if (apply_state == APPLY_ISSUED && e > apply_sure_until)
               fail("bench schedule: APPLY written while the previous one may be finishing");
@@ -779,19 +770,22 @@ module txm_tb;
     endcase
   endfunction
 
-  // Beats for the rounding run: every sixth beat has uniform outer levels, others alternate
-  // 3 and 1, so that the sums reach both saturation limits and exact halves at every shift.
+  // Beats for the rounding run. Uniform outer levels reach both saturation limits, and runs
+  // of 3 and 1 that sum to 16 over the nonzero taps of the long branch give exact halves
+  // at the largest shifts.
   function automatic logic [BEAT_BITS-1:0] level_beat(int index);
     logic [BEAT_BITS-1:0] beat = '0;
     int pattern = index % 6;
+    int run = (TAPS + 2) / 3 - 1;
+    int threes = (16 - run) / 2;
     for (int p = 0; p < 2; p++)
       for (int j = 0; j < DATA_SYMBOLS; j++) begin
         int level_i, level_q, after;
         case (pattern)
           0: begin level_i = 3; level_q = -3; end
           1: begin level_i = -3; level_q = 3; end
-          2: begin level_i = j % 2 ? 1 : 3; level_q = j % 2 ? -1 : -3; end
-          3: begin level_i = j % 2 ? -1 : -3; level_q = j % 2 ? 1 : 3; end
+          2: begin level_i = j % run < threes ? 3 : 1; level_q = -level_i; end
+          3: begin level_i = j % run < threes ? -3 : -1; level_q = -level_i; end
           default: begin level_i = random_level(); level_q = random_level(); end
         endcase
         beat[248 * p + 4 * j +: 4] = symbol_for(level_i, level_q, source_quadrant[p], after);
@@ -1050,7 +1044,6 @@ module txm_tb;
   endtask
 
   int last_write_accepted = 0;
-  int last_read_accepted = 0;
   int write_delay = -1;             // from offering an idle port a write to the edge that accepts it
 
   // offered right after a register clock edge unless `any_cycle` is set
@@ -1098,7 +1091,6 @@ module txm_tb;
       waited++;
     end while (!read_taken && waited < 2 * AXIL_TIMEOUT);
     s_axil_arvalid = 1'b0;
-    last_read_accepted = now - 1;
     if (!read_taken) begin
       fail($sformatf("read of 0x%03h never accepted", addr));
       data = 'x;
@@ -1295,7 +1287,7 @@ module txm_tb;
     after_train(4);
     t0 = next_train() + SUPERFRAME;              // steady state, one stall per superframe
 
-    // one idle cycle in each bank's write window: first, middle, last, and last followed by first
+    // one gap per write window
     gap_edges.push_back(t0 - 1);
     gap_edges.push_back(t0 + SUPERFRAME + 100);
     gap_edges.push_back(t0 + 2 * SUPERFRAME + 253);
@@ -1305,7 +1297,7 @@ module txm_tb;
     if (underruns != 0) fail("gaps at the tolerance: the model saw an underrun");
     if (gaps_on_stall != 0) fail("bench schedule: a gap fell on a stall cycle");
 
-    // two idle cycles in one write window
+    // two gaps in one window
     gap_edges.push_back(t0 + 5 * SUPERFRAME + 10);
     gap_edges.push_back(t0 + 5 * SUPERFRAME + 20);
     reach(t0 + 6 * SUPERFRAME + 60);
@@ -1332,7 +1324,7 @@ module txm_tb;
     if (underruns == 0) fail("bench schedule: no underrun before the core reset");
     read(ADDR_STATUS, data);
 
-    // a read whose response is held across the reset, and a write offered during it
+    // response held across the reset
     after_train(100);
     s_axil_rready = 1'b0;
     reg_align();
@@ -1350,7 +1342,7 @@ module txm_tb;
     s_axil_rready = 1'b1;
     cycles(8);
 
-    // a read offered in the first cycle after the release
+    // read in the first cycle after
     core_rst_n = 1'b1;
     s_axil_araddr = ADDR_CTRL;
     s_axil_arvalid = 1'b1;
@@ -1368,11 +1360,11 @@ module txm_tb;
     cycles(8);
     read_all();
 
-    // restart with the programmed set
+    // restart with the kept set
     wait_running();
     after_train(200);
 
-    // a second reset on the stall cycle, an access right after it
+    // reset on the stall cycle
     after_train(253);
     core_reset(16);
     axil_read(ADDR_STATUS, data, resp, 1'b1);
@@ -1390,7 +1382,7 @@ module txm_tb;
     max_edges = 9000;
     startup();
 
-    // re-enabled at once, so the line does not stop
+    // enabled again at once
     after_train(60);
     reg_reset(16);
     axil_write(ADDR_CTRL, 32'd1, resp, 4'hF, 1'b1);
@@ -1401,7 +1393,7 @@ module txm_tb;
     apply_set_now();
     after_train(40);
 
-    // left disabled, the line stops at the next training edge and keeps its banks
+    // left disabled until restart
     cycles(21);
     target = next_train();
     reg_reset(16);
@@ -1415,7 +1407,7 @@ module txm_tb;
     wait_running();
     after_train(30);
 
-    // a register reset while an APPLY waits for its training edge
+    // reset with an APPLY waiting
     random_coefs(coef, 300);
     write_set(coef, 9);
     apply_set_now();
@@ -1425,8 +1417,7 @@ module txm_tb;
     read_all();
     after_train(40);
 
-    // a register reset landing on each cycle of the APPLY transfer, from the
-    // training edge that issues the swap to the tiles' rounding stage
+    // reset during the APPLY transfer
     random_coefs(coef, 300);
     write_set(coef, 6);
     apply_set_now();
@@ -1440,7 +1431,7 @@ module txm_tb;
       apply_set_now();
     end
 
-    // a register reset landing on each cycle of a coefficient bus write
+    // reset during a coefficient bus write
     for (int d = 0; d <= 6; d += 2) begin
       after_train(30);
       write(ADDR_COEF + 12'(4 * (d + 3)), 32'(100 + d));
@@ -1461,7 +1452,7 @@ module txm_tb;
     logic [1:0] resp;
     max_edges = 4000;
 
-    // from time zero with junk on the stream
+    // from time zero
     encoder_mode = ENCODER_RANDOM;
     encoder_percent = 50;
     core_rst_n = 1'b0;
@@ -1479,7 +1470,7 @@ module txm_tb;
     wait_running();
     after_train(77);
 
-    // both together in mid-traffic, in the other register clock phase
+    // in mid-traffic, other phase
     if (now % 2 == 0) cycles(1);
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -1513,7 +1504,7 @@ module txm_tb;
       wait_running();
     end
 
-    // APPLY, from its training edge to the tiles
+    // APPLY transfer
     for (int d = 0; d <= 8; d++) begin
       after_start(40);
       random_coefs(coef, 250);
@@ -1552,14 +1543,15 @@ module txm_tb;
     after_train(20);
     wait_apply_clear();
 
-    // doubled coefficients with one more shift give the same samples unless the sets mix
+    // doubled coefficients, one more shift
+    // Both sets give the same samples, so any mixed cycle stands out.
     for (int k = 0; k < TAPS; k++) coef[k] = 2 * base[k];
     write_set(coef, 7);
     apply_set_now();
     after_train(20);
     wait_apply_clear();
 
-    // a second APPLY while the first one waits makes no second swap
+    // second APPLY while pending
     random_coefs(coef, 300);
     write_set(coef, 8);
     apply_set_now();
@@ -1567,7 +1559,7 @@ module txm_tb;
     after_train(APPLY_DONE + 4);
     read(ADDR_CTRL, data);
 
-    // core reset while an APPLY waits for its training edge
+    // core reset before the swap
     random_coefs(coef, 300);
     write_set(coef, 7);
     apply_set_now();
@@ -1577,7 +1569,7 @@ module txm_tb;
     wait_running();
     after_train(30);
 
-    // core reset just after the swap was issued
+    // core reset after the swap
     random_coefs(coef, 300);
     write_set(coef, 6);
     apply_set_now();
@@ -1607,7 +1599,7 @@ module txm_tb;
     max_edges = 5000;
     startup();
 
-    // disabled in mid-superframe, enabled again with a partial bank
+    // disable in mid-superframe
     after_train(100);
     write(ADDR_CTRL, 32'd0);
     after_train(30);
@@ -1617,7 +1609,7 @@ module txm_tb;
     write(ADDR_CTRL, 32'd1);
     wait_running();
 
-    // cleared and set again before the training edge
+    // cleared and set again
     after_train(50);
     write(ADDR_CTRL, 32'd0);
     cycles(30);
@@ -1625,7 +1617,7 @@ module txm_tb;
     after_train(10);
     if (!running) fail("the line stopped although ENABLE was set again");
 
-    // an underrun, then disabled during the second idle superframe with a full bank waiting
+    // underrun, then disable with a full bank
     encoder_mode = ENCODER_OFF;
     waited = 0;
     target = underruns;
@@ -1672,7 +1664,9 @@ module txm_tb;
     write(ADDR_CTRL, 32'd1);
     encoder_mode = ENCODER_ALWAYS;
 
-    // one gap during the first fill puts the training edges on register clock edges
+    // training edges on register clock edges
+    // A TRAIN write can only meet a training edge that is also a register clock edge, so one
+    // gap during the first fill moves the line start by a cycle when needed.
     while (beats_accepted == 0) step();
     if ((now - 1 + SUPERFRAME) % 2 != 0) gap_edges.push_back(now + 20);
     wait_running();
@@ -1706,7 +1700,7 @@ module txm_tb;
       read(meet[i], data);
     end
 
-    // SHIFT and COEF refused while APPLY reads 1, and a second APPLY
+    // writes refused while APPLY reads 1
     after_train(30);
     random_coefs(coef, 250);
     write_set(coef, 6);
@@ -1721,7 +1715,7 @@ module txm_tb;
     after_train(APPLY_DONE + 4);
     read(ADDR_CTRL, data);
 
-    // TRAIN written at the training edge and one register clock before it, and a new seed
+    // TRAIN at and before the training edge
     target = next_train();
     reach(target - write_delay);
     axil_write(ADDR_TRAIN + 12'h004, 32'hA5C3_96F0, resp);
@@ -1734,7 +1728,7 @@ module txm_tb;
     write(ADDR_SEED, 32'h1234_0000);
     after_train(20);
 
-    // unmapped addresses, reserved bits and ignored strobes
+    // unmapped, reserved and strobes
     foreach (unmapped[i]) begin
       axil_read(unmapped[i], data, resp);
       axil_write(unmapped[i], 32'hFFFF_FFFF, resp);
@@ -1746,7 +1740,7 @@ module txm_tb;
     axil_write(ADDR_CTRL, 32'hFFFF_FFFD, resp);
     read_all();
 
-    // one outstanding write: the next waits for the response
+    // one outstanding write
     s_axil_bready = 1'b0;
     reg_align();
     s_axil_awaddr = ADDR_TRAIN;
