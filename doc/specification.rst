@@ -111,8 +111,10 @@ counts as full from the edge that writes its 255th beat.
 
 The writer owns one bank. When the 255th beat of that bank is accepted, the
 writer moves to the other bank at the same edge if that bank is free (neither
-full nor being read). Otherwise the writer waits, and moves at the edge at which
-the other bank becomes free.
+full nor being read) or becomes free at that edge. Otherwise the writer waits,
+and moves at the edge at which the other bank becomes free. A beat accepted at
+that edge is the first beat of the released bank, written one edge after the
+bank's last read.
 
 Reading. The reader owns at most one full bank. At the edge that puts a training
 cycle into the framer (a training edge), the reader takes the full bank if there
@@ -120,11 +122,14 @@ is one and reads its word 0 at the same edge. Word ``b`` is read at the training
 edge plus ``b``, and its symbols are framed one edge later as cycle ``b + 1``.
 The bank becomes free at the edge that reads word 254.
 
-Ready. ``s_axis_tready`` is registered. It is high in a cycle when the core
-datapath is out of reset, ENABLE is set, and the writer owns a bank with room
-for another beat, counting the beat in the input register. When the writer was
-waiting, ``s_axis_tready`` therefore rises in the cycle after the edge that reads
-the last word of the released bank.
+Ready. ``s_axis_tready`` is a register, set at every edge. It is high after an
+edge when the core datapath is out of reset, ENABLE was set before the edge,
+and, counting a beat accepted at that edge, either the writer owns a bank with
+room for another beat or the writer waits and the next edge reads word 254 of
+the other bank. When the writer was waiting, ``s_axis_tready`` therefore rises
+in the cycle that ends with the last read of the released bank. A bank thus has
+257 accepting edges for its 255 beats, from its own release edge to the release
+edge of the other bank, both included.
 
 Line start and stop
 -------------------
@@ -208,10 +213,10 @@ Edge  Level  Register                             Work in the cycle before it
 ====  =====  ===================================  ==================================================
 
 At the ports the bench measures it during a stall of an encoder that is always
-valid. The first cycle with ``s_axis_tready`` high follows the edge that reads
-word 254 of the released bank. The latency is the number of cycles from that
-cycle to the first cycle in which ``dac_data`` holds the samples of that
-superframe's cycle 255.
+valid. The first cycle with ``s_axis_tready`` high ends with the edge that reads
+word 254 of the released bank. The latency is the number of edges from that edge
+to the edge after which ``dac_data`` holds the samples of that superframe's
+cycle 255.
 
 Quadrant accumulator
 --------------------

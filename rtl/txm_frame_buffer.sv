@@ -36,10 +36,14 @@ module txm_frame_buffer
 
   assign accept = s_axis_tvalid & s_axis_tready;
 
+  // A beat taken while the writer waits arrives at the edge that reads the
+  // last word of the other bank, and goes to that bank at address 0.
+  logic early;
+
   always_ff @(posedge clk) begin
     beat <= s_axis_tdata;
-    beat_bank <= write_bank;
-    beat_address <= fill;
+    beat_bank <= early ? !write_bank : write_bank;
+    beat_address <= early ? 8'd0 : fill;
   end
 
   always_ff @(posedge clk) begin
@@ -54,12 +58,16 @@ module txm_frame_buffer
   logic       read_last;
   logic       read_bank;
   logic       other_free;
+  logic       release_next; // the next edge but one frees the other bank
+  logic       waiting;
   logic       fill_done;
   logic       move;
 
+  assign waiting = (fill == FULL_FILL);
   assign other_free = !full[!write_bank] | (read_last & (read_bank != write_bank));
-  assign fill_done = (fill == FULL_FILL) | ((fill == LAST_BEAT) & accept);
+  assign fill_done = waiting | ((fill == LAST_BEAT) & accept);
   assign move = fill_done & other_free;
+  assign early = waiting & accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,11 +77,13 @@ module txm_frame_buffer
     end else begin
       if (move) begin
         write_bank <= !write_bank;
-        fill <= '0;
+        fill <= early ? 8'd1 : 8'd0;
       end else if (accept) begin
         fill <= fill + 8'd1;
       end
-      s_axis_tready <= enable & !(fill_done & !other_free);
+      // Ready rises one cycle ahead of the release, so that a bank gets 257
+      // accepting edges for its 255 beats.
+      s_axis_tready <= enable & !(fill_done & !other_free & !release_next);
     end
   end
 
@@ -99,6 +109,7 @@ module txm_frame_buffer
   assign take_bank = full[!write_bank] ? !write_bank : write_bank;
 
   assign read_last = reading & (count == LAST_BEAT);
+  assign release_next = reading & (count == LAST_BEAT - 8'd1) & (read_bank != write_bank);
   assign read = take | reading;
   assign read_bank_next = take ? take_bank : read_bank;
   assign read_address = train ? 8'd0 : count;

@@ -154,9 +154,10 @@ module txm_tb;
   int   read_bank = -1;
   logic [BEAT_BITS-1:0] sram_q = '0;
   bit   ready_model = 1'b0;        // s_axis_tready in the cycle after the last edge
-  int   release_edge = -1;
-  int   release_train = -1;
-  bit   release_waited = 1'b0;
+  bit   enable_before = 1'b0;      // ENABLE in the cycle before the last edge
+  logic [BEAT_BITS-1:0] beat_order[$];
+  int   beats_read = 0;
+  int   release_moves = 0;         // writer moved at the release edge of the bank it moved to
 
   // LINE
   bit   running = 1'b0;
@@ -298,6 +299,7 @@ module txm_tb;
     input_valid = 1'b0;
     write_bank = 0;
     waiting = 1'b0;
+    beat_order.delete();
     read_bank = -1;
     ready_model = 1'b0;
     running = 1'b0;
@@ -312,6 +314,11 @@ module txm_tb;
     for (int b = 0; b < 2; b++)
       if (full[b] && (pick < 0 || full_order[b] < full_order[pick])) pick = b;
     return pick;
+  endfunction
+
+  // the edge after e reads the last word of the bank the writer waits for
+  function automatic bit release_next(int e);
+    return read_bank == 1 - write_bank && e + 1 - train_edge == BANK_BEATS - 1;
   endfunction
 
   // FRAMER, PILOTS AND MAPPING
@@ -497,13 +504,13 @@ module txm_tb;
     if (read_bank >= 0) begin
       int word = e - train_edge;
       sram_read = bank_mem[read_bank][word];
+      if (beat_order.size() == 0 || beat_order.pop_front() !== sram_read)
+        fail($sformatf("frame buffer model: word %0d of bank %0d is not the oldest beat accepted", word, read_bank));
+      beats_read++;
       if (word == BANK_BEATS - 1) begin
         busy[read_bank] = 1'b0;
         fill[read_bank] = 0;
         released = read_bank;
-        release_edge = e;
-        release_train = train_edge;
-        release_waited = waiting;
         read_bank = -1;
       end
     end
@@ -532,12 +539,14 @@ module txm_tb;
     if (accept) begin
       input_valid = 1'b1;
       input_data = s_axis_tdata;
+      beat_order.push_back(s_axis_tdata);
       input_bank = write_bank;
       input_addr = fill[write_bank];
       fill[write_bank]++;
       if (fill[write_bank] == BANK_BEATS) begin
         int other = 1 - write_bank;
         if (free_before[other] || released == other) begin
+          if (!free_before[other]) release_moves++;
           write_bank = other;
           fill[other] = 0;
         end else waiting = 1'b1;
@@ -709,8 +718,6 @@ module txm_tb;
         REG_NONE: w.response = WANT_SLVERR;
         REG_SHIFT, REG_COEF: w.response = config_response(e);
         REG_CTRL: if (!w.discard) begin
-          // ENABLE may reach s_axis_tready one cycle after the write, so that cycle is not judged.
-          if (enable != w.data[0] && follow_to < e + 1) follow_to = e + 1;
           enable = w.data[0];
           if (w.data[1]) begin
             if (apply_state == APPLY_IDLE) begin
@@ -922,9 +929,9 @@ module txm_tb;
         if (dac_valid === 1'b1) window_valid++;
       end
       if (latency_rise < 0 && start_count > 0 && running && s_axis_tready === 1'b1 && !last_tready && last_tvalid
-          && release_edge == e - 1 && release_waited) begin
-        latency_rise = e - 1;
-        latency_frame = release_train + 255;
+          && s_axis_tvalid && waiting && read_bank >= 0 && e - train_edge == BANK_BEATS - 1) begin
+        latency_rise = e;
+        latency_frame = train_edge + BANK_BEATS;
       end
       if (latency_rise >= 0 && latency < 0 && latency_word_set && e - 1 == latency_rise + 40) begin
         for (int c = latency_rise; c <= latency_rise + 40 && latency < 0; c++)
@@ -962,11 +969,14 @@ module txm_tb;
     model_resets(e);
     if (reg_rst && e == reg_rst_from) discard_outstanding();
     model_core(e);
+    enable_before = enable;
     axil_monitor(e);
     expect_next(e);
 
     // tready for the next cycle
-    ready_model = !core_rst && enable && !waiting;
+    // A waiting writer is ready one cycle early, so that the beat taken at the release edge
+    // goes to word 0 of the released bank.
+    ready_model = !core_rst && enable_before && (!waiting || release_next(e));
 
     // settled APPLY
     if (apply_state == APPLY_ISSUED && e >= apply_done_at) apply_state = APPLY_IDLE;
@@ -1279,33 +1289,59 @@ module txm_tb;
   endtask
 
   // encoder idle cycles at the tolerance and one beyond it
+  // Bank window k runs from edge t0 - 2 + 256 k to t0 + 254 + 256 k, both release edges.
   task automatic test_gaps();
     int t0;
+    int held;
     logic [31:0] data;
-    max_edges = 5000;
+    max_edges = 5500;
     startup();
     after_train(4);
     t0 = next_train() + SUPERFRAME;              // steady state, one stall per superframe
 
-    // one gap per write window
-    gap_edges.push_back(t0 - 1);
-    gap_edges.push_back(t0 + SUPERFRAME + 100);
-    gap_edges.push_back(t0 + 2 * SUPERFRAME + 253);
-    gap_edges.push_back(t0 + 2 * SUPERFRAME + 255);
-    reach(t0 + 4 * SUPERFRAME + 40);
-    read(ADDR_STATUS, data);
-    if (underruns != 0) fail("gaps at the tolerance: the model saw an underrun");
-    if (gaps_on_stall != 0) fail("bench schedule: a gap fell on a stall cycle");
+    // one gap in each of windows 0 to 2, at the first edge, inside and before the stall
+    gap_edges.push_back(t0 - 2);
+    gap_edges.push_back(t0 + 354);
+    gap_edges.push_back(t0 + 764);
 
-    // two gaps in one window
-    gap_edges.push_back(t0 + 5 * SUPERFRAME + 10);
-    gap_edges.push_back(t0 + 5 * SUPERFRAME + 20);
-    reach(t0 + 6 * SUPERFRAME + 60);
+    // two in window 4
+    // The last beat is taken at the edge that frees the other bank, so the bank is full just
+    // in time for the training edge.
+    gap_edges.push_back(t0 + 4 * SUPERFRAME - 2);
+    gap_edges.push_back(t0 + 4 * SUPERFRAME + 126);
+
+    // three in window 7
+    gap_edges.push_back(t0 + 7 * SUPERFRAME + 10);
+    gap_edges.push_back(t0 + 7 * SUPERFRAME + 110);
+    gap_edges.push_back(t0 + 7 * SUPERFRAME + 210);
+
+    // no underrun up to window 6
+    reach(t0 + 4 * SUPERFRAME - 40);
     read(ADDR_STATUS, data);
-    if (underruns != 1) fail($sformatf("two gaps in a window: the model counted %0d underruns, not 1", underruns));
-    reach(t0 + 8 * SUPERFRAME + 40);
+    if (underruns != 0) fail("one gap per window: the model saw an underrun");
+    reach(t0 + 7 * SUPERFRAME - 40);
     read(ADDR_STATUS, data);
-    if (gaps_taken != 6) fail($sformatf("bench schedule: %0d gaps taken", gaps_taken));
+    if (underruns != 0) fail($sformatf("two gaps in a window: the model counted %0d underruns, not 0", underruns));
+    if (data[15:8] !== 8'd0) fail($sformatf("two gaps in a window: STATUS underruns %0d, not 0", data[15:8]));
+
+    // one idle superframe at t0 + 8 * 256
+    reach(t0 + 8 * SUPERFRAME + 60);
+    read(ADDR_STATUS, data);
+    if (underruns != 1) fail($sformatf("three gaps in a window: the model counted %0d underruns, not 1", underruns));
+    if (data[15:8] !== 8'd1) fail($sformatf("three gaps in a window: STATUS underruns %0d, not 1", data[15:8]));
+    held = beats_accepted;
+
+    // nothing dropped
+    reach(t0 + 11 * SUPERFRAME + 40);
+    read(ADDR_STATUS, data);
+    if (data[15:8] !== 8'd1) fail($sformatf("after the idle superframe: STATUS underruns %0d, not 1", data[15:8]));
+    if (gaps_on_stall != 0) fail("bench schedule: a gap fell on a stall cycle");
+    if (gaps_taken != 8) fail($sformatf("bench schedule: %0d gaps taken", gaps_taken));
+    if (release_moves != 1) fail($sformatf("bench schedule: the writer moved %0d times at a release edge, not once", release_moves));
+    if (beats_read + beat_order.size() != beats_accepted)
+      fail($sformatf("%0d beats accepted, %0d framed and %0d buffered", beats_accepted, beats_read, beat_order.size()));
+    if (beats_read < held)
+      fail($sformatf("%0d beats accepted by the idle superframe, only %0d framed", held, beats_read));
   endtask
 
   // core reset alone in mid-traffic
@@ -1365,7 +1401,7 @@ module txm_tb;
     after_train(200);
 
     // reset on the stall cycle
-    after_train(253);
+    after_train(252);
     core_reset(16);
     axil_read(ADDR_STATUS, data, resp, 1'b1);
     read_all();
