@@ -52,6 +52,12 @@ read_slang {*}$slang_args {*}$::env(RTL)
 setattr -unset init
 hierarchy -check -top $design
 
+# KEPT COPIES
+# Registers declared with a keep attribute are copies placed apart on
+# purpose (reset and control fanout), so their flops are kept from merging.
+proc
+setattr -set keep 1 w:* a:keep %i %ci1:+\$dff\[Q\] t:\$dff %i
+
 # GENERIC SYNTHESIS
 synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt -purge

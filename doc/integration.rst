@@ -1,0 +1,53 @@
+Integration notes
+=================
+
+Tyrone-TXM sits between the FEC encoder and the DAC interface and is handed
+over as one hard macro (``txm``) with its timing views. These notes cover what
+the chip must provide around it. Ports, registers and budgets are in
+*Tyrone-TXM interface*.
+
+Clocks
+------
+
+- ``clk`` is the core clock at 1.0 GHz. The chip balances the encoder, this
+  block and the DAC interface to one clock latency, so the block's insertion
+  delay (at most 600 ps from the pin to a core flop) is part of the chip's
+  budget.
+- The block makes its own register clock by dividing ``clk`` by two. The chip
+  drives ``reg_phase`` from the divider of its own AXI4-Lite master: high in the
+  core cycle before each rising edge of the master's register clock. The block
+  then clocks its AXI4-Lite port on the same edges as the master. The divider
+  needs no reset, so ``reg_phase`` must toggle whenever ``clk`` runs.
+- There is no clock-domain crossing at the boundary. Every input and output is
+  timed on ``clk`` or on the register clock, as the interface's Ports table
+  gives.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each must be held for at least
+16 core cycles. They may be applied alone or together. A core reset alone keeps
+the configuration and the coefficients in use. A register reset alone stops the
+line at the next superframe boundary and keeps the buffered beats.
+
+Stream and samples
+------------------
+
+- The encoder may stall the block only through ``s_axis_tready``. Within the
+  stated gap tolerance (one idle cycle per superframe on average, two within a
+  bank's write window) the line never underruns.
+- ``dac_valid`` is high in every cycle of a running line. The DAC interface
+  has no back-pressure.
+
+Scan
+----
+
+Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 100 MHz. Hold
+``scan_mode`` high for the whole test session. It puts the register domain on
+``clk``. ``scan_en`` selects shift and enables every clock gate.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views into ``build/handoff/``: GDS, LEF, the netlist,
+SPEF per corner, Liberty per corner, the SDC of each mode and the Vt table.
