@@ -2,9 +2,16 @@ BUILD ?= build
 THREADS ?= 6
 export THREADS
 
-.PHONY: all ci
-all: tile-place
-ci: tile-gpl
+.PHONY: all ci fourstate
+all: tile-place top-place
+
+# Every landing: bench, coverage and mutants at both levels, the four-state
+# run, the tile through global placement and the early constraint checks.
+ci:
+	BUILD=$(BUILD) scripts/ci.sh
+
+fourstate:
+	BUILD=$(BUILD) scripts/fourstate.sh
 
 .DELETE_ON_ERROR:
 

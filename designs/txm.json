@@ -82,8 +82,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/txm_func.sdc",
-      "constraints/txm_shift.sdc"
+      "constraints/txm_func.sdc"
     ]
   },
   "goal": {

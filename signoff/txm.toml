@@ -52,6 +52,30 @@ name = "reg_rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.8]
 
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Shift mode keeps the func budgets of the other ports.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[fault]]
 name = "dac_valid_no_reset"
 patch = "tests/faults/dac_valid_no_reset.patch"

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build="${BUILD:-build}"
+jobs="${JOBS:-12}"
+passed=0
+failed=0
+mkdir -p "$build/ci"
+
+step() {
+    local name="$1"
+    shift
+    local start=$SECONDS
+    if "$@" > "$build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $build/ci/$name.log:"
+        tail -25 "$build/ci/$name.log"
+    fi
+}
+
+# FUNCTION
+step tile-function signoff run signoff/txm_tile.toml --only lock,design,bench,coverage,mutants \
+    -j "$jobs" --out "$build/signoff/ci-txm_tile"
+step top-function signoff run signoff/txm.toml --only lock,design,bench,coverage,mutants \
+    -j "$jobs" --out "$build/signoff/ci-txm"
+step fourstate env BUILD="$build" scripts/fourstate.sh
+
+# TILE FLOW THROUGH GLOBAL PLACEMENT
+step tile-gpl make BUILD="$build" tile-gpl
+step tile-floorplan-check env TILE_DIR="$build/txm_tile" ODB="$build/txm_tile/3_1_gpl.odb" \
+    openroad -no_init -no_splash -exit scripts/check_floorplan_tile.tcl
+step tile-early signoff run signoff/txm_tile.toml --early "$build/txm_tile/3_1_gpl.odb" -j "$jobs"
+
+# TOP CONSTRAINTS
+step top-synth make BUILD="$build" top-synth
+step top-early signoff run signoff/txm.toml --early "$build/txm/1_synth.v" -j "$jobs"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
