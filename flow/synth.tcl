@@ -55,7 +55,7 @@ hierarchy -check -top $design
 # KEPT COPIES
 # Registers declared with a keep attribute are copies placed apart on
 # purpose (reset and control fanout), so their flops are kept from merging.
-proc
+yosys proc
 setattr -set keep 1 w:* a:keep %i %ci1:+\$dff\[Q\] t:\$dff %i
 
 # GENERIC SYNTHESIS
