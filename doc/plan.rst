@@ -1,0 +1,129 @@
+Tyrone-TXM physical plan
+========================
+
+Tyrone-TXM is built as sixteen copies of one hardened tile (``txm_tile``) in two
+columns, with the frame buffer, framers, accumulators, register file and output
+registers of the top (``txm``) around them. This note gives the floorplan, the
+clocking, the power grid and the budgets between the levels, with the sizes
+derived from the first synthesis. Behaviour and ports are in *Tyrone-TXM
+specification* and *Tyrone-TXM interface*.
+
+Tile
+----
+
+The tile holds the synthesized cells, with scan flops, at 58% of its core. Taps,
+port buffers and repair add about two points by the end of placement.
+
+================================  =====================================
+Item                              Value
+================================  =====================================
+Cells at synthesis (19 taps)      24,891, of which 2,033 flops
+Cell area at synthesis            3,120 um2, 3,254 um2 with scan flops
+Die                               83.52 x 69.12 um
+Core margin                       0.54 um on every side
+Rows                              2 x 126 rows of 0.27 um
+Routing layers                    M1 to M5, signals and supply
+================================  =====================================
+
+The width is a multiple of 0.96 um, so that a tile origin on that grid puts the
+tile's M5 straps under the top's M8 straps at the same points in every copy.
+
+Pins by edge:
+
+- West (M4): ``clk``, resets, ``sym_*`` by lane from south to north,
+  ``qsum_out``, ``qoff_in``, ``coef_*``, ``last_tile``, ``scan_in`` and
+  ``scan_en``.
+- East (M4): ``samp_i`` and ``samp_q`` in sample order from south to north,
+  ``scan_out``.
+- North and south (M5): ``north_in``, ``north_out``, ``south_in`` and
+  ``south_out``. Bit ``b`` of ``north_out`` lies at the same x as bit ``b`` of
+  ``south_in``, and ``north_in`` likewise over ``south_out``, so stacked tiles
+  join by straight wires across the channel.
+
+Power grid. M1 and M2 rails follow the rows and join M5 straps of 0.12 um at a
+pitch of 5.76 um (VDD centred 1.452 um from the tile origin, VSS one width and
+spacing later). The M5 straps are the tile's supply pins. 5.76 um is a multiple
+of the M5, M7 and M9 track pitches, so every M8 strap of the top lands on a tile
+strap of its net at every 5.76 um. The tile's own IR run is fed only at those
+landing points.
+
+Top
+---
+
+From west to east the top has these strips.
+
+=====================  ====================================================
+Strip                  Contents
+=====================  ====================================================
+SRAMs                  four ``fakeram7_256x256`` (33.25 x 84 um), mirrored so
+                       that their pins face east, two below and two above a
+                       gap at mid-height
+Logic strip            input register, buffer control, framers beside their
+                       SRAMs, register file, divider, X accumulator
+X column               tiles X0 (south) to X7
+Column channel         Y accumulator at mid-height
+Y column               tiles Y0 (south) to Y7
+Output strip           output registers by row
+=====================  ====================================================
+
+The clock, the resets, ``reg_phase`` and the AXI4-Lite port enter on the west
+edge in the gap between the SRAM pairs. The stream pins are on M6 over the
+SRAMs. Each row's 384 sample pins leave on the east edge at that row's height.
+The outline follows from the tile: eight tiles at a pitch of 74.88 um (13
+landing pitches) give a height of 600.96 um, and the strips give a width of
+242.88 um, 2.47 times narrower than tall.
+
+Signals route on M1 to M7. Over the tiles the top routes east-west on M6 and
+north-south on M7, and its repeaters sit in the channels and strips, since
+nothing of the top can be placed inside a tile. The west column's samples cross
+the east column on M6 and M7.
+
+Power grid. M8 straps at 5.76 um and M9 straps at 11.52 um cover the die, with
+via stacks to the top's own rails, to the tiles' M5 straps and to M5 straps over
+each SRAM that join its M4 pins. The M9 straps are the block's supply pins.
+
+Budgets between the levels
+--------------------------
+
+Every tile port is registered inside the tile, next to its pin. The tile's port
+budgets leave most of the cycle to the top, where the long wires are.
+
+=====================================  =========  ==================================
+Tile ports                             Outside    Path at the top
+=====================================  =========  ==================================
+``sym_*``, ``coef_*``                  600 ps     framer or bus register to tile
+``qsum_out`` and ``qoff_in``           850 ps     accumulator loop, both ways
+``north_out`` to ``south_in``          800 ps     neighbour, or the wraps
+``samp_i``, ``samp_q``                 700 ps     tile to the output strip
+resets, ``last_tile``                  500 ps     reset copies beside each tile
+=====================================  =========  ==================================
+
+- Quadrant loop. Of the 970 ps left after uncertainty, the tile takes about
+  150 ps at each end (clock to output and port buffer, input buffer and setup).
+  About 670 ps remain for the top's prefix logic and the wire to the farthest
+  tile and back, about 540 um for tile 7.
+- North-going wrap. Tile 0's mapped register to tile 7's window register is
+  about 540 um of wire on M7 along the column, with repeaters in the channels.
+  It has the same 800 ps at each end as a neighbour link.
+- South-going wrap. The wrap register at mid-column splits it into two hops
+  of about 270 um.
+
+Clocking
+--------
+
+The clock enters on the west edge at mid-height. The top's tree balances the
+sixteen tile clock pins, allowing for the tile's own insertion, with the SRAM
+clock pins and the top's flops, so that every core register lies within 100 ps
+of the others. We plan about 150 ps inside the tile and 300 to 350 ps in the
+top, against the limit of 600 ps to any core flop. The divider and the scan
+clock mux hang on an early tap, so that the register-clock tree lands its flops
+at the core flops' arrival, within the 700 ps limit. The registers on port paths
+(stream input, ``s_axis_tready``, ``reg_phase``, output strip, ``dac_valid``)
+are fed from one balanced branch with a target of 25 ps around their mean.
+
+IR drop
+-------
+
+The 3% static limit per rail is split as 1% inside the tile and 2% in the top,
+with each SRAM taken at 5 mW. The tile's share includes the drop along its M5
+straps between the top's landings.

@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS, func mode, with ideal
+clocks before the tree. Hold, overflow and DRC are given once a run reaches the
+stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - T1
+     - tile, 25 taps
+     - 6510804
+     - placement
+     - -12.4
+     - -379.3
+     - not run
+     - not routed
+     - not run
+     - 3,724 (synthesis)
+     - Tile 01, Tile 02
+   * - T2
+     - tile, 19 taps
+     - 4b16613
+     - placement
+     - +2.2
+     - 0
+     - not run
+     - not routed
+     - not run
+     - 3,372
+     - Tile 02
+   * - P1
+     - top with tile views
+     - f3f5386
+     - placement
+     - -506.6
+     - -226,000
+     - +21.0
+     - not routed
+     - not run
+     - see Top 01
+     - Top 01

@@ -1,0 +1,69 @@
+# Tyrone-TXM
+
+Tyrone-TXM is the dual-polarization 16QAM symbol mapper and pulse shaper of a
+400G coherent DSP transmitter. It takes 62 four-bit symbols per polarization per
+cycle from the FEC encoder over AXI4-Stream, buffers them by 256-cycle
+superframe in four SRAMs, inserts training symbols and pilots, maps them to
+differentially encoded 16QAM, and shapes them with a 19-tap polyphase
+root-raised-cosine filter at 3/2 samples per symbol. It sends 96 I and 96 Q
+samples per polarization per cycle (3,072 bits) to the DAC interface, on ASAP7
+at 1.0 GHz. Sixteen copies of one hardened tile (`txm_tile`) sit in two
+columns of the top (`txm`).
+
+<img src="runs/img/top-place.png" alt="placed top" height="300"> <img src="runs/img/tile-place-19.png" alt="placed tile" height="150">
+
+## Status
+
+Figures are from commit STATUS_COMMIT unless a row says otherwise. The design is
+**not signed off**: it is placed at both levels, and no clock tree, routing,
+GDS or full `signoff run` exists yet.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Samples per quadrature per polarization per cycle | 96 | 96 | bench `test=workload` |
+| Latency, frame-buffer read to output | 11 cycles at most | 10 | bench `test=workload` |
+| Bench, coverage, mutants (tile) | pass, 90%, 85%/70% | pass | `make ci` |
+| Bench, coverage, mutants (top) | pass, 90%, 85%/70% | pass | `make ci` |
+| Tile cells | about 22,000 (25 taps planned) | 24,833 at 19 taps | Tile 01 |
+| Tile placed WNS, SS, func | -50 ps or better at placement | +2.2 ps | Tile 02 |
+| Top placed WNS, SS, func | -50 ps or better at placement | TOP_WNS | TOP_RUN |
+| Flat quadrant loop and wraps | met | TOP_FLAT | TOP_RUN |
+| Core clock | 1.0 GHz | placement only | |
+| Vt mix, TT leakage, IR drop, DRC, LVS | see specification | not run | |
+
+Closed: the specification and interface, the review table, the reference model,
+the RTL at full size, both benches with coverage and mutants, the four-state
+check, the flows of both levels through placement, and the early constraint
+checks. Open: clock trees, routing, GDS, the full sign-off in both modes, flat
+timing after routing, Vt recovery, the scan shift simulation and the hand-off
+views. What stands open in sign-off is listed in `signoff/pending`.
+
+## Documents
+
+- `doc/specification.rst`: behaviour, pipeline, resets and sizes
+- `doc/interface.rst`: ports, registers and the cases where requests meet
+- `doc/plan.rst`: floorplan, clocking, power grid and budgets
+- `doc/integration.rst`: what the chip provides around the block
+- `doc/design_review.rst`: review findings and what covers each
+- `runs/runs.rst`: the runs and their records
+
+## Tools
+
+The flow uses Yosys (with read_slang), OpenROAD and OpenSTA, Verilator, Icarus
+Verilog, KLayout and Python 3 with NumPy, and the ASAP7 platform of
+OpenROAD-flow-scripts where it is installed (`$FLOW_HOME/platforms/asap7`).
+Sign-off is the installed `signoff` command. Only its SIGNOFF PASS counts as
+signed off.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: benches, coverage and mutants at both levels, the four-state run, the tile through global placement with the floorplan check, and the early constraint checks of both levels |
+| `make tile-place` | tile from RTL to placement (`build/txm_tile`) |
+| `make top-place top-flat` | top to placement and the flat timing run (`build/txm`) |
+| `make tile-check top-check` | floorplan and scan targets on the placed databases |
+| `make fourstate` | four-state run of the top's control outputs after each reset |
+| `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases` |
+
+`build/` holds every result and is not committed.
