@@ -1,0 +1,100 @@
+Verification
+============
+
+Tyrone-TXM is verified against a bit-exact Python model of the specification
+(model/) and by two self-checking benches, each written from the specification
+apart from the RTL. ``make ci`` runs both benches through ``signoff`` with line
+and branch coverage and mutants, and the four-state check.
+
+Reference model
+---------------
+
+The model covers the framer (training cycle, pilots from the PRBS-15, data
+slots, zero symbols while stopped, idle superframes), the quadrant state and
+the mapping, the polyphase shaper with rounding half to even and saturation,
+and the swap timing of coefficient sets. It also has a register-level model of
+one tile, used for the tile vectors. Every run of ``model/gen_cases.py`` wires
+eight tile models as in the top and checks them against the line model over 300
+frames of each polarization, checks the shaper against a direct convolution,
+and checks that every tie, odd multiple and rail reachable at each shift was
+met in the rounding vectors.
+
+Top bench
+---------
+
+The top bench has its own cycle-accurate model of the specification. Every run
+compares ``dac_valid``, ``s_axis_tready`` and all 384 samples of ``dac_data``
+with it in every cycle outside the reset windows below, and checks every
+AXI4-Lite response. The workload run also compares every valid cycle with the
+reference model's vectors, bit for bit.
+
+==============  ==========================================================================
+Run             What it covers
+==============  ==========================================================================
+``workload``    configuration, APPLY, ENABLE, an always-valid encoder, the two figures
+``gaps``        one gap per write window, two in one window (no underrun), three in one
+                window (one idle superframe, underruns 1, no beat lost)
+``core_reset``  core reset alone in mid-traffic and at the stall, access right after it
+``reg_reset``   register reset alone, with the line running, stopped, during an APPLY and
+                during a bus write
+``resets``      both resets together from time zero and in mid-traffic
+``transfer``    a core reset on each cycle of a bus write and of an APPLY in flight
+``apply``       shift only, doubled coefficients with shift plus one, APPLY while pending
+``enable``      first and last valid cycles after enable, disable and underrun
+``axil``        requests that meet on one address, SLVERR cases, TRAIN at the training edge
+``rounding``    ties both ways at shifts 1 to 14, saturation at both rails at shifts 0 to 6
+==============  ==========================================================================
+
+The bench holds these tolerances where the specification leaves a window:
+``dac_data`` is not judged from the start of a core reset to 17 cycles after it
+ends (it must read zero in between), an output cycle may use the old or the
+reset coefficient set from 10 cycles before a register reset to 16 after it,
+but never a mix, and a STATUS read may return the value of any of the five
+cycles before its accepting edge.
+
+Tile bench
+----------
+
+The tile bench drives the tile from the model's vectors: random symbols and
+flags, quadrant offsets, neighbour symbols, coefficients and shifts, core and
+configuration resets, and directed windows for rounding. It checks
+``qsum_out``, ``north_out``, ``south_out``, ``samp_i`` and ``samp_q`` in every
+cycle after reset, with ``last_tile`` low and high.
+
+Mutants
+-------
+
+``signoff`` draws 50 mutants per level. Both levels pass their bars. The
+survivors of the runs so far, and why no test reaches them:
+
+- Top, ``u_coef_bus.coef_we`` stuck at 1 in one tile's shadow write: the top
+  never changes the bus data without a write, so the tile sees the same value
+  again. The tile bench, which drives the bus freely, catches the same change.
+- Top, ``u_regfile.write_ok`` stuck at 1 in a COEF clock-gate enable: the
+  register's own data select still checks the write, so only the gate opens.
+- Tile, ``shift_rst_n`` stuck at 1: after a configuration reset the
+  coefficients are zero, so every sample is zero whatever the active shift,
+  and the next swap loads the reset shadow shift. The reset is kept so that
+  the shift is never unknown in simulation.
+
+Four-state check
+----------------
+
+``scripts/fourstate.sh`` runs the top RTL in Icarus from an all-unknown start
+and checks that ``s_axis_tready``, ``dac_valid``, the AXI4-Lite valids and
+readies and ``scan_out`` are known from the first cycle after each reset: both
+together, the core reset alone and the register reset alone, each at 16 cycles.
+Response codes and data are payload and are left out. The tiles are replaced by
+a module whose outputs are all unknown, which shows that no control output
+depends on tile data. It fails on the planted fault that removes ``dac_valid``'s
+reset (``tests/faults``).
+
+Not verified
+------------
+
+- The UNDERRUNS count wrapping at 256, writes to STATUS, and requests on the very
+  edge at which a reset is first sampled.
+- Other values of ``TAPS`` than 19.
+- Scan: no shift simulation through the chains yet.
+- Gate-level simulation, equivalence and the final netlist, which need the
+  routed design.

@@ -45,6 +45,7 @@ views. What stands open in sign-off is listed in `signoff/pending`.
 - `doc/plan.rst`: floorplan, clocking, power grid and budgets
 - `doc/integration.rst`: what the chip provides around the block
 - `doc/design_review.rst`: review findings and what covers each
+- `doc/verification.rst`: model, benches, mutants and what is not verified
 - `runs/runs.rst`: the runs and their records
 
 ## Tools
