@@ -290,10 +290,14 @@ register and pipelined inside the block.
 Reset           Clock              Clears                                                        Minimum length
 ==============  =================  ============================================================  ===================
 ``core_rst_n``  ``clk``            buffer control, framers, PRBS, quadrant state, tile            16 core cycles
-                                   pipelines, output registers, STATUS
+                                   pipelines, ``dac_valid``, STATUS
 ``reg_rst_n``   ``reg_clk``        register file; through ``cfg_rst_n`` every tile's shadow      16 core cycles
                                    and active coefficients and shift, and the swap flags
 ==============  =================  ============================================================  ===================
+
+``dac_data`` has no reset of its own. It follows the tiles' sample registers,
+so it reads zero from the fourth core edge after the edge that samples the
+reset.
 
 The minimum lengths cover the port register, the reset pipelines (three core
 edges to the tiles) and, for ``reg_rst_n``, a rising edge of ``reg_clk`` in any

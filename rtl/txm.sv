@@ -65,22 +65,34 @@ module txm
   );
 
   // RESETS
-  logic core_reset_n;
-  logic reg_reset_n;
-  logic cfg_reset_n;
-  logic core_sampled_n;
-  logic reset_busy;
+  logic [2*TILES-1:0] tile_reset_n;
+  logic [1:0]         framer_reset_n;
+  logic [1:0]         quadrant_reset_n;
+  logic               buffer_reset_n;
+  logic               output_reset_n;
+  logic               reg_reset_n;
+  logic [2*TILES-1:0] tile_cfg_reset_n;
+  logic [1:0]         framer_cfg_reset_n;
+  logic               bus_cfg_reset_n;
+  logic               core_sampled_n;
+  logic               reset_busy;
 
   txm_reset u_reset (
-    .clk            (clk),
-    .reg_clk        (reg_clk),
-    .core_rst_n     (core_rst_n),
-    .reg_rst_n      (reg_rst_n),
-    .core_reset_n   (core_reset_n),
-    .reg_reset_n    (reg_reset_n),
-    .cfg_reset_n    (cfg_reset_n),
-    .core_sampled_n (core_sampled_n),
-    .reset_busy     (reset_busy)
+    .clk                (clk),
+    .reg_clk            (reg_clk),
+    .core_rst_n         (core_rst_n),
+    .reg_rst_n          (reg_rst_n),
+    .tile_reset_n       (tile_reset_n),
+    .framer_reset_n     (framer_reset_n),
+    .quadrant_reset_n   (quadrant_reset_n),
+    .buffer_reset_n     (buffer_reset_n),
+    .output_reset_n     (output_reset_n),
+    .reg_reset_n        (reg_reset_n),
+    .tile_cfg_reset_n   (tile_cfg_reset_n),
+    .framer_cfg_reset_n (framer_cfg_reset_n),
+    .bus_cfg_reset_n    (bus_cfg_reset_n),
+    .core_sampled_n     (core_sampled_n),
+    .reset_busy         (reset_busy)
   );
 
   // REGISTER FILE
@@ -143,7 +155,7 @@ module txm
 
   txm_frame_buffer u_buffer (
     .clk           (clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (buffer_reset_n),
     .enable        (enable),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
@@ -164,8 +176,8 @@ module txm
   logic [SLOTS-1:0]   sym_fixed_y;
   logic [SLOTS-1:0]   sym_zero_x;
   logic [SLOTS-1:0]   sym_zero_y;
-  logic               sym_swap_x;
-  logic               sym_swap_y;
+  logic [TILES-1:0]   sym_swap_x;
+  logic [TILES-1:0]   sym_swap_y;
   logic               sym_valid_x;
   /* verilator lint_off UNUSEDSIGNAL */
   logic               sym_valid_y;  // same as sym_valid_x
@@ -173,8 +185,8 @@ module txm
 
   txm_framer u_framer_x (
     .clk           (clk),
-    .rst_n         (core_reset_n),
-    .cfg_rst_n     (cfg_reset_n),
+    .rst_n         (framer_reset_n[0]),
+    .cfg_rst_n     (framer_cfg_reset_n[0]),
     .frame_run     (frame_run),
     .frame_train   (frame_train),
     .frame_data    (frame_data),
@@ -191,8 +203,8 @@ module txm
 
   txm_framer u_framer_y (
     .clk           (clk),
-    .rst_n         (core_reset_n),
-    .cfg_rst_n     (cfg_reset_n),
+    .rst_n         (framer_reset_n[1]),
+    .cfg_rst_n     (framer_cfg_reset_n[1]),
     .frame_run     (frame_run),
     .frame_train   (frame_train),
     .frame_data    (frame_data),
@@ -214,7 +226,7 @@ module txm
 
   txm_coef_bus u_coef_bus (
     .clk                (clk),
-    .cfg_rst_n          (cfg_reset_n),
+    .cfg_rst_n          (bus_cfg_reset_n),
     .coef_write         (coef_write),
     .coef_write_address (coef_write_address),
     .coef_write_data    (coef_write_data),
@@ -222,7 +234,7 @@ module txm
     .coef_data          (coef_data),
     .coef_we            (coef_we),
     .apply_pending      (apply_pending),
-    .sym_swap           (sym_swap_x),
+    .sym_swap           (sym_swap_x[0]),
     .apply_done         (apply_done)
   );
 
@@ -234,14 +246,14 @@ module txm
 
   txm_quadrant_acc u_qacc_x (
     .clk   (clk),
-    .rst_n (core_reset_n),
+    .rst_n (quadrant_reset_n[0]),
     .qsum  (qsum_x),
     .qoff  (qoff_x)
   );
 
   txm_quadrant_acc u_qacc_y (
     .clk   (clk),
-    .rst_n (core_reset_n),
+    .rst_n (quadrant_reset_n[1]),
     .qsum  (qsum_y),
     .qoff  (qoff_y)
   );
@@ -287,12 +299,12 @@ module txm
   for (genvar k = 0; k < TILES; k++) begin : gen_x
     txm_tile u_tile (
       .clk       (clk),
-      .rst_n     (core_reset_n),
-      .cfg_rst_n (cfg_reset_n),
+      .rst_n     (tile_reset_n[k]),
+      .cfg_rst_n (tile_cfg_reset_n[k]),
       .sym_data  (sym_data_x[4*LANES*k+:4*LANES]),
       .sym_fixed (sym_fixed_x[LANES*k+:LANES]),
       .sym_zero  (sym_zero_x[LANES*k+:LANES]),
-      .sym_swap  (sym_swap_x),
+      .sym_swap  (sym_swap_x[k]),
       .qsum_out  (qsum_x[2*k+:2]),
       .qoff_in   (qoff_x[2*k+:2]),
       .coef_addr (coef_addr),
@@ -314,12 +326,12 @@ module txm
   for (genvar k = 0; k < TILES; k++) begin : gen_y
     txm_tile u_tile (
       .clk       (clk),
-      .rst_n     (core_reset_n),
-      .cfg_rst_n (cfg_reset_n),
+      .rst_n     (tile_reset_n[TILES+k]),
+      .cfg_rst_n (tile_cfg_reset_n[TILES+k]),
       .sym_data  (sym_data_y[4*LANES*k+:4*LANES]),
       .sym_fixed (sym_fixed_y[LANES*k+:LANES]),
       .sym_zero  (sym_zero_y[LANES*k+:LANES]),
-      .sym_swap  (sym_swap_y),
+      .sym_swap  (sym_swap_y[k]),
       .qsum_out  (qsum_y[2*k+:2]),
       .qoff_in   (qoff_y[2*k+:2]),
       .coef_addr (coef_addr),
@@ -341,7 +353,7 @@ module txm
   // OUTPUT REGISTERS
   txm_output_strip u_output (
     .clk         (clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (output_reset_n),
     .samples     (samples),
     .frame_valid (sym_valid_x),
     .dac_data    (dac_data),

@@ -17,7 +17,7 @@ module txm_framer
   output logic [4*SLOTS-1:0]          sym_data,
   output logic [SLOTS-1:0]            sym_fixed,
   output logic [SLOTS-1:0]            sym_zero,
-  output logic                        sym_swap,
+  output logic [TILES-1:0]            sym_swap,       // one copy per tile
   output logic                        sym_valid
 );
 
@@ -52,52 +52,87 @@ module txm_framer
   end
 
   // FRAMER REGISTER
-  logic data_fixed;
-  logic data_zero_q;
-
   always_ff @(posedge clk) begin
     sym_data <= slot_data;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      data_fixed <= 1'b0;
-      data_zero_q <= 1'b1;
+    if (!rst_n)
       sym_valid <= 1'b0;
-    end else begin
-      data_fixed <= frame_train;
-      data_zero_q <= data_zero;
+    else
       sym_valid <= frame_run;
+  end
+
+  // FLAG REGISTERS
+  // Every tile takes its flags from registers of its own, kept through synthesis,
+  // because a merged flop would drive the tiles of both columns.
+  logic issue;
+
+  for (genvar tile = 0; tile < TILES; tile++) begin : gen_tile
+    (* keep *) logic fixed;   // data lanes
+    (* keep *) logic zero;    // data lanes
+    (* keep *) logic swap;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fixed <= 1'b0;
+        zero <= 1'b1;
+      end else begin
+        fixed <= frame_train;
+        zero <= data_zero;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!cfg_rst_n)
+        swap <= 1'b0;
+      else
+        swap <= issue;
+    end
+
+    assign sym_swap[tile] = swap;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+      localparam int SLOT = LANES * tile + lane;
+
+      if (SLOT != 0 && SLOT != HALF) begin : gen_data
+        assign sym_fixed[SLOT] = fixed;
+        assign sym_zero[SLOT] = zero;
+      end
     end
   end
 
   // Pilot slots are fixed whenever the line runs, and zero wins while it is stopped.
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_flags
-    if (slot == 0 || slot == HALF) begin : gen_pilot
-      assign sym_fixed[slot] = 1'b1;
-      assign sym_zero[slot] = !sym_valid;
-    end else begin : gen_data
-      assign sym_fixed[slot] = data_fixed;
-      assign sym_zero[slot] = data_zero_q;
+  (* keep *) logic pilot_zero_first;
+  (* keep *) logic pilot_zero_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pilot_zero_first <= 1'b1;
+      pilot_zero_second <= 1'b1;
+    end else begin
+      pilot_zero_first <= !frame_run;
+      pilot_zero_second <= !frame_run;
     end
   end
+
+  assign sym_fixed[0] = 1'b1;
+  assign sym_fixed[HALF] = 1'b1;
+  assign sym_zero[0] = pilot_zero_first;
+  assign sym_zero[HALF] = pilot_zero_second;
 
   // SWAP ISSUE
   // The swap goes out with a training cycle, or with any cycle while the line is
   // stopped. These flags are configuration state, so a core reset never drops a swap.
   logic issued;
-  logic issue;
 
   assign issue = apply_pending & !issued & (frame_train | !frame_run);
 
   always_ff @(posedge clk) begin
-    if (!cfg_rst_n) begin
+    if (!cfg_rst_n)
       issued <= 1'b0;
-      sym_swap <= 1'b0;
-    end else begin
+    else
       issued <= apply_pending & (issued | issue);
-      sym_swap <= issue;
-    end
   end
 
 endmodule

@@ -19,12 +19,16 @@ module txm_output_strip
     if (!rst_n) begin
       valid_line <= '0;
       dac_valid <= 1'b0;
-      dac_data <= '0;
     end else begin
       valid_line <= {valid_line[TILE_EDGES-2:0], frame_valid};
       dac_valid <= valid_line[TILE_EDGES-1];
-      dac_data <= samples;
     end
+  end
+
+  // The samples need no reset of their own, because the tiles clear their sample
+  // registers with the datapath reset and dac_data follows one edge later.
+  always_ff @(posedge clk) begin
+    dac_data <= samples;
   end
 
 endmodule

@@ -60,14 +60,35 @@ module txm_regfile
   // taken at the following edge.
   logic write_ready;
   logic read_ready;
+  logic write_start;
+  logic read_start;
 
   assign s_axil_awready = write_ready;
   assign s_axil_wready = write_ready;
   assign s_axil_arready = read_ready;
+  assign write_start = s_axil_awvalid & s_axil_wvalid & !write_ready & !s_axil_bvalid & !reset_busy;
+  assign read_start = s_axil_arvalid & !read_ready & !s_axil_rvalid & !reset_busy;
 
   always_ff @(posedge reg_clk) begin
-    write_ready <= s_axil_awvalid & s_axil_wvalid & !write_ready & !s_axil_bvalid & !reset_busy;
-    read_ready <= s_axil_arvalid & !read_ready & !s_axil_rvalid & !reset_busy;
+    write_ready <= write_start;
+    read_ready <= read_start;
+  end
+
+  // REQUEST REGISTERS
+  // The address and data are taken at the edge that raises the ready. The master
+  // holds them until the accepting edge, so the decode below sees exactly the
+  // values at that edge without a path from the ports.
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+  logic [11:0] read_address;
+
+  always_ff @(posedge reg_clk) begin
+    if (write_start) begin
+      write_address <= s_axil_awaddr;
+      write_data <= s_axil_wdata;
+    end
+    if (read_start)
+      read_address <= s_axil_araddr;
   end
 
   // WRITE DECODE
@@ -84,9 +105,9 @@ module txm_regfile
   logic       write_known;
   logic       write_ok;
 
-  assign write_word = s_axil_awaddr[11:2];
+  assign write_word = write_address[11:2];
   assign write_tap = 5'(write_word - COEF_WORD);
-  assign write_aligned = s_axil_awaddr[1:0] == 2'b00;
+  assign write_aligned = write_address[1:0] == 2'b00;
   assign write_ctrl = write_aligned & (write_word == CTRL_WORD);
   assign write_shift = write_aligned & (write_word == SHIFT_WORD);
   assign write_status = write_aligned & (write_word == STATUS_WORD);
@@ -109,16 +130,16 @@ module txm_regfile
       seed_y <= SEED_RESET;
     end else begin
       if (write_ok & write_ctrl)
-        enable <= s_axil_wdata[0];
+        enable <= write_data[0];
       if (apply_pending)
         apply_pending <= !apply_done;
       else
-        apply_pending <= write_ok & write_ctrl & s_axil_wdata[1];
+        apply_pending <= write_ok & write_ctrl & write_data[1];
       if (write_ok & write_shift)
-        shift <= s_axil_wdata[SHIFT_BITS-1:0];
+        shift <= write_data[SHIFT_BITS-1:0];
       if (write_ok & write_seed) begin
-        seed_x <= s_axil_wdata[14:0];
-        seed_y <= s_axil_wdata[30:16];
+        seed_x <= write_data[14:0];
+        seed_y <= write_data[30:16];
       end
     end
   end
@@ -139,7 +160,7 @@ module txm_regfile
     );
 
     always_ff @(posedge gated_clk) begin
-      value <= rst_n ? s_axil_wdata[COEF_BITS-1:0] : '0;
+      value <= rst_n ? write_data[COEF_BITS-1:0] : '0;
     end
 
     assign coef[tap] = value;
@@ -160,7 +181,7 @@ module txm_regfile
     );
 
     always_ff @(posedge gated_clk) begin
-      value <= rst_n ? s_axil_wdata : '0;
+      value <= rst_n ? write_data : '0;
     end
 
     assign training[word] = value;
@@ -180,7 +201,7 @@ module txm_regfile
 
   always_ff @(posedge reg_clk) begin
     coef_write_address <= write_shift ? COEF_ADDR_BITS'(SHIFT_ADDR) : COEF_ADDR_BITS'(write_tap);
-    coef_write_data <= s_axil_wdata[COEF_BITS-1:0];
+    coef_write_data <= write_data[COEF_BITS-1:0];
   end
 
   // WRITE RESPONSE
@@ -212,9 +233,9 @@ module txm_regfile
   logic        read_known;
   logic [COEF_BITS-1:0] read_coef;
 
-  assign read_word = s_axil_araddr[11:2];
+  assign read_word = read_address[11:2];
   assign read_tap = 5'(read_word - COEF_WORD);
-  assign read_aligned = s_axil_araddr[1:0] == 2'b00;
+  assign read_aligned = read_address[1:0] == 2'b00;
   assign read_coef = coef[read_tap];
 
   always_comb begin
