@@ -1,6 +1,6 @@
 TOP_DIR := $(BUILD)/txm
 TILE_DB ?= $(BUILD)/txm_tile/3_2_place.odb
-TILE_VIEWS ?= $(TOP_DIR)/tile
+TILE_VIEWS ?= $(BUILD)/txm_tile/views
 
 # slang resolves the tile's own modules even while it keeps the tile a black box.
 TOP_RTL ?= rtl/txm_pkg.sv $(filter-out rtl/txm_pkg.sv rtl/txm.sv,$(sort $(wildcard rtl/*.sv))) rtl/txm.sv
@@ -39,9 +39,18 @@ $(TOP_DIR)/1_synth.v: $(TOP_RTL) flow/synth.tcl flow/common.tcl
 	  $(TOP_TIMED) yosys -q -l $(TOP_DIR)/logs/1_synth.log -c flow/synth.tcl
 
 # TILE VIEWS
+# The views take the placed tile as it stands. Named as the tile flow names it,
+# the database would be rebuilt from here whenever a tile script changes, so
+# the views refer to it by its absolute path, which make keeps apart from the
+# tile's own target, and tile-place runs only when the file is missing.
+TILE_PLACED := $(abspath $(TILE_DB))
+
+$(TILE_PLACED):
+	$(MAKE) tile-place
+
 # One openroad session per corner. The slow one also writes the abstract, the
-# netlist and the parasitics.
-$(TILE_VIEWS)/txm_tile_%.lib: $(TILE_DB) scripts/tile_views.tcl flow/common.tcl constraints/txm_tile_common.sdc \
+# netlist and the parasitics. Logs and run times go to the top's logs.
+$(TILE_VIEWS)/txm_tile_%.lib: $(TILE_PLACED) scripts/tile_views.tcl flow/common.tcl constraints/txm_tile_common.sdc \
     constraints/txm_tile_func.sdc
 	@mkdir -p $(TOP_DIR)/logs
 	TILE_DB=$(TILE_DB) TILE_SDC=constraints/txm_tile_func.sdc VIEW_DIR=$(TILE_VIEWS) \

@@ -14,23 +14,9 @@ set block [ord::get_db_block]
 
 # SCAN FLOPS
 # Every flop becomes a scan flop before the fences are sized, and the chains
-# are stitched after global placement. replace_scan_flops also counts the tile
-# and SRAM macros as flops without a scan twin, so its final check is repeated
-# here without them.
+# are stitched after global placement.
 source $flow_dir/top/scan.tcl
-if {[catch {replace_scan_flops} message]} {
-  set plain {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isSequential] && ![$master isBlock]
-        && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
-      lappend plain [$inst getName]
-    }
-  }
-  if {[llength $plain]} {
-    error $message
-  }
-}
+replace_scan_flops
 
 # PORT BUFFERS
 # Ports are buffered before the fences are drawn, so that the output buffers
@@ -64,6 +50,7 @@ set y_column_x [snap_up [expr {$x_column_x + $tile_width + $column_channel}] $ti
 set die_width [snap_up [expr {$y_column_x + $tile_width + $output_strip}] $tile_origin_grid]
 set die_height [snap_up [expr {2 * $edge_margin + 7 * $row_pitch + $tile_height}] $tile_origin_grid]
 set tile_y0 [snap_down [expr {($die_height - 7 * $row_pitch - $tile_height) / 2}] $tile_origin_grid]
+set middle [expr {$tile_y0 + 3 * $row_pitch + ($row_pitch + $tile_height) / 2}]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
@@ -85,25 +72,32 @@ foreach column {x y} column_x [list $x_column_x $y_column_x] {
 }
 
 # SRAMS
-# Flush with the west edge and mirrored so that their pins face east, X below
-# and Y above the mid-height gap. They keep a margin from the south and north
-# edges, so that their M5 straps stop short of the die edge. The margin is
-# narrower than the row halo, so it holds no row.
-set sram_margin 0.48
+# Flush with the west edge with their pins facing east, X below and Y above
+# a narrow gap at mid-height. The Y pair is turned by R180 rather than
+# mirrored, so that the address and control pins of all four SRAMs lie at
+# their gap ends and the buffer control sits between the two pairs.
+# The gap holds the 120 clock, reset, AXI4-Lite and scan pins at two M6
+# tracks each (15.4 um), with 2 um left at either end.
+set sram_gap 24.0
+set gap_low [snap_down [expr {$middle - $sram_gap / 2}] 0.048]
+set gap_high [snap_up [expr {$middle + $sram_gap / 2}] 0.048]
+set sram_low [expr {$gap_low - 2 * $sram_height}]
+set sram_high [expr {$gap_high + 2 * $sram_height}]
 set sram_slots [list \
-  u_sram_a_x $sram_margin \
-  u_sram_b_x [expr {$sram_margin + $sram_height}] \
-  u_sram_b_y [expr {$die_height - $sram_margin - 2 * $sram_height}] \
-  u_sram_a_y [expr {$die_height - $sram_margin - $sram_height}]]
-foreach {name y} $sram_slots {
+  u_sram_a_x $sram_low MY \
+  u_sram_b_x [expr {$gap_low - $sram_height}] MY \
+  u_sram_b_y $gap_high R180 \
+  u_sram_a_y [expr {$gap_high + $sram_height}] R180]
+foreach {name y orient} $sram_slots {
   set inst [$block findInst "u_buffer.$name.u_ram"]
   if {$inst eq "NULL"} {
     error "u_buffer.$name.u_ram is missing"
   }
-  $inst setOrient MY
-  $inst setLocation 0 [to_dbu [snap_down $y 0.048]]
+  $inst setOrient $orient
+  $inst setLocation 0 [to_dbu $y]
   $inst setPlacementStatus FIRM
 }
+check_macros
 
 # ROWS AND TAPS
 # Rows keep a narrow halo along the macros, because the channels between
@@ -117,17 +111,14 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # Stream pins come in on M6 over their SRAMs, the clock, resets, AXI4-Lite and
 # scan controls in the gap between the SRAMs, and the samples leave on the
 # east edge at the height of the row that makes them.
-set gap_low [expr {$sram_margin + 2 * $sram_height}]
-set gap_high [expr {$die_height - $sram_margin - 2 * $sram_height}]
-
 # The pin placer takes the edge beside a macro as blocked on every layer, so
 # the stream pins are set on M6 tracks one by one, spread over their SRAMs.
 set m6_pitch 0.064
 set m6_offset 0.016
 foreach names [list [concat [bus_bits s_axis_tdata 0 247] s_axis_tvalid s_axis_tready] \
                     [bus_bits s_axis_tdata 248 495]] \
-        low [list [expr {$sram_margin + 1.0}] [expr {$gap_high + 1.0}]] \
-        high [list [expr {$gap_low - 1.0}] [expr {$die_height - $sram_margin - 1.0}]] {
+        low [list [expr {$sram_low + 1.0}] [expr {$gap_high + 1.0}]] \
+        high [list [expr {$gap_low - 1.0}] [expr {$sram_high - 1.0}]] {
   set step [expr {($high - $low) / ([llength $names] - 1)}]
   set index 0
   foreach name $names {
@@ -151,7 +142,6 @@ for {set row 0} {$row < 8} {incr row} {
   set low [expr {$tile_y0 + $row * $row_pitch}]
   set_io_pin_constraint -region right:[expr {$low + 0.5}]-[expr {$low + $tile_height - 0.5}] -pin_names $names
 }
-set middle [expr {$tile_y0 + 3 * $row_pitch + ($row_pitch + $tile_height) / 2}]
 set_io_pin_constraint -region right:[expr {$middle - 1}]-[expr {$middle + 1}] -pin_names dac_valid
 place_pins -hor_layers M6 -ver_layers M5 -min_distance_in_tracks -min_distance 2
 
@@ -206,26 +196,30 @@ for {set row 0} {$row < 8} {incr row} {
   add_fence output_$row [lsort -unique $cells] $strip_x $low $die_width [expr {$low + $tile_height}]
 }
 
-# Accumulators in the logic strip at mid-height.
+# Accumulators at mid-height beside the west edge of their column, where the
+# tiles' qsum_out and qoff_in pins are: X at the east side of the logic strip,
+# Y in the column channel.
 set strip_low [expr {$sram_width + $halo_x}]
 set strip_high [expr {$x_column_x - $halo_x}]
-set accumulators {}
-foreach column {x y} {
+set channel_west [expr {$x_column_x + $tile_width + $halo_x}]
+set channel_east [expr {$y_column_x - $halo_x}]
+foreach column {x y} west [list [expr {$strip_high - 8}] $channel_west] \
+        east [list $strip_high $channel_east] height {24 40} {
   set from {}
   set to {}
   for {set row 0} {$row < 8} {incr row} {
     lappend from {*}[tile_pins $column $row qsum_out*]
     lappend to {*}[tile_pins $column $row qoff_in*]
   }
-  lappend accumulators {*}[cells_between $from $to]
+  add_fence accumulator_$column [cells_between $from $to] $west [expr {$middle - $height / 2}] \
+    $east [expr {$middle + $height / 2}]
 }
-add_fence accumulators $accumulators $strip_low [expr {$middle - 12}] $strip_high [expr {$middle + 12}]
 
 # Framers beside their SRAMs: the registers that drive the tiles' symbols and
 # the logic on either side of them. They take the half of the strip next to the
 # tiles, and the buffer's write path keeps the half at the SRAM pins.
 set strip_middle [expr {($strip_low + $strip_high) / 2}]
-foreach column {x y} low [list [expr {$halo_y + 8}] [expr {$gap_high + 8}]] {
+foreach column {x y} low [list [expr {$sram_low + 8}] [expr {$gap_high + 8}]] {
   set pins {}
   for {set row 0} {$row < 8} {incr row} {
     lappend pins {*}[tile_pins $column $row sym_*]

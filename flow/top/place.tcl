@@ -25,6 +25,9 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_max_fanout 20 [current_design]
 repair_design -max_wire_length 160
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# SETUP REPAIR
+repair_timing -setup -repair_tns 100
 write_db $top_dir/3_2_repair.odb
 
 # LEGALIZATION
@@ -34,6 +37,7 @@ check_placement -verbose
 global_connect
 
 # CHECKS
+check_macros
 check_supply_pins
 check_constrained
 source $repo_dir/scripts/check_floorplan_top.tcl
