@@ -35,9 +35,10 @@ step tile-floorplan-check env TILE_DIR="$build/txm_tile" ODB="$build/txm_tile/3_
     openroad -no_init -no_splash -exit scripts/check_floorplan_tile.tcl
 step tile-early signoff run signoff/txm_tile.toml --early "$build/txm_tile/3_1_gpl.odb" -j "$jobs"
 
-# TOP CONSTRAINTS
-step top-synth make BUILD="$build" top-synth
-step top-early signoff run signoff/txm.toml --early "$build/txm/1_synth.v" -j "$jobs"
+# TOP FLOORPLAN AND CONSTRAINTS
+# The top's floorplan needs the tile's views, so the tile is placed first.
+step top-floorplan make BUILD="$build" top-floorplan
+step top-early signoff run signoff/txm.toml --early "$build/txm/2_2_pdn.odb" -j "$jobs"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
