@@ -52,22 +52,31 @@ Top
 
 From west to east the top has these strips.
 
-=====================  ====================================================
-Strip                  Contents
-=====================  ====================================================
-SRAMs                  four ``fakeram7_256x256`` (33.25 x 84 um), mirrored so
-                       that their pins face east, two below and two above a
-                       gap at mid-height
-Logic strip            input register, buffer control, framers beside their
-                       SRAMs, register file, divider, X accumulator
-X column               tiles X0 (south) to X7
-Column channel         Y accumulator at mid-height
-Y column               tiles Y0 (south) to Y7
-Output strip           output registers by row
-=====================  ====================================================
+=====================  ==========  ===============================================
+Strip                  Width (um)  Contents
+=====================  ==========  ===============================================
+SRAMs                  33.25       four ``fakeram7_256x256`` (33.25 x 84 um), two
+                                   below and two above a gap at mid-height
+Logic strip            25.31       input register, buffer control, framers beside
+                                   their SRAMs, register file, divider, X
+                                   accumulator at mid-height
+X column               83.52       tiles X0 (south) to X7
+Column channel         4.80        Y accumulator at mid-height, facing the Y
+                                   tiles' west pins
+Y column               83.52       tiles Y0 (south) to Y7
+Output strip           12.48       output registers by row
+=====================  ==========  ===============================================
 
-The clock, the resets, ``reg_phase`` and the AXI4-Lite port enter on the west
-edge in the gap between the SRAM pairs. The stream pins are on M6 over the
+Rows of tiles are 5.76 um apart. The column channel and the row channels hold
+the top's repeaters, and the floorplan check fails if any of them is more than
+half full after placement.
+
+The SRAM pairs sit against a 24 um gap at mid-height (y 288.48 to 312.48 um),
+X below and Y above, so that the buffer control between them and the framers
+beside them are close to all four. The X pair is mirrored and the Y pair turned
+by 180 degrees, so both face east with their control pins towards the gap. The
+clock, the resets, ``reg_phase``, the scan ports and the AXI4-Lite port enter on
+the west edge in that gap, at two M6 tracks per pin. The stream pins are on M6 over the
 SRAMs. Each row's 384 sample pins leave on the east edge at that row's height.
 The outline follows from the tile: eight tiles at a pitch of 74.88 um (13
 landing pitches) give a height of 600.96 um, and the strips give a width of

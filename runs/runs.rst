@@ -32,7 +32,7 @@ stage that measures them.
      - Tile 01, Tile 02
    * - T2
      - tile, 19 taps
-     - 4b16613
+     - 19465f9
      - placement
      - +2.2
      - 0
@@ -52,3 +52,14 @@ stage that measures them.
      - not run
      - see Top 01
      - Top 01
+   * - P2
+     - top, tile views and flat
+     - 19465f9
+     - placement
+     - +17.6 (flat +33.3)
+     - 0
+     - +21.1
+     - not routed
+     - not run
+     - see Top 02
+     - Top 02

@@ -31,6 +31,8 @@ while not iterator.at_end():
     props.fill_color = color
     props.frame_color = color
     props.dither_pattern = 1 if "OUTLINE" in name else 5
+    # The top's M7 to M9 grid would cover the whole picture.
+    props.visible = not name.split()[0].startswith(("M7", "M8", "M9", "V6", "V7", "V8"))
     view.set_layer_properties(iterator, props)
     iterator.next()
     index += 1

@@ -14,7 +14,7 @@ columns of the top (`txm`).
 
 ## Status
 
-Figures are from commit STATUS_COMMIT unless a row says otherwise. The design is
+Figures are from commit 19465f9 unless a row says otherwise. The design is
 **not signed off**: it is placed at both levels, and no clock tree, routing,
 GDS or full `signoff run` exists yet.
 
@@ -26,8 +26,8 @@ GDS or full `signoff run` exists yet.
 | Bench, coverage, mutants (top) | pass, 90%, 85%/70% | pass | `make ci` |
 | Tile cells | about 22,000 (25 taps planned) | 24,833 at 19 taps | Tile 01 |
 | Tile placed WNS, SS, func | -50 ps or better at placement | +2.2 ps | Tile 02 |
-| Top placed WNS, SS, func | -50 ps or better at placement | TOP_WNS | TOP_RUN |
-| Flat quadrant loop and wraps | met | TOP_FLAT | TOP_RUN |
+| Top placed WNS, SS, func | -50 ps or better at placement | met, worst +17.6 ps | Top 02 |
+| Flat quadrant loop and wraps | met | met, worst +33.3 ps (X loop to tile 7), wraps +210 ps | Top 02 |
 | Core clock | 1.0 GHz | placement only | |
 | Vt mix, TT leakage, IR drop, DRC, LVS | see specification | not run | |
 
