@@ -37,7 +37,7 @@ step tile-early signoff run signoff/txm_tile.toml --early "$build/txm_tile/3_1_g
 
 # TOP FLOORPLAN AND CONSTRAINTS
 # The top's floorplan needs the tile's views, so the tile is placed first.
-step top-floorplan make BUILD="$build" top-floorplan
+step top-floorplan make BUILD="$build" top-views top-floorplan
 step top-early signoff run signoff/txm.toml --early "$build/txm/2_2_pdn.odb" -j "$jobs"
 
 echo "$passed passed, $failed failed"
