@@ -24,7 +24,7 @@ mux                                                           the edge that rais
 Y quadrant loop crossing the X column twice       -126 flat   Y accumulator in the column channel
 ================================================  ==========  =======================================
 
-From the flat run (``reports/flat_slow.rpt``), the paths that the plan names:
+From the flat run (``reports/flat_slow.rpt``), the paths that the specification names:
 
 =======================================  ============  ============
 Path                                     X (ps)        Y (ps)

@@ -34,8 +34,9 @@ From ``reports/3_3_detail_place_func.rpt``::
 The quadrant loop is now the worst path at both levels of analysis. About
 300 ps of it is the roughly 520 um of wire from tile 0 to tile 7 and back, and
 the rest is the prefix logic of the accumulator, so the floorplan has little
-more to give. If the clock tree's skew eats the 33 ps, the plan's fall-back is
-a register on the sums at the top, which uses the spare pipeline stage.
+more to give. If the clock tree's skew eats the 33 ps, the fall-back is
+a register on the sums at the top, which takes the spare pipeline stage and
+raises the latency to 11 cycles, the limit.
 
 Open after this run: 30 pins over the 320 ps slew limit at placement (worst
 357 ps, left for repair after the tree), and everything from the clock tree on.
