@@ -81,3 +81,9 @@ name = "dac_valid_no_reset"
 patch = "tests/faults/dac_valid_no_reset.patch"
 command = "scripts/fourstate.sh"
 says = "FOURSTATE FAIL"
+
+# The locked size is twice the top's planned 14,000 cells of its own, so the
+# synthesized netlist is also held to 1.5 times the planned figure.
+[[goal]]
+figure = "logic_cells"
+max = 21000

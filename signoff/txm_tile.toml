@@ -87,3 +87,9 @@ output_ns = [0.0, 5.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# The locked size is twice the tile's planned 22,000 cells, so the
+# synthesized netlist is also held to 1.5 times the planned figure.
+[[goal]]
+figure = "logic_cells"
+max = 33000
