@@ -17,3 +17,10 @@ fourstate:
 
 -include flow/top.mk
 include flow/tile.mk
+
+# SCAN SHIFT
+# The placed tile is checked as it stands, so that the check never starts a
+# rebuild of the flow (make tile-place builds it).
+.PHONY: scan-shift
+scan-shift:
+	BUILD=$(BUILD) scripts/scan_shift.sh $(TILE_DIR)/3_2_place.odb $(BUILD)/scan-shift/txm_tile
