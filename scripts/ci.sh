@@ -33,6 +33,7 @@ step fourstate env BUILD="$build" scripts/fourstate.sh
 step tile-gpl make BUILD="$build" tile-gpl
 step tile-floorplan-check env TILE_DIR="$build/txm_tile" ODB="$build/txm_tile/3_1_gpl.odb" \
     openroad -no_init -no_splash -exit scripts/check_floorplan_tile.tcl
+step tile-scan-shift scripts/scan_shift.sh "$build/txm_tile/3_1_gpl.odb" "$build/scan-shift/txm_tile"
 step tile-early signoff run signoff/txm_tile.toml --early "$build/txm_tile/3_1_gpl.odb" -j "$jobs"
 
 # TOP FLOORPLAN AND CONSTRAINTS
