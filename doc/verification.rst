@@ -95,6 +95,9 @@ Not verified
 - The UNDERRUNS count wrapping at 256, writes to STATUS, and requests on the very
   edge at which a reset is first sampled.
 - Other values of ``TAPS`` than 19.
-- Scan: no shift simulation through the chains yet.
+- Scan at the top: ``scripts/scan_shift.sh`` shifts a pattern through the
+  tile's chain (2,034 flops after placement, checked in CI on the globally
+  placed tile), but the top's eight chains through the tiles have not been
+  simulated yet.
 - Gate-level simulation, equivalence and the final netlist, which need the
   routed design.

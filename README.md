@@ -29,14 +29,15 @@ GDS or full `signoff run` exists yet.
 | Top placed WNS, SS, func | -50 ps or better at placement | met, worst +17.6 ps | Top 02 |
 | Flat quadrant loop and wraps | met | met, worst +33.3 ps (X loop to tile 7), wraps +210 ps | Top 02 |
 | Core clock | 1.0 GHz | placement only | |
+| Scan chain of the tile | one chain through every flop | 2,034 flops, shifts clean | `make scan-shift` |
 | Vt mix, TT leakage, IR drop, DRC, LVS | see specification | not run | |
 
 Closed: the specification and interface, the review table, the reference model,
 the RTL at full size, both benches with coverage and mutants, the four-state
 check, the flows of both levels through placement, and the early constraint
-checks. Open: clock trees, routing, GDS, the full sign-off in both modes, flat
-timing after routing, Vt recovery, the scan shift simulation and the hand-off
-views. What stands open in sign-off is listed in `signoff/pending`.
+checks, and the tile's scan shift simulation. Open: clock trees, routing, GDS,
+the full sign-off in both modes, flat timing after routing, Vt recovery, the
+top's scan shift simulation and the hand-off views. What stands open in sign-off is listed in `signoff/pending`.
 
 ## Documents
 
@@ -65,6 +66,7 @@ signed off.
 | `make top-place top-flat` | top to placement and the flat timing run (`build/txm`) |
 | `make tile-check top-check` | floorplan and scan targets on the placed databases |
 | `make fourstate` | four-state run of the top's control outputs after each reset |
+| `make scan-shift` | shift simulation through the placed tile's scan chain |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases` |
 
 `build/` holds every result and is not committed.
