@@ -41,3 +41,40 @@ $(TILE_DIR)/3_2_place.odb: $(TILE_DIR)/3_1_gpl.odb flow/tile/place.tcl flow/comm
 
 $(TILE_DIR)/reports/3_2_place_%.rpt: $(TILE_DIR)/3_2_place.odb flow/tile/report.tcl $(TILE_SDC)
 	TILE_DIR=$(TILE_DIR) STAGE=3_2_place MODE=$* $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/3_2_place_$*.log flow/tile/report.tcl
+
+# CLOCK TREE
+.PHONY: tile-cts tile-route tile-gds
+
+TILE_CORNER_REPORTS = $(foreach mode,func shift,$(TILE_DIR)/reports/$(1)_$(mode).rpt)
+
+tile-cts: $(TILE_DIR)/4_cts.odb $(call TILE_CORNER_REPORTS,4_cts)
+
+$(TILE_DIR)/4_cts.odb: $(TILE_DIR)/3_2_place.odb flow/tile/cts.tcl flow/common.tcl $(TILE_SDC)
+	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/4_cts.log flow/tile/cts.tcl
+
+# Both corners, with the SPEF of a routed stage where there is one.
+$(TILE_DIR)/reports/4_cts_%.rpt: $(TILE_DIR)/4_cts.odb flow/tile/corner_report.tcl $(TILE_SDC)
+	TILE_DIR=$(TILE_DIR) STAGE=4_cts MODE=$* $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/4_cts_$*.log flow/tile/corner_report.tcl
+
+$(TILE_DIR)/reports/6_final_%.rpt: $(TILE_DIR)/6_final.odb flow/tile/corner_report.tcl $(TILE_SDC)
+	TILE_DIR=$(TILE_DIR) STAGE=6_final MODE=$* $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/6_final_$*.log flow/tile/corner_report.tcl
+
+# ROUTING AND FILL
+tile-route: $(TILE_DIR)/6_final.odb $(call TILE_CORNER_REPORTS,6_final)
+
+$(TILE_DIR)/5_route.odb: $(TILE_DIR)/4_cts.odb flow/tile/route.tcl flow/common.tcl $(TILE_SDC)
+	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/5_route.log flow/tile/route.tcl
+
+$(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_route.odb flow/tile/finish.tcl flow/common.tcl
+	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/6_final.log flow/tile/finish.tcl
+
+$(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb
+
+# GDS
+tile-gds: $(TILE_DIR)/6_final.gds
+
+# The time file is named apart, since 6_final.time belongs to the fill stage.
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def scripts/gds_stream.py
+	/usr/bin/time -f '%e s, %M kB' -o $(TILE_DIR)/logs/6_final_gds.time \
+	  klayout -zz -r scripts/gds_stream.py -rd def_file=$< -rd design=txm_tile -rd gds_file=$@ \
+	  > $(TILE_DIR)/logs/6_final_gds.log 2>&1

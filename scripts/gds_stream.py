@@ -1,0 +1,53 @@
+import os
+import sys
+
+import pya
+
+platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+flavors = ["L", "SL", "R"]
+
+# TECHNOLOGY
+# The platform's .lyt names its LEF relative to the DEF's folder, and a DEF
+# read from anywhere else loses its vias with only a warning. The LEF files
+# are therefore given by their full paths here.
+technology = pya.Technology()
+technology.load(os.path.join(platform_dir, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = [os.path.join(platform_dir, "lef", "asap7_tech_1x_201209.lef")] + [
+    os.path.join(platform_dir, "lef", f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in flavors
+]
+
+# DEF
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+if top is None:
+    sys.exit(f"{def_file} has no cell {design}")
+
+# KIT CELLS
+# The DEF reader draws each cell as its LEF abstract. Those are emptied and
+# the kit's layouts read in their place, so that every cell stays an instance.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+        cell.clear()
+for flavor in flavors:
+    layout.read(os.path.join(platform_dir, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds"))
+
+# TOP CELL ONLY
+result = pya.Layout()
+result.dbu = layout.dbu
+result.create_cell(design).copy_tree(top)
+
+errors = 0
+for cell in result.each_cell():
+    if cell.is_empty():
+        print(f"ERROR: cell {cell.name} has no layout")
+        errors += 1
+    elif cell.name != design and cell.parent_cells() == 0:
+        print(f"ERROR: cell {cell.name} is not placed")
+        errors += 1
+if errors:
+    sys.exit(f"{errors} cells failed")
+
+result.write(gds_file)
+print(f"Wrote {gds_file}: {sum(1 for _ in result.each_cell())} cells, dbu {result.dbu} um")
