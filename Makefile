@@ -15,6 +15,23 @@ fourstate:
 
 .DELETE_ON_ERROR:
 
+# CONTENT STAMPS
+# A stage depends on a stamp of its scripts' and sources' content rather than
+# on their dates, so that a fresh checkout over a kept build folder reruns only
+# the stages whose inputs changed. A stamp is rewritten only when the content
+# differs.
+.PHONY: FORCE
+FORCE:
+
+stamp = $(BUILD)/stamps/$(1).sha
+
+define stamp_rule
+$(call stamp,$(1)): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
 -include flow/top.mk
 include flow/tile.mk
 

@@ -20,26 +20,32 @@ tile-clean:
 	rm -rf $(TILE_DIR)
 
 # SYNTHESIS
-$(TILE_DIR)/1_synth.v: $(TILE_RTL) flow/synth.tcl flow/common.tcl
+$(eval $(call stamp_rule,tile_synth,$(TILE_RTL) flow/synth.tcl flow/common.tcl))
+$(TILE_DIR)/1_synth.v: $(call stamp,tile_synth)
 	@mkdir -p $(TILE_DIR)/logs $(TILE_DIR)/reports
 	DESIGN=txm_tile RTL="$(TILE_RTL)" NETLIST=$@ REPORTS=$(TILE_DIR)/reports LIB_DIR=$(TILE_DIR)/lib TMPDIR=/tmp \
 	  $(TILE_TIMED) yosys -q -l $(TILE_DIR)/logs/1_synth.log -c flow/synth.tcl
 
 # FLOORPLAN AND POWER GRID
-$(TILE_DIR)/2_1_floorplan.odb: $(TILE_DIR)/1_synth.v flow/tile/floorplan.tcl flow/tile/scan.tcl flow/common.tcl $(TILE_SDC)
+$(eval $(call stamp_rule,tile_floorplan,flow/tile/floorplan.tcl flow/tile/scan.tcl flow/common.tcl $(TILE_SDC)))
+$(TILE_DIR)/2_1_floorplan.odb: $(TILE_DIR)/1_synth.v $(call stamp,tile_floorplan)
 	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/2_1_floorplan.log flow/tile/floorplan.tcl
 
-$(TILE_DIR)/2_2_pdn.odb: $(TILE_DIR)/2_1_floorplan.odb flow/tile/pdn.tcl flow/common.tcl
+$(eval $(call stamp_rule,tile_pdn,flow/tile/pdn.tcl flow/common.tcl))
+$(TILE_DIR)/2_2_pdn.odb: $(TILE_DIR)/2_1_floorplan.odb $(call stamp,tile_pdn)
 	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/2_2_pdn.log flow/tile/pdn.tcl
 
 # PLACEMENT
-$(TILE_DIR)/3_1_gpl.odb: $(TILE_DIR)/2_2_pdn.odb flow/tile/gpl.tcl flow/tile/scan.tcl flow/common.tcl $(TILE_SDC)
+$(eval $(call stamp_rule,tile_gpl,flow/tile/gpl.tcl flow/tile/scan.tcl flow/common.tcl $(TILE_SDC)))
+$(TILE_DIR)/3_1_gpl.odb: $(TILE_DIR)/2_2_pdn.odb $(call stamp,tile_gpl)
 	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/3_1_gpl.log flow/tile/gpl.tcl
 
-$(TILE_DIR)/3_2_place.odb: $(TILE_DIR)/3_1_gpl.odb flow/tile/place.tcl flow/common.tcl $(TILE_SDC)
+$(eval $(call stamp_rule,tile_place,flow/tile/place.tcl flow/common.tcl $(TILE_SDC)))
+$(TILE_DIR)/3_2_place.odb: $(TILE_DIR)/3_1_gpl.odb $(call stamp,tile_place)
 	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/3_2_place.log flow/tile/place.tcl
 
-$(TILE_DIR)/reports/3_2_place_%.rpt: $(TILE_DIR)/3_2_place.odb flow/tile/report.tcl $(TILE_SDC)
+$(eval $(call stamp_rule,tile_place_report,flow/tile/report.tcl $(TILE_SDC)))
+$(TILE_DIR)/reports/3_2_place_%.rpt: $(TILE_DIR)/3_2_place.odb $(call stamp,tile_place_report)
 	TILE_DIR=$(TILE_DIR) STAGE=3_2_place MODE=$* $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/3_2_place_$*.log flow/tile/report.tcl
 
 # CLOCK TREE
@@ -49,23 +55,27 @@ TILE_CORNER_REPORTS = $(foreach mode,func shift,$(TILE_DIR)/reports/$(1)_$(mode)
 
 tile-cts: $(TILE_DIR)/4_cts.odb $(call TILE_CORNER_REPORTS,4_cts)
 
-$(TILE_DIR)/4_cts.odb: $(TILE_DIR)/3_2_place.odb flow/tile/cts.tcl flow/common.tcl $(TILE_SDC)
+$(eval $(call stamp_rule,tile_cts,flow/tile/cts.tcl flow/common.tcl $(TILE_SDC)))
+$(TILE_DIR)/4_cts.odb: $(TILE_DIR)/3_2_place.odb $(call stamp,tile_cts)
 	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/4_cts.log flow/tile/cts.tcl
 
 # Both corners, with the SPEF of a routed stage where there is one.
-$(TILE_DIR)/reports/4_cts_%.rpt: $(TILE_DIR)/4_cts.odb flow/tile/corner_report.tcl $(TILE_SDC)
+$(eval $(call stamp_rule,tile_corner_report,flow/tile/corner_report.tcl flow/common.tcl $(TILE_SDC)))
+$(TILE_DIR)/reports/4_cts_%.rpt: $(TILE_DIR)/4_cts.odb $(call stamp,tile_corner_report)
 	TILE_DIR=$(TILE_DIR) STAGE=4_cts MODE=$* $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/4_cts_$*.log flow/tile/corner_report.tcl
 
-$(TILE_DIR)/reports/6_final_%.rpt: $(TILE_DIR)/6_final.odb flow/tile/corner_report.tcl $(TILE_SDC)
+$(TILE_DIR)/reports/6_final_%.rpt: $(TILE_DIR)/6_final.odb $(call stamp,tile_corner_report)
 	TILE_DIR=$(TILE_DIR) STAGE=6_final MODE=$* $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/6_final_$*.log flow/tile/corner_report.tcl
 
 # ROUTING AND FILL
 tile-route: $(TILE_DIR)/6_final.odb $(call TILE_CORNER_REPORTS,6_final)
 
-$(TILE_DIR)/5_route.odb: $(TILE_DIR)/4_cts.odb flow/tile/route.tcl flow/common.tcl $(TILE_SDC)
+$(eval $(call stamp_rule,tile_route,flow/tile/route.tcl flow/common.tcl $(TILE_SDC)))
+$(TILE_DIR)/5_route.odb: $(TILE_DIR)/4_cts.odb $(call stamp,tile_route)
 	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/5_route.log flow/tile/route.tcl
 
-$(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_route.odb flow/tile/finish.tcl flow/common.tcl
+$(eval $(call stamp_rule,tile_finish,flow/tile/finish.tcl flow/common.tcl))
+$(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_route.odb $(call stamp,tile_finish)
 	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/6_final.log flow/tile/finish.tcl
 
 $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb
@@ -74,7 +84,8 @@ $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb
 tile-gds: $(TILE_DIR)/6_final.gds
 
 # The time file is named apart, since 6_final.time belongs to the fill stage.
-$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def scripts/gds_stream.py
+$(eval $(call stamp_rule,tile_gds,scripts/gds_stream.py))
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def $(call stamp,tile_gds)
 	/usr/bin/time -f '%e s, %M kB' -o $(TILE_DIR)/logs/6_final_gds.time \
 	  klayout -zz -r scripts/gds_stream.py -rd def_file=$< -rd design=txm_tile -rd gds_file=$@ \
 	  > $(TILE_DIR)/logs/6_final_gds.log 2>&1

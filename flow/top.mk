@@ -32,7 +32,8 @@ top-clean:
 	rm -rf $(TOP_DIR)
 
 # SYNTHESIS
-$(TOP_DIR)/1_synth.v: $(TOP_RTL) flow/synth.tcl flow/common.tcl
+$(eval $(call stamp_rule,top_synth,$(TOP_RTL) flow/synth.tcl flow/common.tcl))
+$(TOP_DIR)/1_synth.v: $(call stamp,top_synth)
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	DESIGN=txm RTL="$(TOP_RTL)" BLACKBOXES=txm_tile EXTRA_LIBS=$(KIT_LIB_DIR)/fakeram7_256x256.lib \
 	  NETLIST=$@ REPORTS=$(TOP_DIR)/reports LIB_DIR=$(TOP_DIR)/lib TMPDIR=/tmp \
@@ -50,8 +51,9 @@ $(TILE_PLACED):
 
 # One openroad session per corner. The slow one also writes the abstract, the
 # netlist and the parasitics. Logs and run times go to the top's logs.
-$(TILE_VIEWS)/txm_tile_%.lib: $(TILE_PLACED) scripts/tile_views.tcl flow/common.tcl constraints/txm_tile_common.sdc \
-    constraints/txm_tile_func.sdc
+$(eval $(call stamp_rule,top_views,scripts/tile_views.tcl flow/common.tcl constraints/txm_tile_common.sdc \
+  constraints/txm_tile_func.sdc))
+$(TILE_VIEWS)/txm_tile_%.lib: $(TILE_PLACED) $(call stamp,top_views)
 	@mkdir -p $(TOP_DIR)/logs
 	TILE_DB=$(TILE_DB) TILE_SDC=constraints/txm_tile_func.sdc VIEW_DIR=$(TILE_VIEWS) \
 	  VIEW_CORNER=$(VIEW_CORNER_$*) \
@@ -60,25 +62,30 @@ $(TILE_VIEWS)/txm_tile_%.lib: $(TILE_PLACED) scripts/tile_views.tcl flow/common.
 $(TILE_VIEWS)/txm_tile.lef $(TILE_VIEWS)/txm_tile.v $(TILE_VIEWS)/txm_tile.spef: $(TILE_VIEWS)/txm_tile_ss.lib
 
 # FLOORPLAN AND POWER GRID
+$(eval $(call stamp_rule,top_floorplan,flow/top/floorplan.tcl flow/tile/scan.tcl scripts/check_floorplan_top.tcl \
+  $(TOP_TCL) $(TOP_SDC)))
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/1_synth.v $(TILE_VIEWS)/txm_tile.lef $(TILE_VIEWS)/txm_tile_ss.lib \
-    flow/top/floorplan.tcl flow/tile/scan.tcl scripts/check_floorplan_top.tcl $(TOP_TCL) $(TOP_SDC)
+    $(call stamp,top_floorplan)
 	@mkdir -p $(TOP_DIR)/logs
 	$(TOP_ENV) $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/2_1_floorplan.log flow/top/floorplan.tcl
 
-$(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/2_1_floorplan.odb flow/top/pdn.tcl $(TOP_TCL)
+$(eval $(call stamp_rule,top_pdn,flow/top/pdn.tcl $(TOP_TCL)))
+$(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/2_1_floorplan.odb $(call stamp,top_pdn)
 	$(TOP_ENV) $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/2_2_pdn.log flow/top/pdn.tcl
 
 # PLACEMENT
-$(TOP_DIR)/3_3_detail_place.odb: $(TOP_DIR)/2_2_pdn.odb flow/top/place.tcl scripts/check_floorplan_top.tcl \
-    $(TOP_TCL) $(TOP_SDC)
+$(eval $(call stamp_rule,top_place,flow/top/place.tcl scripts/check_floorplan_top.tcl $(TOP_TCL) $(TOP_SDC)))
+$(TOP_DIR)/3_3_detail_place.odb: $(TOP_DIR)/2_2_pdn.odb $(call stamp,top_place)
 	$(TOP_ENV) $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/3_place.log flow/top/place.tcl
 
-$(TOP_DIR)/reports/3_3_detail_place_%.rpt: $(TOP_DIR)/3_3_detail_place.odb flow/top/report.tcl $(TOP_TCL) $(TOP_SDC)
+$(eval $(call stamp_rule,top_place_report,flow/top/report.tcl $(TOP_TCL) $(TOP_SDC)))
+$(TOP_DIR)/reports/3_3_detail_place_%.rpt: $(TOP_DIR)/3_3_detail_place.odb $(call stamp,top_place_report)
 	$(TOP_ENV) STAGE=3_3_detail_place MODE=$* $(TOP_TIMED) $(TOP_OPENROAD) \
 	  -log $(TOP_DIR)/logs/3_3_detail_place_$*.log flow/top/report.tcl
 
 # FLAT TIMING
+$(eval $(call stamp_rule,top_flat,scripts/flat_timing.tcl $(TOP_TCL) $(TOP_SDC)))
 $(TOP_DIR)/reports/flat_slow.rpt: $(TOP_DIR)/3_3_detail_place.odb $(TILE_VIEWS)/txm_tile.v \
-    $(TILE_VIEWS)/txm_tile.spef scripts/flat_timing.tcl $(TOP_TCL) $(TOP_SDC)
+    $(TILE_VIEWS)/txm_tile.spef $(call stamp,top_flat)
 	$(TOP_ENV) $(TOP_TIMED) sta -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl \
 	  > $(TOP_DIR)/logs/flat_slow.log 2>&1 || (tail -20 $(TOP_DIR)/logs/flat_slow.log; exit 1)
