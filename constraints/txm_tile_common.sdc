@@ -27,7 +27,10 @@ set_input_delay {*}$outside -min 0 [get_ports {sym_* coef_*}]
 
 # QUADRANT LOOP
 set_input_delay {*}$outside -max 850 [get_ports qoff_in]
-set_input_delay {*}$outside -min 0 [get_ports qoff_in]
+# The shortest path to qoff_in at the top runs from the accumulator's state
+# register through its adders and at least the wire to the nearest tile, so
+# 30 ps is a floor that the top's own hold check must keep.
+set_input_delay {*}$outside -min 30 [get_ports qoff_in]
 set_output_delay {*}$outside -max 850 [get_ports qsum_out]
 set_output_delay {*}$outside -min 0 [get_ports qsum_out]
 

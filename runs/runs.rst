@@ -63,3 +63,14 @@ stage that measures them.
      - not run
      - see Top 02
      - Top 02
+   * - T3
+     - tile, 19 taps
+     - see Tile 03
+     - routed, filled, GDS
+     - +1.9 (FF +57.4)
+     - 0
+     - +6.0 FF, +0.8 FF shift
+     - 0
+     - 0 router markers
+     - see Tile 03
+     - Tile 03

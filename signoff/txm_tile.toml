@@ -33,7 +33,7 @@ input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "qoff_in"
-input_ns = [0.0, 0.85]
+input_ns = [0.03, 0.85]
 
 [[timing.port]]
 name = "qsum_out"
