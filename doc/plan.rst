@@ -123,8 +123,11 @@ Clocking
 The clock enters on the west edge at mid-height. The top's tree balances the
 sixteen tile clock pins, allowing for the tile's own insertion, with the SRAM
 clock pins and the top's flops, so that every core register lies within 100 ps
-of the others. We plan about 150 ps inside the tile and 300 to 350 ps in the
-top, against the limit of 600 ps to any core flop. The divider and the scan
+of the others. We planned about 150 ps inside the tile and 300 to 350 ps in
+the top, against the limit of 600 ps to any core flop. The tile's built tree
+gives 214 ps at SS, because the tree builder balances its 22 gated branches
+with delay buffers ahead of the ungated flops, which leaves about 385 ps for
+the top's tree. The divider and the scan
 clock mux hang on an early tap, so that the register-clock tree lands its flops
 at the core flops' arrival, within the 700 ps limit. The registers on port paths
 (stream input, ``s_axis_tready``, ``reg_phase``, output strip, ``dac_valid``)

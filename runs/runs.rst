@@ -65,7 +65,7 @@ stage that measures them.
      - Top 02
    * - T3
      - tile, 19 taps
-     - see Tile 03
+     - 562c3fe
      - routed, filled, GDS
      - +1.9 (FF +57.4)
      - 0

@@ -14,9 +14,9 @@ columns of the top (`txm`).
 
 ## Status
 
-Figures are from commit 19465f9 unless a row says otherwise. The design is
-**not signed off**: it is placed at both levels, and no clock tree, routing,
-GDS or full `signoff run` exists yet.
+Figures are from commit 19465f9 (Tile 03: 562c3fe) unless a row says otherwise. The design is
+**not signed off**: the tile is routed and streamed, the top is placed, and
+no whole `signoff run` has passed at either level.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -26,18 +26,21 @@ GDS or full `signoff run` exists yet.
 | Bench, coverage, mutants (top) | pass, 90%, 85%/70% | pass | `make ci` |
 | Tile cells | about 22,000 (25 taps planned) | 24,833 at 19 taps | Tile 01 |
 | Tile placed WNS, SS, func | -50 ps or better at placement | +2.2 ps | Tile 02 |
+| Tile routed setup and hold | met at SS and FF | setup +1.9 ps SS, hold +6.0 ps FF (+0.8 ps shift) | Tile 03 |
+| Tile clock insertion | 150 ps planned inside the tile | 214 ps at SS | Tile 03 |
 | Top placed WNS, SS, func | -50 ps or better at placement | met, worst +17.6 ps | Top 02 |
 | Flat quadrant loop and wraps | met | met, worst +33.3 ps (X loop to tile 7), wraps +210 ps | Top 02 |
-| Core clock | 1.0 GHz | placement only | |
+| Core clock | 1.0 GHz | met at tile routing and top placement | Tile 03, Top 02 |
 | Scan chain of the tile | one chain through every flop | 2,034 flops, shifts clean | `make scan-shift` |
 | Vt mix, TT leakage, IR drop, DRC, LVS | see specification | not run | |
 
 Closed: the specification and interface, the review table, the reference model,
 the RTL at full size, both benches with coverage and mutants, the four-state
-check, the flows of both levels through placement, and the early constraint
-checks, and the tile's scan shift simulation. Open: clock trees, routing, GDS,
-the full sign-off in both modes, flat timing after routing, Vt recovery, the
-top's scan shift simulation and the hand-off views. What stands open in sign-off is listed in `signoff/pending`.
+check, the flows of both levels through placement, the early constraint checks,
+the tile's scan shift simulation, and the tile's flow through routing and GDS.
+Open: the top's clock tree, routing and GDS, the whole sign-off in both modes,
+flat timing after routing, Vt recovery, the top's scan shift simulation and the
+hand-off views. What stands open in sign-off is listed in `signoff/pending`.
 
 ## Documents
 
