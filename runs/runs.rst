@@ -74,3 +74,14 @@ stage that measures them.
      - 0 router markers
      - see Tile 03
      - Tile 03
+   * - S1
+     - tile sign-off
+     - 562c3fe
+     - whole signoff run
+     - +3.9 (FF +54.7)
+     - 0
+     - +3.1 FF
+     - 0
+     - 0
+     - 3,494
+     - Tile 04

@@ -32,7 +32,11 @@ no whole `signoff run` has passed at either level.
 | Flat quadrant loop and wraps | met | met, worst +33.3 ps (X loop to tile 7), wraps +210 ps | Top 02 |
 | Core clock | 1.0 GHz | met at tile routing and top placement | Tile 03, Top 02 |
 | Scan chain of the tile | one chain through every flop | 2,034 flops, shifts clean | `make scan-shift` |
-| Vt mix, TT leakage, IR drop, DRC, LVS | see specification | not run | |
+| Tile whole sign-off run | SIGNOFF PASS | every check but electrical (6 pins over slew at FF by 2.1 ps at most) and record | Tile 04 |
+| Tile IR drop at the top's landings | 1% (tile share of 3%) | 0.35% | Tile 04 |
+| Tile DRC, LVS | no rule beyond a stock block's, clean | 0, clean | Tile 04 |
+| Top clock tree, routing, IR drop, DRC, LVS | see specification | not run | |
+| Vt mix and TT leakage before and after recovery | SLVT at most 28%, RVT at least 30% | not run | |
 
 Closed: the specification and interface, the review table, the reference model,
 the RTL at full size, both benches with coverage and mutants, the four-state
