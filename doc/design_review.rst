@@ -88,7 +88,8 @@ Findings
      - Wrap budgeted at 650 um with the registers next to their pins and
        repeater sites in every channel. The south-going wrap passes one
        register at mid-column.
-     - flat timing of both wraps and the quadrant loop at placement
+     - flat timing of both wraps and the quadrant loop at placement: north
+       wraps +210 ps, south hops over +530 ps (run Top 02)
    * - 9
      - In the first valid cycle tile 0 takes tile 7's symbols of a cycle that
        was never framed, and in the last valid cycle tile 7 takes tile 0's
@@ -104,7 +105,8 @@ Findings
      - low
      - Fixed landing pitch of the top's M8 on each tile, and the tile's IR run
        fed only at those points.
-     - tile sign-off IR run with the landing points as sources (not run yet)
+     - tile sign-off IR run with the 180 landing points per net as sources:
+       0.35% against the tile's 1% (run Tile 04)
    * - 11
      - With set A and shift 6 active and set B and shift 8 applied, a core
        reset on the edge at which the swap flag enters the partial-sum stage
