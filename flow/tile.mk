@@ -89,3 +89,25 @@ $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def $(call stamp,tile_gds)
 	/usr/bin/time -f '%e s, %M kB' -o $(TILE_DIR)/logs/6_final_gds.time \
 	  klayout -zz -r scripts/gds_stream.py -rd def_file=$< -rd design=txm_tile -rd gds_file=$@ \
 	  > $(TILE_DIR)/logs/6_final_gds.log 2>&1
+
+# ECO ON THE ROUTED TILE
+# The parasitics are sign-off's, read but not made a prerequisite, because a
+# sign-off run on the ECO outputs writes its own over them.
+.PHONY: tile-eco
+TILE_ECO_PARASITICS ?= $(BUILD)/signoff/txm_tile/parasitics
+
+tile-eco: $(TILE_DIR)/7_eco.gds $(call TILE_CORNER_REPORTS,7_eco)
+
+$(eval $(call stamp_rule,tile_eco,flow/tile/eco.tcl flow/common.tcl $(TILE_SDC)))
+$(TILE_DIR)/7_eco.odb: $(TILE_DIR)/6_final.odb $(call stamp,tile_eco)
+	TILE_DIR=$(TILE_DIR) PARASITICS=$(TILE_ECO_PARASITICS) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/7_eco.log flow/tile/eco.tcl
+
+$(TILE_DIR)/7_eco.def $(TILE_DIR)/7_eco.spef: $(TILE_DIR)/7_eco.odb
+
+$(TILE_DIR)/reports/7_eco_%.rpt: $(TILE_DIR)/7_eco.odb $(call stamp,tile_corner_report)
+	TILE_DIR=$(TILE_DIR) STAGE=7_eco MODE=$* $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/7_eco_$*.log flow/tile/corner_report.tcl
+
+$(TILE_DIR)/7_eco.gds: $(TILE_DIR)/7_eco.def $(call stamp,tile_gds)
+	/usr/bin/time -f '%e s, %M kB' -o $(TILE_DIR)/logs/7_eco_gds.time \
+	  klayout -zz -r scripts/gds_stream.py -rd def_file=$< -rd design=txm_tile -rd gds_file=$@ \
+	  > $(TILE_DIR)/logs/7_eco_gds.log 2>&1

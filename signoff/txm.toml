@@ -22,7 +22,7 @@ model = ["tb/models/fakeram7_256x256.sv"]
 [[macro]]
 name = "txm_tile"
 lef = "build/txm_tile/views/txm_tile.lef"
-gds = "build/txm_tile/6_final.gds"
+gds = "build/txm_tile/7_eco.gds"
 lib = { slow = "build/txm_tile/views/txm_tile_ss.lib", typical = "build/txm_tile/views/txm_tile_tt.lib", fast = "build/txm_tile/views/txm_tile_ff.lib" }
 report = "build/signoff/txm_tile/report.json"
 
