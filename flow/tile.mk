@@ -91,16 +91,13 @@ $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def $(call stamp,tile_gds)
 	  > $(TILE_DIR)/logs/6_final_gds.log 2>&1
 
 # ECO ON THE ROUTED TILE
-# The parasitics are sign-off's, read but not made a prerequisite, because a
-# sign-off run on the ECO outputs writes its own over them.
 .PHONY: tile-eco
-TILE_ECO_PARASITICS ?= $(BUILD)/signoff/txm_tile/parasitics
 
 tile-eco: $(TILE_DIR)/7_eco.gds $(call TILE_CORNER_REPORTS,7_eco)
 
 $(eval $(call stamp_rule,tile_eco,flow/tile/eco.tcl flow/common.tcl $(TILE_SDC)))
-$(TILE_DIR)/7_eco.odb: $(TILE_DIR)/6_final.odb $(call stamp,tile_eco)
-	TILE_DIR=$(TILE_DIR) PARASITICS=$(TILE_ECO_PARASITICS) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/7_eco.log flow/tile/eco.tcl
+$(TILE_DIR)/7_eco.odb: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef $(call stamp,tile_eco)
+	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/7_eco.log flow/tile/eco.tcl
 
 $(TILE_DIR)/7_eco.def $(TILE_DIR)/7_eco.spef: $(TILE_DIR)/7_eco.odb
 

@@ -2,16 +2,16 @@ set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source $flow_dir/common.tcl
 set repo_dir [file dirname $flow_dir]
 set tile_dir $::env(TILE_DIR)
-set parasitics_dir $::env(PARASITICS)
 
 suppress_message STA 1111
 open_stage $tile_dir/6_final.odb {slow fast}
 set ::clock_tree_built 1
 read_constraints $repo_dir/constraints/txm_tile_func.sdc
 
-# SIGN-OFF PARASITICS
-foreach {corner kit_corner} {slow SS fast FF} {
-  read_spef -corner $corner $parasitics_dir/$kit_corner.spef
+# PARASITICS
+# The kit has one set of RC rules, so the routed extraction serves both corners.
+foreach corner {slow fast} {
+  read_spef -corner $corner $tile_dir/6_final.spef
 }
 
 proc slew_violators {} {
