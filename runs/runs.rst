@@ -85,3 +85,14 @@ stage that measures them.
      - 0
      - 3,494
      - Tile 04
+   * - S2
+     - tile ECO and sign-off
+     - see Tile 05
+     - SIGNOFF PASS
+     - +3.9 (FF +54.7)
+     - 0
+     - +3.1 FF
+     - 0
+     - 0
+     - 3,494
+     - Tile 05

@@ -1,0 +1,13 @@
+name,figure,value
+txm_tile,cell_area_um2,3494.34
+txm_tile,core_area_um2,5606.77
+txm_tile,die_area_um2,5772.9
+txm_tile,excepted_endpoints,0
+txm_tile,exceptions,1
+txm_tile,hold_slack_ns,0.00314
+txm_tile,period_ns,1
+txm_tile,power_mw,10.5564
+txm_tile,setup_slack_ns,0.00394
+txm_tile,synth_cells,24833
+txm_tile,timed_endpoints,8630
+txm_tile,wire_length_um,122823

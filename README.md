@@ -15,8 +15,8 @@ columns of the top (`txm`).
 ## Status
 
 Figures are from commit 19465f9 (Tile 03: 562c3fe) unless a row says otherwise. The design is
-**not signed off**: the tile is routed and streamed, the top is placed, and
-no whole `signoff run` has passed at either level.
+**not signed off**: the tile passes a whole `signoff run` (SIGNOFF PASS) before
+its Vt recovery, and the top is placed but not yet routed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,19 +32,22 @@ no whole `signoff run` has passed at either level.
 | Flat quadrant loop and wraps | met | met, worst +33.3 ps (X loop to tile 7), wraps +210 ps | Top 02 |
 | Core clock | 1.0 GHz | met at tile routing and top placement | Tile 03, Top 02 |
 | Scan chain of the tile | one chain through every flop | 2,034 flops, shifts clean | `make scan-shift` |
-| Tile whole sign-off run | SIGNOFF PASS | every check but electrical (6 pins over slew at FF by 2.1 ps at most) and record | Tile 04 |
+| Tile whole sign-off run | SIGNOFF PASS | SIGNOFF PASS on the ECO database (27 passed) | Tile 05 |
 | Tile IR drop at the top's landings | 1% (tile share of 3%) | 0.35% | Tile 04 |
 | Tile DRC, LVS | no rule beyond a stock block's, clean | 0, clean | Tile 04 |
 | Top clock tree, routing, IR drop, DRC, LVS | see specification | not run | |
-| Vt mix and TT leakage before and after recovery | SLVT at most 28%, RVT at least 30% | not run | |
+| Tile Vt mix before recovery | SLVT at most 28%, RVT at least 30% | SLVT 1.4%, RVT 0.1%: recovery not run | Tile 05 |
+| Tile TT leakage before recovery | reported | 0.032 mW | Tile 04 |
 
 Closed: the specification and interface, the review table, the reference model,
 the RTL at full size, both benches with coverage and mutants, the four-state
 check, the flows of both levels through placement, the early constraint checks,
-the tile's scan shift simulation, and the tile's flow through routing and GDS.
-Open: the top's clock tree, routing and GDS, the whole sign-off in both modes,
-flat timing after routing, Vt recovery, the top's scan shift simulation and the
-hand-off views. What stands open in sign-off is listed in `signoff/pending`.
+the tile's scan shift simulation, and the tile's flow through routing, ECO and
+GDS with SIGNOFF PASS.
+Open: the top's clock tree, routing and GDS, the top's whole sign-off,
+the Vt recovery of both levels,
+flat timing after routing, the top's scan shift simulation and the hand-off
+views. What stands open in sign-off is listed in `signoff/pending`.
 
 ## Documents
 
