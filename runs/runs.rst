@@ -87,7 +87,7 @@ stage that measures them.
      - Tile 04
    * - S2
      - tile ECO and sign-off
-     - see Tile 05
+     - 4e911ee
      - SIGNOFF PASS
      - +3.9 (FF +54.7)
      - 0

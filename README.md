@@ -14,7 +14,8 @@ columns of the top (`txm`).
 
 ## Status
 
-Figures are from commit 19465f9 (Tile 03: 562c3fe) unless a row says otherwise. The design is
+Figures are from commit 19465f9 (Tile 03: 562c3fe, Tile 04 and 05: 4e911ee) unless a
+row says otherwise. The design is
 **not signed off**: the tile passes a whole `signoff run` (SIGNOFF PASS) before
 its Vt recovery, and the top is placed but not yet routed.
 
