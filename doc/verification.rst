@@ -99,5 +99,6 @@ Not verified
   tile's chain (2,034 flops after placement, checked in CI on the globally
   placed tile), but the top's eight chains through the tiles have not been
   simulated yet.
-- Gate-level simulation, equivalence and the final netlist, which need the
-  routed design.
+- Gate-level simulation, equivalence and the RTL comparison of the top, which
+  need its routed design. At the tile they pass in the whole sign-off run on the
+  ECO database, with ``scan_en`` low and ``scan_out`` not compared.
