@@ -49,5 +49,7 @@ Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 100 MHz. Hold
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/handoff/``: GDS, LEF, the netlist,
-SPEF per corner, Liberty per corner, the SDC of each mode and the Vt table.
+The block is handed over as GDS, LEF, the netlist, SPEF and Liberty per corner,
+the SDC of each mode and the Vt table. Of these, only the tile's views exist so
+far (``make tile-eco top-views``: GDS, LEF, netlist, SPEF, Liberty at SS, TT and
+FF). The top's views follow its routing.
