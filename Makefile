@@ -34,6 +34,7 @@ endef
 
 -include flow/top.mk
 include flow/tile.mk
+-include flow/hier.mk
 
 # SCAN SHIFT
 # The placed tile is checked as it stands, so that the check never starts a
@@ -41,3 +42,51 @@ include flow/tile.mk
 .PHONY: scan-shift
 scan-shift:
 	BUILD=$(BUILD) scripts/scan_shift.sh $(TILE_DIR)/3_2_place.odb $(BUILD)/scan-shift/txm_tile
+
+# HAND-OFF VIEWS
+# The top's final layout, its abstract, netlists, extractions, timing views
+# of each corner, resolved constraints of both modes and the Vt table, with
+# the tile's netlist and extraction, which the top's netlist instantiates.
+.PHONY: handoff
+HANDOFF_DIR := $(BUILD)/handoff
+TOP_FINAL_STAGE := 7_vt
+TILE_FINAL_STAGE := 8_vt
+
+handoff: $(addprefix $(HANDOFF_DIR)/,txm.gds txm.lef txm_ss.lib txm_tt.lib txm_ff.lib txm_func.sdc txm_shift.sdc \
+  txm.v txm.spef txm_tile.v txm_tile.spef vt_table.csv)
+
+$(HANDOFF_DIR)/txm.gds $(HANDOFF_DIR)/txm.v $(HANDOFF_DIR)/txm.spef: $(HANDOFF_DIR)/%: $(TOP_DIR)/$(TOP_FINAL_STAGE).gds
+	@mkdir -p $(@D)
+	cp $(TOP_DIR)/$(TOP_FINAL_STAGE)$(suffix $@) $@
+
+$(HANDOFF_DIR)/txm_tile.v $(HANDOFF_DIR)/txm_tile.spef: $(HANDOFF_DIR)/%: $(TILE_DIR)/$(TILE_FINAL_STAGE).gds
+	@mkdir -p $(@D)
+	cp $(TILE_DIR)/$(TILE_FINAL_STAGE)$(suffix $@) $@
+
+$(HANDOFF_DIR)/txm_%.lib: $(TOP_DIR)/$(TOP_FINAL_STAGE).gds scripts/handoff_views.tcl
+	@mkdir -p $(@D)
+	$(TOP_ENV) STAGE=$(TOP_FINAL_STAGE) VIEW_CORNER=$(VIEW_CORNER_$*) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(TOP_OPENROAD) -log $(HANDOFF_DIR)/txm_$*.log scripts/handoff_views.tcl
+
+$(HANDOFF_DIR)/txm.lef: $(HANDOFF_DIR)/txm_ss.lib
+
+$(HANDOFF_DIR)/txm_%.sdc: $(TOP_DIR)/$(TOP_FINAL_STAGE).gds scripts/handoff_views.tcl
+	@mkdir -p $(@D)
+	$(TOP_ENV) STAGE=$(TOP_FINAL_STAGE) VIEW_CORNER=slow SDC_MODE=$* HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(TOP_OPENROAD) -log $(HANDOFF_DIR)/txm_$*_sdc.log scripts/handoff_views.tcl
+
+$(HANDOFF_DIR)/vt_table.csv: $(TOP_DIR)/$(TOP_FINAL_STAGE).gds $(TILE_DIR)/$(TILE_FINAL_STAGE).gds scripts/vt_mix.tcl
+	@mkdir -p $(@D)
+	echo "level,database,SLVT,LVT,RVT,cells" > $@.new
+	for db in $(TILE_DIR)/$(TILE_FINAL_STAGE).odb $(TOP_DIR)/$(TOP_FINAL_STAGE).odb; do \
+	  ODB=$$db VTMIX_CSV=1 openroad -no_init -no_splash -exit scripts/vt_mix.tcl | sed -n 's/^VTMIXCSV //p' >> $@.new; \
+	done
+	mv $@.new $@
+
+# SIGN-OFF
+# Every level from a clean checkout to its final database, the signoff
+# command on each and the project's own checks. It takes hours and runs
+# outside CI.
+.PHONY: signoff
+signoff:
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/signoff.sh

@@ -120,18 +120,52 @@ resets, ``last_tile``                  500 ps     reset copies beside each tile
 Clocking
 --------
 
-The clock enters on the west edge at mid-height. The top's tree balances the
-sixteen tile clock pins, allowing for the tile's own insertion, with the SRAM
-clock pins and the top's flops, so that every core register lies within 100 ps
-of the others. We planned about 150 ps inside the tile and 300 to 350 ps in
-the top, against the limit of 600 ps to any core flop. The tile's built tree
-gives 214 ps at SS, because the tree builder balances its 22 gated branches
-with delay buffers ahead of the ungated flops, which leaves about 385 ps for
-the top's tree. The divider and the scan
-clock mux hang on an early tap, so that the register-clock tree lands its flops
-at the core flops' arrival, within the 700 ps limit. The registers on port paths
-(stream input, ``s_axis_tready``, ``reg_phase``, output strip, ``dac_valid``)
-are fed from one balanced branch with a target of 25 ps around their mean.
+The clock enters on the west edge at mid-height. Every core register of the
+hierarchy, the tiles' included, must lie within 100 ps of the others, no more
+than 600 ps from the pin, and the register clock's flops no more than 700 ps.
+We planned about 150 ps inside the tile and 300 to 350 ps in the top. The
+tile's built tree gives 214 ps at SS, because the tree builder balances its 22
+gated branches with delay buffers ahead of the ungated flops, which leaves
+about 385 ps for the top's tree.
+
+The top's core tree is built by ``flow/top/cts.tcl`` rather than by the tree
+builder, whose macro tree clocked tiles 3 and 4 about 107 ps before tiles 0, 1,
+6 and 7 and whose register tree spread 133 ps (record Top 03). The registers
+fall into three groups by place, and each group and each tile column gets a
+balanced binary tree:
+
+=====================  ========  ===========  ==================================
+Group                  Sinks     Leaf size    Where the tree stands
+=====================  ========  ===========  ==================================
+Logic strip            1,240     24           in the strip, 34 to 57 um
+Output strip           3,073     50           in the strip along the east edge
+Channels               60        8            row channels and column channel
+X tiles, Y tiles       8 each    1            beside each column's clock pins
+=====================  ========  ===========  ==================================
+
+Sinks are split at the median of the longer side of their spread until a leaf
+holds its share, so every leaf of a group lies at the same depth. A leaf buffer
+(BUFx12f) sits at its registers' centroid and each branch buffer (BUFx16f)
+midway between its two children, so that the two wires below it have the same
+length. A register more than 5 um nearer to another leaf of its group moves to
+it. The root buffer stands beside the clock pin, and a repeater in the column
+channel at mid-height feeds the output strip, the channels and the Y column.
+
+The groups are balanced at SS by delay buffers ahead of their subtrees, counting
+the tile's mean insertion (213.8 ps) for the tile columns, until all means lie
+within 12 ps. The SRAM clock pins join the nearest leaf of the logic strip, so
+they arrive with the core registers. The divider register and the scan clock
+mux take the net of the core tree whose arrival brings the register clock's
+flops to the core mean, about 190 ps from the pin, and the tree builder builds
+the register clock's own tree below the mux. Tile 7 of each column gets one
+more delay buffer (about 15 ps) as useful skew for the quadrant loop, whose
+worst path runs from tile 0 to tile 7.
+
+The registers on port paths (stream input, ``s_axis_tready``, ``reg_phase``,
+output strip, ``dac_valid``) sit in the logic strip and output strip groups,
+whose means are balanced to each other, with the plan's target of 25 ps around
+their mean. ``scripts/clock_tree_report.tcl`` reads every register clock pin of
+the hierarchy flat and holds the tree to these figures.
 
 IR drop
 -------

@@ -1,5 +1,5 @@
 TOP_DIR := $(BUILD)/txm
-TILE_DB ?= $(BUILD)/txm_tile/3_2_place.odb
+TILE_DB ?= $(BUILD)/txm_tile/7_eco.odb
 TILE_VIEWS ?= $(BUILD)/txm_tile/views
 
 # slang resolves the tile's own modules even while it keeps the tile a black box.
@@ -16,14 +16,13 @@ TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 TOP_ENV = TOP_DIR=$(TOP_DIR) TILE_VIEWS=$(TILE_VIEWS)
 TOP_TIMED = /usr/bin/time -f '%e s, %M kB' -o $(TOP_DIR)/logs/$(basename $(notdir $@)).time
 
-.PHONY: top-synth top-views top-floorplan top-place top-flat top-check top-clean
+.PHONY: top-synth top-views top-floorplan top-place top-check top-clean
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-views: $(TILE_VIEW_FILES)
 top-floorplan: $(TOP_DIR)/2_2_pdn.odb
 top-place: $(TOP_DIR)/3_3_detail_place.odb $(TOP_DIR)/reports/3_3_detail_place_func.rpt \
   $(TOP_DIR)/reports/3_3_detail_place_shift.rpt
-top-flat: $(TOP_DIR)/reports/flat_slow.rpt
 
 top-check: $(TOP_DIR)/3_3_detail_place.odb
 	TOP_DB=$< $(TOP_OPENROAD) -log $(TOP_DIR)/logs/check_floorplan.log scripts/check_floorplan_top.tcl
@@ -40,20 +39,21 @@ $(TOP_DIR)/1_synth.v: $(call stamp,top_synth)
 	  $(TOP_TIMED) yosys -q -l $(TOP_DIR)/logs/1_synth.log -c flow/synth.tcl
 
 # TILE VIEWS
-# The views take the placed tile as it stands. Named as the tile flow names it,
-# the database would be rebuilt from here whenever a tile script changes, so
-# the views refer to it by its absolute path, which make keeps apart from the
-# tile's own target, and tile-place runs only when the file is missing.
-TILE_PLACED := $(abspath $(TILE_DB))
+# The views take the tile's final database and its extraction as they stand.
+# Named as the tile flow names it, the database would be rebuilt from here
+# whenever a tile script changes, so the views refer to it by its absolute
+# path, which make keeps apart from the tile's own target, and the tile flow
+# runs only when the file is missing.
+TILE_FINAL := $(abspath $(TILE_DB))
 
-$(TILE_PLACED):
-	$(MAKE) tile-place
+$(TILE_FINAL):
+	$(MAKE) tile-eco
 
 # One openroad session per corner. The slow one also writes the abstract, the
 # netlist and the parasitics. Logs and run times go to the top's logs.
 $(eval $(call stamp_rule,top_views,scripts/tile_views.tcl flow/common.tcl constraints/txm_tile_common.sdc \
   constraints/txm_tile_func.sdc))
-$(TILE_VIEWS)/txm_tile_%.lib: $(TILE_PLACED) $(call stamp,top_views)
+$(TILE_VIEWS)/txm_tile_%.lib: $(TILE_FINAL) $(call stamp,top_views)
 	@mkdir -p $(TOP_DIR)/logs
 	TILE_DB=$(TILE_DB) TILE_SDC=constraints/txm_tile_func.sdc VIEW_DIR=$(TILE_VIEWS) \
 	  VIEW_CORNER=$(VIEW_CORNER_$*) \
@@ -62,7 +62,7 @@ $(TILE_VIEWS)/txm_tile_%.lib: $(TILE_PLACED) $(call stamp,top_views)
 $(TILE_VIEWS)/txm_tile.lef $(TILE_VIEWS)/txm_tile.v $(TILE_VIEWS)/txm_tile.spef: $(TILE_VIEWS)/txm_tile_ss.lib
 
 # FLOORPLAN AND POWER GRID
-$(eval $(call stamp_rule,top_floorplan,flow/top/floorplan.tcl flow/tile/scan.tcl scripts/check_floorplan_top.tcl \
+$(eval $(call stamp_rule,top_floorplan,flow/top/floorplan.tcl flow/top/scan.tcl flow/tile/scan.tcl scripts/check_floorplan_top.tcl \
   $(TOP_TCL) $(TOP_SDC)))
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/1_synth.v $(TILE_VIEWS)/txm_tile.lef $(TILE_VIEWS)/txm_tile_ss.lib \
     $(call stamp,top_floorplan)
@@ -74,7 +74,7 @@ $(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/2_1_floorplan.odb $(call stamp,top_pdn)
 	$(TOP_ENV) $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/2_2_pdn.log flow/top/pdn.tcl
 
 # PLACEMENT
-$(eval $(call stamp_rule,top_place,flow/top/place.tcl scripts/check_floorplan_top.tcl $(TOP_TCL) $(TOP_SDC)))
+$(eval $(call stamp_rule,top_place,flow/top/place.tcl flow/top/scan.tcl flow/tile/scan.tcl scripts/check_floorplan_top.tcl $(TOP_TCL) $(TOP_SDC)))
 $(TOP_DIR)/3_3_detail_place.odb: $(TOP_DIR)/2_2_pdn.odb $(call stamp,top_place)
 	$(TOP_ENV) $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/3_place.log flow/top/place.tcl
 
@@ -83,9 +83,67 @@ $(TOP_DIR)/reports/3_3_detail_place_%.rpt: $(TOP_DIR)/3_3_detail_place.odb $(cal
 	$(TOP_ENV) STAGE=3_3_detail_place MODE=$* $(TOP_TIMED) $(TOP_OPENROAD) \
 	  -log $(TOP_DIR)/logs/3_3_detail_place_$*.log flow/top/report.tcl
 
-# FLAT TIMING
-$(eval $(call stamp_rule,top_flat,scripts/flat_timing.tcl $(TOP_TCL) $(TOP_SDC)))
-$(TOP_DIR)/reports/flat_slow.rpt: $(TOP_DIR)/3_3_detail_place.odb $(TILE_VIEWS)/txm_tile.v \
-    $(TILE_VIEWS)/txm_tile.spef $(call stamp,top_flat)
-	$(TOP_ENV) $(TOP_TIMED) sta -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl \
-	  > $(TOP_DIR)/logs/flat_slow.log 2>&1 || (tail -20 $(TOP_DIR)/logs/flat_slow.log; exit 1)
+# CLOCK TREE
+# The tree is built at the slow corner. Hold is repaired at the fast corner in
+# func and then shift mode, and setup at the slow corner, one corner a session.
+.PHONY: top-cts
+top-cts: $(TOP_DIR)/4_cts.odb
+
+$(eval $(call stamp_rule,top_cts,flow/top/cts.tcl $(TOP_TCL) $(TOP_SDC)))
+$(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_3_detail_place.odb $(TILE_VIEWS)/txm_tile_ss.lib $(call stamp,top_cts)
+	$(TOP_ENV) $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/4_1_tree.log flow/top/cts.tcl
+
+$(eval $(call stamp_rule,top_repair,flow/top/repair.tcl $(TOP_TCL) $(TOP_SDC)))
+$(TOP_DIR)/4_2_hold.odb: $(TOP_DIR)/4_1_tree.odb $(TILE_VIEWS)/txm_tile_ff.lib $(call stamp,top_repair)
+	$(TOP_ENV) CORNER=fast MODE=func INPUT=4_1_tree OUTPUT=4_2_hold $(TOP_TIMED) $(TOP_OPENROAD) \
+	  -log $(TOP_DIR)/logs/4_2_hold.log flow/top/repair.tcl
+
+$(TOP_DIR)/4_3_hold_shift.odb: $(TOP_DIR)/4_2_hold.odb $(call stamp,top_repair)
+	$(TOP_ENV) CORNER=fast MODE=shift INPUT=4_2_hold OUTPUT=4_3_hold_shift $(TOP_TIMED) $(TOP_OPENROAD) \
+	  -log $(TOP_DIR)/logs/4_3_hold_shift.log flow/top/repair.tcl
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_3_hold_shift.odb $(call stamp,top_repair)
+	$(TOP_ENV) CORNER=slow MODE=func INPUT=4_3_hold_shift OUTPUT=4_cts $(TOP_TIMED) $(TOP_OPENROAD) \
+	  -log $(TOP_DIR)/logs/4_cts.log flow/top/repair.tcl
+
+# ROUTING AND FILL
+.PHONY: top-route top-gds
+top-route: $(TOP_DIR)/6_final.odb
+
+$(eval $(call stamp_rule,top_route,flow/top/route.tcl $(TOP_TCL) $(TOP_SDC)))
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(call stamp,top_route)
+	$(TOP_ENV) $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/5_route.log flow/top/route.tcl
+
+$(eval $(call stamp_rule,top_finish,flow/top/finish.tcl $(TOP_TCL)))
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(call stamp,top_finish)
+	$(TOP_ENV) $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/6_final.log flow/top/finish.tcl
+
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
+
+# VT RECOVERY
+# Cells with setup slack move to RVT on the routed database, with no new
+# wires. Hold is then read at the fast corner in both modes.
+.PHONY: top-vt
+top-vt: $(TOP_DIR)/7_vt.gds $(TOP_DIR)/reports/7_vt_hold_func.rpt $(TOP_DIR)/reports/7_vt_hold_shift.rpt
+
+$(eval $(call stamp_rule,top_vt,flow/top/vt.tcl flow/vt_swap.tcl $(TOP_TCL) $(TOP_SDC)))
+$(TOP_DIR)/7_vt.odb: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(call stamp,top_vt)
+	$(TOP_ENV) $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/7_vt.log flow/top/vt.tcl
+
+$(TOP_DIR)/7_vt.def $(TOP_DIR)/7_vt.v $(TOP_DIR)/7_vt.spef: $(TOP_DIR)/7_vt.odb
+
+$(eval $(call stamp_rule,top_hold_report,flow/top/hold_report.tcl $(TOP_TCL) $(TOP_SDC)))
+$(TOP_DIR)/reports/%_hold_func.rpt $(TOP_DIR)/reports/%_hold_shift.rpt: $(TOP_DIR)/%.odb $(call stamp,top_hold_report)
+	$(TOP_ENV) STAGE=$* MODE=func $(TOP_OPENROAD) -log $(TOP_DIR)/logs/$*_hold_func.log flow/top/hold_report.tcl
+	$(TOP_ENV) STAGE=$* MODE=shift $(TOP_OPENROAD) -log $(TOP_DIR)/logs/$*_hold_shift.log flow/top/hold_report.tcl
+
+# GDS
+# The tiles come from the tile's final GDS. The SRAMs have no layout in the
+# kit and stay empty cells, as signoff takes them as black boxes.
+TILE_GDS := $(basename $(TILE_FINAL)).gds
+top-gds: $(TOP_DIR)/6_final.gds
+
+$(TOP_DIR)/%.gds: $(TOP_DIR)/%.def $(TILE_GDS) $(call stamp,tile_gds)
+	/usr/bin/time -f '%e s, %M kB' -o $(TOP_DIR)/logs/$*_gds.time \
+	  klayout -zz -r scripts/gds_stream.py -rd def_file=$< -rd design=txm -rd gds_file=$@ \
+	  -rd block_gds=$(TILE_GDS) -rd black_boxes=fakeram7_256x256 > $(TOP_DIR)/logs/$*_gds.log 2>&1

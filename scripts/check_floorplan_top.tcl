@@ -108,6 +108,22 @@ foreach sram $srams {
   if {$west || !$east} {
     fault "[$sram getName] ([$sram getOrient]) has $west signal pins away from its east side"
   }
+
+  # The pins are M4 stubs 24 nm tall, which the router reaches only when
+  # they sit on the M4 tracks (y 0.012 um plus a multiple of 0.048 um).
+  set off_track 0
+  set units [$block getDbUnitsPerMicron]
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set pin_box [$iterm getBBox]
+    set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {($centre - round(0.012 * $units)) % round(0.048 * $units)} {
+      incr off_track
+    }
+  }
+  if {$off_track} {
+    fault "[$sram getName] ([$sram getOrient]) has $off_track signal pins off the M4 tracks"
+  }
   if {$y1 <= $die_height / 2} {
     incr below
     set gap_low [expr {max($gap_low, $y1)}]

@@ -33,6 +33,32 @@ for cell in layout.each_cell():
 for flavor in flavors:
     layout.read(os.path.join(platform_dir, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds"))
 
+# HARDENED BLOCKS
+# A block's GDS holds its own copies of the kit cells. Its abstract is renamed
+# first, the GDS is read with cells already present skipped, and the instances
+# move from the abstract to the block's own cell.
+blocks = globals().get("block_gds", "").split()
+skip = pya.LoadLayoutOptions()
+skip.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+for path in blocks:
+    source = pya.Layout()
+    source.read(path)
+    block_name = source.top_cell().name
+    abstract = layout.cell(block_name)
+    if abstract is None:
+        sys.exit(f"{def_file} places no {block_name}")
+    abstract.name = block_name + "_abstract"
+    layout.read(path, skip)
+    block = layout.cell(block_name)
+    for parent in [layout.cell(index) for index in abstract.each_parent_cell()]:
+        for instance in parent.each_inst():
+            if instance.cell_index == abstract.cell_index():
+                instance.cell_index = block.cell_index()
+    layout.delete_cell(abstract.cell_index())
+
+# Cells without a layout of their own, such as the SRAM models, stay empty.
+black_boxes = globals().get("black_boxes", "").split()
+
 # TOP CELL ONLY
 result = pya.Layout()
 result.dbu = layout.dbu
@@ -40,7 +66,7 @@ result.create_cell(design).copy_tree(top)
 
 errors = 0
 for cell in result.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and cell.name not in black_boxes:
         print(f"ERROR: cell {cell.name} has no layout")
         errors += 1
     elif cell.name != design and cell.parent_cells() == 0:

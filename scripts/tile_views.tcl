@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 set tile_db $::env(TILE_DB)
+set tile_spef [file rootname $tile_db].spef
 set tile_sdc $::env(TILE_SDC)
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
@@ -38,6 +39,8 @@ proc set_driving_cell {args} {
     sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
   }
 }
+set clock_tree [llength [get_cells -quiet clkbuf_*]]
+set ::clock_tree_built $clock_tree
 read_sdc $tile_sdc
 rename set_driving_cell ""
 rename sdc_set_driving_cell set_driving_cell
@@ -50,9 +53,15 @@ unset_path_exceptions -from [get_ports scan_in]
 unset_path_exceptions -to [get_ports scan_out]
 
 # PARASITICS
+# A routed tile comes with its extraction, which the kit's one set of RC
+# rules makes valid at every corner. A placed tile gets estimates.
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
-set clock_tree [llength [get_cells -quiet clkbuf_*]]
+set extracted [file exists $tile_spef]
+if {$extracted} {
+  read_spef $tile_spef
+} else {
+  estimate_parasitics -placement
+}
 if {$clock_tree} {
   set_propagated_clock [all_clocks]
 }
@@ -84,5 +93,10 @@ report_checks -path_delay min_max -format end > $view_dir/${design}_$kit_corner.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   write_verilog $view_dir/$design.v
-  estimate_parasitics -placement -spef_file $view_dir/$design.spef
+  if {$extracted} {
+    file copy -force $tile_spef $view_dir/$design.spef
+    file mtime $view_dir/$design.spef [clock seconds]
+  } else {
+    estimate_parasitics -placement -spef_file $view_dir/$design.spef
+  }
 }

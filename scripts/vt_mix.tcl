@@ -23,6 +23,9 @@ if {$total == 0} {
   error "no cells counted in $odb"
 }
 
+puts "VTMIXCSV [join [list [[ord::get_db_block] getName] [file tail $odb] [dict get $counts SLVT] \
+  [dict get $counts LVT] [dict get $counts RVT] $total] ,]"
+
 set failed 0
 foreach flavor {SLVT LVT RVT} {
   set share [expr {100.0 * [dict get $counts $flavor] / $total}]

@@ -83,11 +83,14 @@ set gap_low [snap_down [expr {$middle - $sram_gap / 2}] 0.048]
 set gap_high [snap_up [expr {$middle + $sram_gap / 2}] 0.048]
 set sram_low [expr {$gap_low - 2 * $sram_height}]
 set sram_high [expr {$gap_high + 2 * $sram_height}]
+# Turned by R180, an SRAM's pins land half an M4 pitch off the tracks, which
+# the router cannot reach, so the Y pair moves up by that half pitch.
+set r180_shift 0.024
 set sram_slots [list \
   u_sram_a_x $sram_low MY \
   u_sram_b_x [expr {$gap_low - $sram_height}] MY \
-  u_sram_b_y $gap_high R180 \
-  u_sram_a_y [expr {$gap_high + $sram_height}] R180]
+  u_sram_b_y [expr {$gap_high + $r180_shift}] R180 \
+  u_sram_a_y [expr {$gap_high + $sram_height + $r180_shift}] R180]
 foreach {name y orient} $sram_slots {
   set inst [$block findInst "u_buffer.$name.u_ram"]
   if {$inst eq "NULL"} {

@@ -7,11 +7,20 @@ set tile_views $::env(TILE_VIEWS)
 set sram_name fakeram7_256x256
 set tile_name txm_tile
 
-proc read_macro_views {{corner slow}} {
+proc read_macro_views {{corners slow}} {
   global platform_dir sram_name tile_name tile_views corner_libs
-  # The SRAM has a typical view only, which the constraints derate by 10%.
-  read_liberty $platform_dir/lib/NLDM/$sram_name.lib
-  read_liberty $tile_views/${tile_name}_[string tolower [dict get $corner_libs $corner]].lib
+  foreach corner $corners {
+    set tile_lib $tile_views/${tile_name}_[string tolower [dict get $corner_libs $corner]].lib
+    # The SRAM has a typical view only, which the constraints derate by 10%.
+    set sram_lib $platform_dir/lib/NLDM/$sram_name.lib
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $sram_lib
+      read_liberty -corner $corner $tile_lib
+    } else {
+      read_liberty $sram_lib
+      read_liberty $tile_lib
+    }
+  }
 }
 
 proc read_macro_lefs {} {
@@ -20,9 +29,9 @@ proc read_macro_lefs {} {
   read_lef $tile_views/$tile_name.lef
 }
 
-proc open_top_stage {odb {corner slow}} {
-  open_stage $odb [list $corner]
-  read_macro_views $corner
+proc open_top_stage {odb {corners slow}} {
+  open_stage $odb $corners
+  read_macro_views $corners
 }
 
 proc to_microns {dbu} {

@@ -17,12 +17,20 @@ def read_modules(paths):
     return modules
 
 
+INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+
+
+# A flop whose scan input is its own output is held off the chains on
+# purpose (the register clock's divider), so it is not counted.
 def count_flops(modules, name, counts):
     if name not in counts:
         counts[name] = 0
-        for cell, _ in CELL.findall(modules[name]):
+        for cell, _, body in INSTANCE.findall(modules[name]):
             if cell.startswith("SDFH"):
-                counts[name] += 1
+                pins = dict(CONNECTION.findall(body))
+                if pins.get("SI") is None or pins.get("SI") != pins.get("QN"):
+                    counts[name] += 1
             elif cell in modules:
                 counts[name] += count_flops(modules, cell, counts)
     return counts[name]
@@ -171,6 +179,8 @@ def check(args):
 
     if not lengths and chains > 1 and len(measured) == chains and sum(measured) != args.flops:
         failures.append(f"chains hold {sum(measured)} flops, the design {args.flops}")
+    if lengths and sum(lengths) != args.flops:
+        failures.append(f"the expected lengths add up to {sum(lengths)} flops, the design has {args.flops}")
     for failure in failures:
         print(f"SCANSHIFT FAIL: {failure}")
     if failures:
