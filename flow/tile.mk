@@ -108,3 +108,22 @@ $(TILE_DIR)/7_eco.gds: $(TILE_DIR)/7_eco.def $(call stamp,tile_gds)
 	/usr/bin/time -f '%e s, %M kB' -o $(TILE_DIR)/logs/7_eco_gds.time \
 	  klayout -zz -r scripts/gds_stream.py -rd def_file=$< -rd design=txm_tile -rd gds_file=$@ \
 	  > $(TILE_DIR)/logs/7_eco_gds.log 2>&1
+
+# VT RECOVERY ON THE ROUTED TILE
+.PHONY: tile-vt
+
+tile-vt: $(addprefix $(TILE_DIR)/8_vt.,odb def v spef gds) $(call TILE_CORNER_REPORTS,8_vt)
+
+$(eval $(call stamp_rule,tile_vt,flow/tile/vt.tcl flow/vt_swap.tcl flow/common.tcl $(TILE_SDC)))
+$(TILE_DIR)/8_vt.odb: $(TILE_DIR)/7_eco.odb $(TILE_DIR)/7_eco.spef $(call stamp,tile_vt)
+	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/8_vt.log flow/tile/vt.tcl
+
+$(TILE_DIR)/8_vt.def $(TILE_DIR)/8_vt.v $(TILE_DIR)/8_vt.spef: $(TILE_DIR)/8_vt.odb
+
+$(TILE_DIR)/reports/8_vt_%.rpt: $(TILE_DIR)/8_vt.odb $(call stamp,tile_corner_report)
+	TILE_DIR=$(TILE_DIR) STAGE=8_vt MODE=$* $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/8_vt_$*.log flow/tile/corner_report.tcl
+
+$(TILE_DIR)/8_vt.gds: $(TILE_DIR)/8_vt.def $(call stamp,tile_gds)
+	/usr/bin/time -f '%e s, %M kB' -o $(TILE_DIR)/logs/8_vt_gds.time \
+	  klayout -zz -r scripts/gds_stream.py -rd def_file=$< -rd design=txm_tile -rd gds_file=$@ \
+	  > $(TILE_DIR)/logs/8_vt_gds.log 2>&1

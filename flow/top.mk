@@ -1,5 +1,5 @@
 TOP_DIR := $(BUILD)/txm
-TILE_DB ?= $(BUILD)/txm_tile/7_eco.odb
+TILE_DB ?= $(BUILD)/txm_tile/8_vt.odb
 TILE_VIEWS ?= $(BUILD)/txm_tile/views
 
 # slang resolves the tile's own modules even while it keeps the tile a black box.
@@ -47,7 +47,7 @@ $(TOP_DIR)/1_synth.v: $(call stamp,top_synth)
 TILE_FINAL := $(abspath $(TILE_DB))
 
 $(TILE_FINAL):
-	$(MAKE) tile-eco
+	$(MAKE) $(TILE_DB)
 
 # One openroad session per corner. The slow one also writes the abstract, the
 # netlist and the parasitics. Logs and run times go to the top's logs.
@@ -120,6 +120,30 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(call stamp,top_finish)
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 
+# Setup at SS in both modes on any stage after the tree, with its extraction
+# where it has one.
+$(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $(call stamp,top_place_report)
+	$(TOP_ENV) STAGE=$* MODE=func $(TOP_OPENROAD) -log $(TOP_DIR)/logs/$*_func.log flow/top/report.tcl
+	$(TOP_ENV) STAGE=$* MODE=shift $(TOP_OPENROAD) -log $(TOP_DIR)/logs/$*_shift.log flow/top/report.tcl
+
+# HOLD ECO ON THE ROUTED TOP
+# Delay cells for the hold misses that the routed wires leave, first at FF and
+# then at SS, each with an incremental route of the new nets.
+.PHONY: top-eco
+top-eco: $(TOP_DIR)/6_eco.odb
+
+$(eval $(call stamp_rule,top_eco,flow/top/eco.tcl $(TOP_TCL) $(TOP_SDC)))
+$(TOP_DIR)/6_1_eco.odb: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(call stamp,top_eco)
+	$(TOP_ENV) CORNER=fast INPUT=6_final OUTPUT=6_1_eco $(TOP_TIMED) $(TOP_OPENROAD) \
+	  -log $(TOP_DIR)/logs/6_1_eco.log flow/top/eco.tcl
+
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_1_eco.odb $(call stamp,top_eco)
+	$(TOP_ENV) CORNER=slow INPUT=6_1_eco OUTPUT=6_eco $(TOP_TIMED) $(TOP_OPENROAD) \
+	  -log $(TOP_DIR)/logs/6_eco.log flow/top/eco.tcl
+
+$(TOP_DIR)/6_1_eco.spef $(TOP_DIR)/6_1_eco.def: $(TOP_DIR)/6_1_eco.odb
+$(TOP_DIR)/6_eco.spef $(TOP_DIR)/6_eco.def $(TOP_DIR)/6_eco.v: $(TOP_DIR)/6_eco.odb
+
 # VT RECOVERY
 # Cells with setup slack move to RVT on the routed database, with no new
 # wires. Hold is then read at the fast corner in both modes.
@@ -127,7 +151,7 @@ $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/
 top-vt: $(TOP_DIR)/7_vt.gds $(TOP_DIR)/reports/7_vt_hold_func.rpt $(TOP_DIR)/reports/7_vt_hold_shift.rpt
 
 $(eval $(call stamp_rule,top_vt,flow/top/vt.tcl flow/vt_swap.tcl $(TOP_TCL) $(TOP_SDC)))
-$(TOP_DIR)/7_vt.odb: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(call stamp,top_vt)
+$(TOP_DIR)/7_vt.odb: $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(call stamp,top_vt)
 	$(TOP_ENV) $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/7_vt.log flow/top/vt.tcl
 
 $(TOP_DIR)/7_vt.def $(TOP_DIR)/7_vt.v $(TOP_DIR)/7_vt.spef: $(TOP_DIR)/7_vt.odb

@@ -6,7 +6,7 @@ txm_tile,excepted_endpoints,0
 txm_tile,exceptions,1
 txm_tile,hold_slack_ns,0.00314
 txm_tile,period_ns,1
-txm_tile,power_mw,10.5564
+txm_tile,power_mw,10.1256
 txm_tile,setup_slack_ns,0.00394
 txm_tile,synth_cells,24833
 txm_tile,timed_endpoints,8630

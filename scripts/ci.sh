@@ -37,8 +37,9 @@ step tile-scan-shift scripts/scan_shift.sh "$build/txm_tile/3_1_gpl.odb" "$build
 step tile-early signoff run signoff/txm_tile.toml --early "$build/txm_tile/3_1_gpl.odb" -j "$jobs"
 
 # TOP FLOORPLAN AND CONSTRAINTS
-# The top's floorplan needs the tile's views, so the tile is placed first.
-step top-floorplan make BUILD="$build" top-views top-floorplan
+# The top's floorplan needs the tile's views, which CI takes from the placed
+# tile rather than from the routed one.
+step top-floorplan make BUILD="$build" TILE_DB="$build/txm_tile/3_2_place.odb" top-views top-floorplan
 step top-early signoff run signoff/txm.toml --early "$build/txm/2_2_pdn.odb" -j "$jobs"
 
 echo "$passed passed, $failed failed"

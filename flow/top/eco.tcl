@@ -2,13 +2,15 @@ source [file join [file dirname [info script]] setup.tcl]
 set input $::env(INPUT)
 set output $::env(OUTPUT)
 
-# HOLD AT THE FAST CORNER
-# The routed top is read with its extraction at the fast corner alone, so
-# that the register clock's latency holds the fast delays, and each mode's
-# hold misses get delay cells. Setup is read back at the slow corner after
-# the new wires, by the stage's reports.
+set corner $::env(CORNER)
+
+# HOLD AT ONE CORNER
+# The routed top is read with its extraction at one corner alone, so that
+# the register clock's latency holds that corner's delays, and the hold
+# misses get delay cells. The stage runs at FF and then at SS. Setup is
+# read back at SS after the new wires, by the stage's reports.
 suppress_message STA 1111
-open_top_stage $top_dir/$input.odb {fast}
+open_top_stage $top_dir/$input.odb [list $corner]
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set hold_margin 5
@@ -26,26 +28,27 @@ proc unwired_nets {} {
 }
 
 set unwired [unwired_nets]
+remove_fillers
 set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
-remove_fillers
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set_dont_touch [get_nets clknet_*]
 global_route -start_incremental
 
-foreach mode {func shift} {
-  read_constraints $repo_dir/constraints/txm_$mode.sdc
-  set_propagated_clock [all_clocks]
-  read_spef $top_dir/$input.spef
-  if {$mode eq "shift"} {
-    suppress_message STA 1521
-    set_logic_dc [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]
-  }
-  puts "ECO: $mode hold before [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
-}
+# Both modes in one session: with scan_en and scan_mode freed, the func
+# constraints time the shift paths too, and the clock mux passes clk to the
+# register clock's flops as it does in shift mode. The SDC is read once,
+# since the port budgets' reference pins cannot be replaced in a session.
+read_constraints $repo_dir/constraints/txm_func.sdc
+set_propagated_clock [all_clocks]
+read_spef $top_dir/$input.spef
+unset_case_analysis [get_ports {scan_en scan_mode}]
+puts "ECO: hold at $corner before [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+puts "ECO: hold at $corner after [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $existing]}] cells added"
 
 # LEGALIZE NEW CELLS

@@ -81,8 +81,11 @@ foreach column {x y} column_x [list $x_column_x $y_column_x] {
 set sram_gap 24.0
 set gap_low [snap_down [expr {$middle - $sram_gap / 2}] 0.048]
 set gap_high [snap_up [expr {$middle + $sram_gap / 2}] 0.048]
-set sram_low [expr {$gap_low - 2 * $sram_height}]
-set sram_high [expr {$gap_high + 2 * $sram_height}]
+# The two SRAMs of a pair stand 0.48 um apart, because a pin at the foot of
+# one lies within M4 spacing of the other's obstruction where they abut.
+set sram_stack_gap 0.48
+set sram_low [expr {$gap_low - 2 * $sram_height - $sram_stack_gap}]
+set sram_high [expr {$gap_high + 2 * $sram_height + $sram_stack_gap}]
 # Turned by R180, an SRAM's pins land half an M4 pitch off the tracks, which
 # the router cannot reach, so the Y pair moves up by that half pitch.
 set r180_shift 0.024
@@ -90,7 +93,7 @@ set sram_slots [list \
   u_sram_a_x $sram_low MY \
   u_sram_b_x [expr {$gap_low - $sram_height}] MY \
   u_sram_b_y [expr {$gap_high + $r180_shift}] R180 \
-  u_sram_a_y [expr {$gap_high + $sram_height + $r180_shift}] R180]
+  u_sram_a_y [expr {$gap_high + $sram_height + $sram_stack_gap + $r180_shift}] R180]
 foreach {name y orient} $sram_slots {
   set inst [$block findInst "u_buffer.$name.u_ram"]
   if {$inst eq "NULL"} {

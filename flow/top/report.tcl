@@ -3,8 +3,22 @@ set stage $::env(STAGE)
 set mode $::env(MODE)
 
 open_top_stage $top_dir/$stage.odb
+
+# PARASITICS
+# A routed stage has its extraction. After the tree the clocks propagate and
+# the port budgets follow the registers' mean arrival.
+set spef $top_dir/$stage.spef
+set ::clock_tree_built [llength [get_cells -quiet clkbuf_*]]
 read_constraints $repo_dir/constraints/txm_$mode.sdc
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  set_wire_rc -clock -layers {M5 M6}
+  estimate_parasitics -placement
+}
 
 # CLOCK GATES IN SHIFT
 # With SE held at 1, OpenSTA passes no rising edge through an ICG and the

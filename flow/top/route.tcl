@@ -10,9 +10,15 @@ set_propagated_clock [all_clocks]
 # Signals use M2 to M7, and over a tile only M6 and M7, which the tile's
 # abstract leaves free. M8 and M9 carry the supply. global_route stops with
 # an error on overflow.
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Clock nets keep to M4 to M7, and long nets get the low-resistance layers:
+# in the first route the trunk ran 84 um on M2 (120 ps) and the Y quadrant
+# loop 350 um on M3 in the column channel, which missed by 55 ps. The tree
+# is left as built, so the repairs below may not touch its nets.
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $top_dir/reports/5_1_congestion.rpt -verbose
+set_dont_touch [get_nets clknet_*]
+global_route -resistance_aware -critical_nets_percentage 20 \
+  -congestion_report_file $top_dir/reports/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
