@@ -27,6 +27,28 @@ proc unwired_nets {} {
   return $nets
 }
 
+# Both modes in one session: with scan_en and scan_mode freed, the func
+# constraints time the shift paths too, and the clock mux passes clk to the
+# register clock's flops as it does in shift mode. The SDC is read once,
+# since the port budgets' reference pins cannot be replaced in a session.
+read_constraints $repo_dir/constraints/txm_func.sdc
+set_propagated_clock [all_clocks]
+read_spef $top_dir/$input.spef
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "ECO: hold at $corner before $hold_before ps"
+
+# Where hold is already met, the database passes through unchanged.
+if {$hold_before >= 0} {
+  puts "ECO: nothing to repair at $corner"
+  write_db $top_dir/$output.odb
+  write_def $top_dir/$output.def
+  write_verilog $top_dir/$output.v
+  file copy -force $top_dir/$input.spef $top_dir/$output.spef
+  exit
+}
+
+# INCREMENTAL ROUTE
 set unwired [unwired_nets]
 remove_fillers
 set existing {}
@@ -38,28 +60,35 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_touch [get_nets clknet_*]
 global_route -start_incremental
 
-# Both modes in one session: with scan_en and scan_mode freed, the func
-# constraints time the shift paths too, and the clock mux passes clk to the
-# register clock's flops as it does in shift mode. The SDC is read once,
-# since the port budgets' reference pins cannot be replaced in a session.
-read_constraints $repo_dir/constraints/txm_func.sdc
-set_propagated_clock [all_clocks]
-read_spef $top_dir/$input.spef
-unset_case_analysis [get_ports {scan_en scan_mode}]
-puts "ECO: hold at $corner before [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+# REPAIR
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 puts "ECO: hold at $corner after [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $existing]}] cells added"
 
 # LEGALIZE NEW CELLS
-# Every other cell is locked, so that only the new ones move.
+# A new cell placed inside one of the floorplan's exclusive fences joins its
+# group, or the legalizer could not keep it there. Every other cell is
+# locked, so that only the new ones move.
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+      }
+    }
+  }
+}
 set held {}
 foreach inst [$block getInsts] {
   if {![$inst isPlaced] || ![dict exists $existing [$inst getName]]} continue
   lappend held $inst [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
-detailed_placement
+# A buffer placed at a tile pin has to leave the tile for a channel, which
+# can lie most of a tile height away.
+detailed_placement -max_displacement {2000 300}
 foreach {inst status} $held {
   $inst setPlacementStatus $status
 }
