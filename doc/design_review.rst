@@ -36,7 +36,10 @@ Findings
      - high
      - Divider and scan mux on an early tap of the core tree. The register tree
        lands at the core flops' arrival.
-     - insertion and skew script after the clock tree (not run yet)
+     - ``scripts/clock_tree_report.tcl`` on the routed top (Top 04): register
+       clock flops 486 to 531 ps at SS against core registers 460 to 587 ps,
+       within the 700 ps limit; the whole spread of 127 ps is still over the
+       100 ps limit (listed in ``signoff/pending``)
    * - 3
      - A core reset alone resets the tiles' coefficients while the register
        file still reads back the programmed set. A write accepted during a core
@@ -79,7 +82,9 @@ Findings
      - medium
      - 25 ps target for the stream, ``s_axis_tready``, output and
        ``dac_valid`` registers, from one balanced branch.
-     - sign-off clocks check and the post-tree skew report (not run yet)
+     - sign-off clocks check on the routed top (Top 04): port registers pass
+       the 50 ps window; the project's clock report puts the stream registers
+       27 ps before the output registers at SS, over the 25 ps target
    * - 8
      - The north-going wrap was budgeted at 480 um, but tile 0's south pins
        and tile 7's north pins are about 540 um apart and the registers 600 to
@@ -144,5 +149,5 @@ Findings
      - ``reg_phase`` goes into a port register balanced with the others, whose
        inverse feeds the early divider register and keeps the phase.
        ``reg_phase`` has a 500 ps input budget.
-     - sign-off clocks check at the port registers (not run yet); bench
-       register accesses through every run
+     - sign-off clocks check at the port registers on the routed top (Top
+       04): passes; bench register accesses through every run

@@ -49,7 +49,20 @@ Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 100 MHz. Hold
 Hand-off views
 --------------
 
-The block is handed over as GDS, LEF, the netlist, SPEF and Liberty per corner,
-the SDC of each mode and the Vt table. Of these, only the tile's views exist so
-far (``make tile-eco top-views``: GDS, LEF, netlist, SPEF, Liberty at SS, TT and
-FF). The top's views follow its routing.
+``make handoff`` writes the views into ``build/handoff``:
+
+============================  ======================================================================================================
+File                          Contents
+============================  ======================================================================================================
+``txm.gds``                   the top with the sixteen tiles; the SRAMs are empty cells
+``txm.lef``                   abstract, supply pins on M9
+``txm_{ss,tt,ff}.lib``        timing views, one corner each, from the func constraints
+``txm.v``, ``txm.spef``       the top's netlist and extraction
+``txm_tile.v``, ``.spef``     the tile's netlist and extraction, which ``txm.v`` uses
+``txm_{func,shift}.sdc``      constraints as resolved on the routed block, with the register that each port budget counts from named
+``vt_table.csv``              cells by threshold flavor at each level
+============================  ======================================================================================================
+
+The SRAMs come from the kit's ``fakeram7_256x256`` LEF and Liberty, which the
+chip reads as well. The views of this hand-off come from the top of record Top
+04, which is not signed off (see the README).

@@ -74,7 +74,11 @@ half full after placement.
 The SRAM pairs sit against a 24 um gap at mid-height (y 288.48 to 312.48 um),
 X below and Y above, so that the buffer control between them and the framers
 beside them are close to all four. The X pair is mirrored and the Y pair turned
-by 180 degrees, so both face east with their control pins towards the gap. The
+by 180 degrees, so both face east with their control pins towards the gap.
+The two SRAMs of a pair stand 0.48 um apart, since a pin at the foot of one
+lies within M4 spacing of the other's obstruction when they abut, and the Y
+pair sits 24 nm higher than the gap's edge, so that its pins, turned by R180,
+land on the M4 tracks. The
 clock, the resets, ``reg_phase``, the scan ports and the AXI4-Lite port enter on
 the west edge in that gap, at two M6 tracks per pin. The stream pins are on M6 over the
 SRAMs. Each row's 384 sample pins leave on the east edge at that row's height.
@@ -85,7 +89,10 @@ landing pitches) give a height of 600.96 um, and the strips give a width of
 Signals route on M1 to M7. Over the tiles the top routes east-west on M6 and
 north-south on M7, and its repeaters sit in the channels and strips, since
 nothing of the top can be placed inside a tile. The west column's samples cross
-the east column on M6 and M7.
+the east column on M6 and M7. Clock nets keep to M4 to M7, and the global
+router assigns long nets to the low-resistance layers (``-resistance_aware``),
+because the column channel is otherwise filled on M3, which has three times the
+resistance of M7.
 
 Power grid. M8 straps at 5.76 um and M9 straps at 11.52 um cover the die, with
 via stacks to the top's own rails, to the tiles' M5 straps and to M5 straps over
@@ -173,3 +180,24 @@ IR drop
 The 3% static limit per rail is split as 1% inside the tile and 2% in the top,
 with each SRAM taken at 5 mW. The tile's share includes the drop along its M5
 straps between the top's landings.
+
+Vt recovery
+-----------
+
+Both levels are closed with LVT and SLVT cells and then recovered on the routed
+database, where a cell moves only to a flavor of the same footprint and pin
+shapes, so no wire changes (``flow/vt_swap.tcl``). Cells move to RVT in batches
+ordered by setup slack, and a batch's cells on any path that falls under its
+floor go back. The tile keeps 20 ps of setup and 6 ps of hold on every path a
+swap touches, because each swap moves all sixteen copies and flat timing reads
+the tile's hold a few ps worse than the tile alone. Clock cells and registers
+keep their flavor at both levels, since a register's clock pin moves the mean
+arrival that the port budgets count from. At the top a path still under zero
+afterwards takes SLVT cells along it.
+
+=======  ======================  ======================  ==================
+Level    Before (SLVT / RVT)     After (SLVT / RVT)      Record
+=======  ======================  ======================  ==================
+Tile     1.4% / 0.1%             0.4% / 83.8%            Tile 06
+Top      0.6% / 0.1%             0.4% / 37.1%            Top 04
+=======  ======================  ======================  ==================

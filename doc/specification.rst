@@ -383,3 +383,22 @@ Channels                             10 um at most
 
 The floorplan, the clock tree and the power grid are described in *Tyrone-TXM
 physical plan*, with the sizes measured after synthesis.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 0837e1a, the last commit that changed ``rtl/``. Any
+later change to it needs a reason from a report, a review finding or a failing
+test, named in its commit. The outline is fixed with it:
+
+=======================  =========================================================
+Item                     Size
+=======================  =========================================================
+Tile                     83.52 x 69.12 um, 58% of its core after placement
+Top                      242.88 x 600.96 um, 2.47 times as tall as wide
+Channels                 5.76 um between tile rows, 4.80 um between the columns
+Strips                   logic strip 25.31 um, output strip 12.48 um
+=======================  =========================================================
+
+Both levels are placed and routed inside this outline, and the physical plan
+gives where each block stands within it.

@@ -89,16 +89,40 @@ a module whose outputs are all unknown, which shows that no control output
 depends on tile data. It fails on the planted fault that removes ``dac_valid``'s
 reset (``tests/faults``).
 
+Checks of the hierarchy
+-----------------------
+
+These read both levels flat, the top's netlist and extraction with the tile's
+on all sixteen copies, and each ends in a PASS or FAIL line (``flow/hier.mk``).
+
+- ``scripts/flat_timing.tcl`` times func and shift mode at SS and FF, each in a
+  session of its own, and lists the quadrant loop, the wraps and the tile to
+  output paths. It fails on any negative slack.
+- ``scripts/clock_tree_report.tcl`` reads every register clock pin of the
+  hierarchy, the SRAMs' included, and fails on insertion over 600 ps (core)
+  or 700 ps (register clock), a spread over 100 ps, or a port register more
+  than 25 ps from the port registers' mean. It failed on the placed top, whose
+  clock has no tree.
+- ``tests/scan/chain_lengths.tcl`` traces the eight top chains through the
+  tiles' databases and fails on a fork, a break, a loop or a flop on no chain
+  or on two. The divider register, whose scan input is its own output, is held
+  off the chains on purpose. ``scripts/scan_shift.sh`` then shifts a pattern
+  through every chain at its traced length. A broken link
+  (``tests/scan/break_link.tcl``) made both fail.
+
+On the routed top of Top 04, flat timing meets setup in both modes and misses
+hold on the tile-to-output paths, and the clock report reads a spread of 127 ps
+at SS. The scan trace and shift passed on the placed top (eight chains of
+4,721 flops, 37,768 in all, 447 s) before the divider was taken off the chains,
+and have not been run on the routed top.
+
 Not verified
 ------------
 
 - The UNDERRUNS count wrapping at 256, writes to STATUS, and requests on the very
   edge at which a reset is first sampled.
 - Other values of ``TAPS`` than 19.
-- Scan at the top: ``scripts/scan_shift.sh`` shifts a pattern through the
-  tile's chain (2,034 flops after placement, checked in CI on the globally
-  placed tile), but the top's eight chains through the tiles have not been
-  simulated yet.
-- Gate-level simulation, equivalence and the RTL comparison of the top, which
-  need its routed design. At the tile they pass in the whole sign-off run on the
-  ECO database, with ``scan_en`` low and ``scan_out`` not compared.
+- The scan shift of the routed top's eight chains (see above).
+- Equivalence and the RTL comparison of the top leave one register
+  (``qoff_x[1]``) undecided, and the tiles' rewired ``scan_in`` pins are
+  reported as differences. Gate-level simulation of the top passes.

@@ -126,22 +126,16 @@ $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $
 	$(TOP_ENV) STAGE=$* MODE=func $(TOP_OPENROAD) -log $(TOP_DIR)/logs/$*_func.log flow/top/report.tcl
 	$(TOP_ENV) STAGE=$* MODE=shift $(TOP_OPENROAD) -log $(TOP_DIR)/logs/$*_shift.log flow/top/report.tcl
 
-# HOLD ECO ON THE ROUTED TOP
-# Delay cells for the hold misses that the routed wires leave, first at FF and
-# then at SS, each with an incremental route of the new nets.
+# ECO ON THE ROUTED TOP
+# Slew repair and delay cells for the hold misses that the routed wires
+# leave, with an incremental route of the changed nets.
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/6_eco.odb
 
 $(eval $(call stamp_rule,top_eco,flow/top/eco.tcl $(TOP_TCL) $(TOP_SDC)))
-$(TOP_DIR)/6_1_eco.odb: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(call stamp,top_eco)
-	$(TOP_ENV) CORNER=fast INPUT=6_final OUTPUT=6_1_eco $(TOP_TIMED) $(TOP_OPENROAD) \
-	  -log $(TOP_DIR)/logs/6_1_eco.log flow/top/eco.tcl
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(call stamp,top_eco)
+	$(TOP_ENV) INPUT=6_final OUTPUT=6_eco $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/6_eco.log flow/top/eco.tcl
 
-$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_1_eco.odb $(call stamp,top_eco)
-	$(TOP_ENV) CORNER=slow INPUT=6_1_eco OUTPUT=6_eco $(TOP_TIMED) $(TOP_OPENROAD) \
-	  -log $(TOP_DIR)/logs/6_eco.log flow/top/eco.tcl
-
-$(TOP_DIR)/6_1_eco.spef $(TOP_DIR)/6_1_eco.def: $(TOP_DIR)/6_1_eco.odb
 $(TOP_DIR)/6_eco.spef $(TOP_DIR)/6_eco.def $(TOP_DIR)/6_eco.v: $(TOP_DIR)/6_eco.odb
 
 # VT RECOVERY

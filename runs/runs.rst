@@ -96,3 +96,36 @@ stage that measures them.
      - 0
      - 3,494
      - Tile 05
+   * - T4
+     - tile Vt recovery and sign-off
+     - 60d2471
+     - SIGNOFF PASS on 8_vt
+     - +2.1 (sign-off +3.9)
+     - 0
+     - +6.0 FF, +0.8 FF shift (sign-off +3.1)
+     - 0
+     - 0
+     - 3,494
+     - Tile 06
+   * - P3
+     - top, first built tree and route
+     - 3f9bc74
+     - routed and filled
+     - -55.0 (tile views)
+     - -102.4
+     - -66.5 FF
+     - 0
+     - 2 router markers (abutting SRAMs)
+     - not measured
+     - Top 03, Top 04
+   * - P4
+     - top, route, Vt and sign-off
+     - this record's commit
+     - GDS, whole signoff run
+     - +6.4 after Vt (flat +2.1)
+     - 0
+     - -49.7 FF, -24.1 SS
+     - 0
+     - 0 router markers; DRC in Top 04
+     - see Top 04
+     - Top 04

@@ -4,8 +4,8 @@ patience = 6
 
 [files]
 synth = "build/txm/1_synth.v"
-odb = "build/txm/6_final.odb"
-gds = "build/txm/6_final.gds"
+odb = "build/txm/7_vt.odb"
+gds = "build/txm/7_vt.gds"
 
 [[mode]]
 name = "func"
@@ -22,9 +22,19 @@ model = ["tb/models/fakeram7_256x256.sv"]
 [[macro]]
 name = "txm_tile"
 lef = "build/txm_tile/views/txm_tile.lef"
-gds = "build/txm_tile/7_eco.gds"
+gds = "build/txm_tile/8_vt.gds"
 lib = { slow = "build/txm_tile/views/txm_tile_ss.lib", typical = "build/txm_tile/views/txm_tile_tt.lib", fast = "build/txm_tile/views/txm_tile_ff.lib" }
 report = "build/signoff/txm_tile/report.json"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers OKAY (00) or SLVERR (10) only, as the interface gives, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "accesses are whole words and wstrb is ignored, as the interface gives"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -2,15 +2,15 @@ source [file join [file dirname [info script]] setup.tcl]
 set input $::env(INPUT)
 set output $::env(OUTPUT)
 
-set corner $::env(CORNER)
-
-# HOLD AT ONE CORNER
-# The routed top is read with its extraction at one corner alone, so that
-# the register clock's latency holds that corner's delays, and the hold
-# misses get delay cells. The stage runs at FF and then at SS. Setup is
-# read back at SS after the new wires, by the stage's reports.
+# SLEW AND HOLD ON THE ROUTED TOP
+# The routed wires leave pins over the slew limit on the long sample nets
+# and hold misses from the tiles into the output strip at FF. Both corners
+# are loaded, so that slew is repaired at SS and hold at either corner. With
+# both loaded, the register clock's latency mixes them and hold repair may
+# add cells that a session of one corner would not. That costs area only.
+# Setup is read back at SS by the stage's reports, a corner a session.
 suppress_message STA 1111
-open_top_stage $top_dir/$input.odb [list $corner]
+open_top_stage $top_dir/$input.odb {slow fast}
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set hold_margin 5
@@ -33,27 +33,18 @@ proc unwired_nets {} {
 # since the port budgets' reference pins cannot be replaced in a session.
 read_constraints $repo_dir/constraints/txm_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $top_dir/$input.spef
-unset_case_analysis [get_ports {scan_en scan_mode}]
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts "ECO: hold at $corner before $hold_before ps"
-
-# Where hold is already met, the database passes through unchanged.
-if {$hold_before >= 0} {
-  puts "ECO: nothing to repair at $corner"
-  write_db $top_dir/$output.odb
-  write_def $top_dir/$output.def
-  write_verilog $top_dir/$output.v
-  file copy -force $top_dir/$input.spef $top_dir/$output.spef
-  exit
+foreach corner {slow fast} {
+  read_spef -corner $corner $top_dir/$input.spef
 }
+unset_case_analysis [get_ports {scan_en scan_mode}]
+puts "ECO: hold before [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 
 # INCREMENTAL ROUTE
 set unwired [unwired_nets]
 remove_fillers
 set existing {}
 foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
+  dict set existing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -61,8 +52,9 @@ set_dont_touch [get_nets clknet_*]
 global_route -start_incremental
 
 # REPAIR
+repair_design
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
-puts "ECO: hold at $corner after [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+puts "ECO: hold after [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $existing]}] cells added"
 
 # LEGALIZE NEW CELLS
@@ -80,9 +72,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Cells that the repair resized may move as well.
 set held {}
 foreach inst [$block getInsts] {
-  if {![$inst isPlaced] || ![dict exists $existing [$inst getName]]} continue
+  set name [$inst getName]
+  if {![$inst isPlaced] || ![dict exists $existing $name]} continue
+  if {[lindex [dict get $existing $name] 0] ne [[$inst getMaster] getName]} continue
   lappend held $inst [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
@@ -93,6 +88,22 @@ foreach {inst status} $held {
   $inst setPlacementStatus $status
 }
 check_placement -verbose
+
+# A resized or moved cell loses the wires of its nets, which are routed again.
+set rewired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $existing $name]} continue
+  lassign [dict get $existing $name] master location
+  if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "ECO: $rewired nets of resized cells lose their wires"
 global_route -end_incremental -congestion_report_file $top_dir/reports/${output}_congestion.rpt
 
 # DETAILED ROUTE

@@ -3,12 +3,13 @@ source $flow_dir/vt_swap.tcl
 
 # One corner a session, as in the tree and repair stages. Setup is judged
 # here at SS in func mode, and hold afterwards at FF in a session of its own.
+set input [expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "6_eco"}]
 suppress_message STA 1111
-open_top_stage $top_dir/6_eco.odb {slow}
+open_top_stage $top_dir/$input.odb {slow}
 set ::clock_tree_built 1
 read_constraints $repo_dir/constraints/txm_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $top_dir/6_eco.spef
+read_spef $top_dir/$input.spef
 set block [ord::get_db_block]
 
 # MARGINS
@@ -102,6 +103,32 @@ for {set start 0} {$start < [llength $candidates]} {incr start $batch_size} {
   if {$share >= $target_share} break
 }
 
+# CRITICAL PATHS
+# A path still under zero takes SLVT cells along it, its own cells first,
+# until it meets or no cell is left to speed up.
+set sped 0
+for {set round 0} {$round < 6} {incr round} {
+  set late [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $late]} break
+  set changed 0
+  foreach end $late {
+    foreach pin [[$end path] pins] {
+      if {[$pin instance] eq [sta::top_instance]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
+      if {![vt_logic $master] || [$master isSequential] || [dict exists $clock_cells [$inst getName]]} continue
+      if {[vt_tag [$master getName]] eq "SL"} continue
+      set twin [vt_twin $master SL]
+      if {$twin eq ""} continue
+      vt_swap [$inst getName] $twin
+      incr sped
+      incr changed
+    }
+  }
+  if {!$changed} break
+}
+puts "Vt: $sped cells to SLVT on paths under zero"
+
 # AFTER
 set after [vt_counts]
 set worst_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -113,5 +140,5 @@ if {[llength [setup_floor_misses $floors]]} {
 write_db $top_dir/7_vt.odb
 write_def $top_dir/7_vt.def
 write_verilog $top_dir/7_vt.v
-file copy -force $top_dir/6_eco.spef $top_dir/7_vt.spef
+file copy -force $top_dir/$input.spef $top_dir/7_vt.spef
 file mtime $top_dir/7_vt.spef [clock seconds]

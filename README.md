@@ -10,45 +10,53 @@ samples per polarization per cycle (3,072 bits) to the DAC interface, on ASAP7
 at 1.0 GHz. Sixteen copies of one hardened tile (`txm_tile`) sit in two
 columns of the top (`txm`).
 
-<img src="runs/img/top-place.png" alt="placed top" height="300"> <img src="runs/img/tile-place-19.png" alt="placed tile" height="150">
+<img src="runs/img/top-route.png" alt="routed top" height="300"> <img src="runs/img/tile-route.png" alt="routed tile" height="150">
 
 ## Status
 
-Figures are from commit 19465f9 (Tile 03: 562c3fe, Tile 04 and 05: 4e911ee) unless a
-row says otherwise. The design is
-**not signed off**: the tile passes a whole `signoff run` (SIGNOFF PASS) before
-its Vt recovery, and the top is placed but not yet routed.
+The design is **not signed off**. The tile passes a whole `signoff run`
+(SIGNOFF PASS) on its Vt-recovered database. The top is routed, Vt-recovered
+and streamed to GDS, and its first whole `signoff run` has setup met in both
+modes at every corner but misses hold, slew, the bottom row's VSS rail and five
+clock pins' slew (record Top 04). Tile figures are from commit 60d2471 (Tile
+06), top figures from commit 60d2471 with the route stage of the commit that
+adds Top 04, and bench figures from 19465f9, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Samples per quadrature per polarization per cycle | 96 | 96 | bench `test=workload` |
 | Latency, frame-buffer read to output | 11 cycles at most | 10 | bench `test=workload` |
-| Bench, coverage, mutants (tile) | pass, 90%, 85%/70% | pass | `make ci` |
-| Bench, coverage, mutants (top) | pass, 90%, 85%/70% | pass | `make ci` |
+| Bench, coverage, mutants (tile and top) | pass, 90%, 85%/70% | pass | `make ci` |
 | Tile cells | about 22,000 (25 taps planned) | 24,833 at 19 taps | Tile 01 |
-| Tile placed WNS, SS, func | -50 ps or better at placement | +2.2 ps | Tile 02 |
-| Tile routed setup and hold | met at SS and FF | setup +1.9 ps SS, hold +6.0 ps FF (+0.8 ps shift) | Tile 03 |
+| Tile routed setup and hold, sign-off | met at SS and FF | setup +3.9 ps SS, hold +3.1 ps FF | Tile 06 |
 | Tile clock insertion | 150 ps planned inside the tile | 214 ps at SS | Tile 03 |
-| Top placed WNS, SS, func | -50 ps or better at placement | met, worst +17.6 ps | Top 02 |
-| Flat quadrant loop and wraps | met | met, worst +33.3 ps (X loop to tile 7), wraps +210 ps | Top 02 |
-| Core clock | 1.0 GHz | met at tile routing and top placement | Tile 03, Top 02 |
-| Scan chain of the tile | one chain through every flop | 2,034 flops, shifts clean | `make scan-shift` |
-| Tile whole sign-off run | SIGNOFF PASS | SIGNOFF PASS on the ECO database (27 passed) | Tile 05 |
+| Tile whole sign-off run | SIGNOFF PASS | SIGNOFF PASS on `8_vt` (27 passed) | Tile 06 |
+| Tile Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.4%, RVT 83.8% (before: 1.4%, 0.1%) | Tile 06 |
+| Tile TT leakage, workload | reported | 0.0125 mW (before: 0.0325 mW) | Tile 06 |
 | Tile IR drop at the top's landings | 1% (tile share of 3%) | 0.35% | Tile 04 |
-| Tile DRC, LVS | no rule beyond a stock block's, clean | 0, clean | Tile 04 |
-| Top clock tree, routing, IR drop, DRC, LVS | see specification | not run | |
-| Tile Vt mix before recovery | SLVT at most 28%, RVT at least 30% | SLVT 1.4%, RVT 0.1%: recovery not run | Tile 05 |
-| Tile TT leakage before recovery | reported | 0.032 mW | Tile 04 |
+| Top routed setup, sign-off | met at SS | met in both modes at every corner | Top 04 |
+| Top routed hold, sign-off | met at SS and FF | -24.1 ps SS (144 endpoints), -49.7 ps FF (850) | Top 04 |
+| Top slew | 320 ps | 255 pins over at SS, worst 509 ps | Top 04 |
+| Flat quadrant loop and wraps, SS | met | loop +173 ps (X7), +36.2 ps (Y7); wraps +322 ps and more | Top 04 |
+| Flat hold, tile to output strip | met | -78.9 ps at SS | Top 04 |
+| Top Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.4%, RVT 37.1% (before: 0.6%, 0.1%) | Top 04 |
+| Top TT leakage of its own cells | reported | 27.3 uW (before: 36.7 uW), default activity | Top 04 |
+| Top DRC, LVS | clean | LVS: VSS open at the bottom row; DRC in the record | Top 04 |
+| Top IR drop | 2% (top share of 3%) | VDD passes; VSS not in one piece | Top 04 |
+| Clock insertion and skew across the hierarchy | 600 ps, 100 ps | see `runs/top-04-route.rst` | Top 04 |
+| Scan chains of the top | eight chains through every flop | traced and shifted on the placed top; not run on the final top | Top 04 |
 
 Closed: the specification and interface, the review table, the reference model,
-the RTL at full size, both benches with coverage and mutants, the four-state
-check, the flows of both levels through placement, the early constraint checks,
-the tile's scan shift simulation, and the tile's flow through routing, ECO and
-GDS with SIGNOFF PASS.
-Open: the top's clock tree, routing and GDS, the top's whole sign-off,
-the Vt recovery of both levels,
-flat timing after routing, the top's scan shift simulation and the hand-off
-views. What stands open in sign-off is listed in `signoff/pending`.
+the RTL at full size (frozen at 0837e1a, see the specification), both benches
+with coverage and mutants, the four-state check, the tile's flow to GDS with
+its Vt recovery and SIGNOFF PASS, the top's flow to GDS (floorplan, own clock
+tree, hold repair, route, Vt recovery), and the project's checks of the
+hierarchy (flat timing, clock insertion and skew, scan trace and shift).
+Open: the top's hold, slew and bottom-row VSS misses and the five clock pins of
+Top 04, the hold and slew ECO stage (`make top-eco`, written but not finished
+on the final top), the scan shift of the final top, and a clean `make signoff`
+and `make handoff` from a fresh checkout. What stands open in sign-off is listed
+in `signoff/pending`.
 
 ## Documents
 
@@ -73,8 +81,12 @@ signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: benches, coverage and mutants at both levels, the four-state run, the tile through global placement with the floorplan check, and the early constraint checks of both levels |
-| `make tile-place` | tile from RTL to placement (`build/txm_tile`) |
-| `make top-place top-flat` | top to placement and the flat timing run (`build/txm`) |
+| `make tile-vt` | tile from RTL to the routed, Vt-recovered `8_vt` database and its GDS (`build/txm_tile`) |
+| `make top-route` | top from RTL to `6_final` with the tile's views from `8_vt` (`build/txm`) |
+| `make top-eco top-vt` | hold and slew ECO on the routed top, then its Vt recovery and GDS (`7_vt`) |
+| `make flat-timing clock-report top-scan-shift` | flat timing, clock insertion and skew, and the scan shift of the hierarchy |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, resolved SDC of both modes and the Vt table (`build/handoff`) |
+| `make signoff` | every level from a clean checkout to GDS, the `signoff` command on each and the project's checks (hours) |
 | `make tile-check top-check` | floorplan and scan targets on the placed databases |
 | `make fourstate` | four-state run of the top's control outputs after each reset |
 | `make scan-shift` | shift simulation through the placed tile's scan chain |
