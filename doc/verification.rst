@@ -112,9 +112,8 @@ on all sixteen copies, and each ends in a PASS or FAIL line (``flow/hier.mk``).
 
 On the routed top of Top 04, flat timing meets setup in both modes and misses
 hold on the tile-to-output paths, and the clock report reads a spread of 127 ps
-at SS. The scan trace and shift passed on the placed top (eight chains of
-4,721 flops, 37,768 in all, 447 s) before the divider was taken off the chains,
-and have not been run on the routed top.
+at SS. The scan trace and shift pass on it: seven chains of 4,721 flops and one
+of 4,720, 37,767 flops in all (the divider held off), shifted for 9,506 cycles.
 
 Not verified
 ------------
@@ -122,7 +121,6 @@ Not verified
 - The UNDERRUNS count wrapping at 256, writes to STATUS, and requests on the very
   edge at which a reset is first sampled.
 - Other values of ``TAPS`` than 19.
-- The scan shift of the routed top's eight chains (see above).
 - Equivalence and the RTL comparison of the top leave one register
   (``qoff_x[1]``) undecided, and the tiles' rewired ``scan_in`` pins are
   reported as differences. Gate-level simulation of the top passes.

@@ -120,7 +120,7 @@ stage that measures them.
      - Top 03, Top 04
    * - P4
      - top, route, Vt and sign-off
-     - this record's commit
+     - b9835e5
      - GDS, whole signoff run
      - +6.4 after Vt (flat +2.1)
      - 0

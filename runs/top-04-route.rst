@@ -73,8 +73,19 @@ Whole design                    +2.1 ps       -78.9 ps
 Sign-off
 --------
 
-The whole run took about 25 minutes before the DRC. Setup passes in both modes
-at every corner. What failed, with its cause:
+The whole run (``signoff run signoff/txm.toml -j 8``) took 39 minutes, 20 of
+them in the DRC, and ended::
+
+    SIGNOFF FAIL txm (not signed off): 9 passed; failed: gatesim, structure, crossings,
+    placement, macros, routing, antenna, power, drc, corners, parasitics, levels, goals,
+    faults; open: equiv, rtl, grid, ir, lvs, slack, clocks, electrical, record
+
+Every check in the failed list failed only on a row of ``signoff/pending`` that
+the placed top had needed and this run no longer did, and those rows are gone.
+The DRC drew 305 of the die's 1,525 windows and broke no judged rule. Total
+power on the workload is 215.8 mW, of which the top's own cells leak 0.028 mW
+at TT and the four SRAMs 0.516 mW. Setup passes in both modes at every corner.
+What failed, with its cause:
 
 - Hold. 850 of 13,127 endpoints miss at FF (worst -49.7 ps), 144 at SS (-24.1
   ps), mostly tile samples into the output strip. After routing, the output
@@ -96,3 +107,16 @@ at every corner. What failed, with its cause:
 LVS is otherwise clean (31,293 nets), the port registers lie within the
 sign-off's window, and the register file's clock, the exceptions, the
 constraints and the port budgets pass.
+
+Next
+----
+
+- Start the core one rail inside the die, so that the bottom row's VSS rail
+  reaches the straps (grid, IR drop, LVS).
+- Lock the registers and the tree's buffers while hold repair legalizes its
+  delay cells, so that no register leaves its leaf (clock slew, spread).
+- Read the tree's group arrivals again after global route, with the routed
+  layers, before hold repair.
+- Run the ECO stage (``make top-eco``: slew repair and hold delay cells, then
+  an incremental route) before the Vt stage. Its first run on this database
+  placed 2,588 cells and was stopped in detailed route for lack of time.

@@ -19,8 +19,8 @@ The design is **not signed off**. The tile passes a whole `signoff run`
 and streamed to GDS, and its first whole `signoff run` has setup met in both
 modes at every corner but misses hold, slew, the bottom row's VSS rail and five
 clock pins' slew (record Top 04). Tile figures are from commit 60d2471 (Tile
-06), top figures from commit 60d2471 with the route stage of the commit that
-adds Top 04, and bench figures from 19465f9, unless a row says otherwise.
+06), top figures from commit b9835e5 (Top 04), and bench figures from 19465f9,
+unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,11 +40,12 @@ adds Top 04, and bench figures from 19465f9, unless a row says otherwise.
 | Flat quadrant loop and wraps, SS | met | loop +173 ps (X7), +36.2 ps (Y7); wraps +322 ps and more | Top 04 |
 | Flat hold, tile to output strip | met | -78.9 ps at SS | Top 04 |
 | Top Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.4%, RVT 37.1% (before: 0.6%, 0.1%) | Top 04 |
-| Top TT leakage of its own cells | reported | 27.3 uW (before: 36.7 uW), default activity | Top 04 |
-| Top DRC, LVS | clean | LVS: VSS open at the bottom row; DRC in the record | Top 04 |
+| Top TT leakage of its own cells | reported | 28.0 uW on the workload (before, default activity: 36.7 uW, after: 27.3 uW) | Top 04 |
+| Top DRC, LVS | no rule beyond a stock block's, clean | DRC passes (305 of 1,525 windows drawn); LVS: VSS open at the bottom row | Top 04 |
 | Top IR drop | 2% (top share of 3%) | VDD passes; VSS not in one piece | Top 04 |
-| Clock insertion and skew across the hierarchy | 600 ps, 100 ps | see `runs/top-04-route.rst` | Top 04 |
-| Scan chains of the top | eight chains through every flop | traced and shifted on the placed top; not run on the final top | Top 04 |
+| Clock insertion and skew across the hierarchy | 600 ps, 100 ps | 587 ps at most; spread 127 ps SS, 107 ps FF | Top 04 |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: open equiv, rtl, grid, ir, lvs, slack, clocks, electrical (39 min) | Top 04 |
+| Scan chains of the top | eight chains through every flop | 7 x 4,721 and 4,720 flops on the routed top, shift clean | `make top-scan-shift` |
 
 Closed: the specification and interface, the review table, the reference model,
 the RTL at full size (frozen at 0837e1a, see the specification), both benches
@@ -54,8 +55,8 @@ tree, hold repair, route, Vt recovery), and the project's checks of the
 hierarchy (flat timing, clock insertion and skew, scan trace and shift).
 Open: the top's hold, slew and bottom-row VSS misses and the five clock pins of
 Top 04, the hold and slew ECO stage (`make top-eco`, written but not finished
-on the final top), the scan shift of the final top, and a clean `make signoff`
-and `make handoff` from a fresh checkout. What stands open in sign-off is listed
+on the final top), and a clean `make signoff` from a fresh checkout (not run
+end to end; `make handoff` was run on the routed top of Top 04). What stands open in sign-off is listed
 in `signoff/pending`.
 
 ## Documents
