@@ -44,7 +44,9 @@ Scan
 
 Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 100 MHz. Hold
 ``scan_mode`` high for the whole test session. It puts the register domain on
-``clk``. ``scan_en`` selects shift and enables every clock gate.
+``clk``. ``scan_en`` selects shift and enables every clock gate. Every flop is
+on a chain except the register clock's divider, which hangs on an early tap of
+the clock tree and shifts into itself.
 
 Hand-off views
 --------------

@@ -174,6 +174,13 @@ whose means are balanced to each other, with the plan's target of 25 ps around
 their mean. ``scripts/clock_tree_report.tcl`` reads every register clock pin of
 the hierarchy flat and holds the tree to these figures.
 
+On the routed top (record Top 04) the core registers lie between 460 and 587
+ps at SS and the register clock's between 486 and 531 ps, inside the insertion
+limits, but the spread is 127 ps against 100. The latest registers are reset
+copies that hold repair's legalization moved away from their leaves, and the
+routed wires shifted the groups against the tree stage's estimate, so the
+groups are to be read again after global route.
+
 IR drop
 -------
 
