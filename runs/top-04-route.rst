@@ -82,6 +82,14 @@ them in the DRC, and ended::
 
 Every check in the failed list failed only on a row of ``signoff/pending`` that
 the placed top had needed and this run no longer did, and those rows are gone.
+A second whole run with ``--record`` (52 minutes, figures in
+``runs/signoff.csv``) then ended::
+
+    SIGNOFF FAIL txm (not signed off): 22 passed; failed: record; open: equiv, rtl,
+    grid, ir, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt
+
+where ``record`` failed only on its own pending row, which the recorded figures
+replace.
 The DRC drew 305 of the die's 1,525 windows and broke no judged rule. Total
 power on the workload is 215.8 mW, of which the top's own cells leak 0.028 mW
 at TT and the four SRAMs 0.516 mW. Setup passes in both modes at every corner.

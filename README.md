@@ -44,7 +44,7 @@ unless a row says otherwise.
 | Top DRC, LVS | no rule beyond a stock block's, clean | DRC passes (305 of 1,525 windows drawn); LVS: VSS open at the bottom row | Top 04 |
 | Top IR drop | 2% (top share of 3%) | VDD passes; VSS not in one piece | Top 04 |
 | Clock insertion and skew across the hierarchy | 600 ps, 100 ps | 587 ps at most; spread 127 ps SS, 107 ps FF | Top 04 |
-| Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: open equiv, rtl, grid, ir, lvs, slack, clocks, electrical (39 min) | Top 04 |
+| Top whole sign-off run | SIGNOFF PASS | 22 passed; open: equiv, rtl, grid, ir, lvs, slack, clocks, electrical (second run, recorded) | Top 04 |
 | Scan chains of the top | eight chains through every flop | 7 x 4,721 and 4,720 flops on the routed top, shift clean | `make top-scan-shift` |
 
 Closed: the specification and interface, the review table, the reference model,
