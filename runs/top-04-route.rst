@@ -82,7 +82,7 @@ them in the DRC, and ended::
 
 Every check in the failed list failed only on a row of ``signoff/pending`` that
 the placed top had needed and this run no longer did, and those rows are gone.
-A second whole run with ``--record`` (52 minutes, figures in
+A second whole run with ``--record`` (48 minutes, figures in
 ``runs/signoff.csv``) then ended::
 
     SIGNOFF FAIL txm (not signed off): 22 passed; failed: record; open: equiv, rtl,
