@@ -60,3 +60,7 @@ min = 96
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+max = 148000
