@@ -83,6 +83,24 @@ $(HANDOFF_DIR)/vt_table.csv: $(TOP_DIR)/$(TOP_FINAL_STAGE).gds $(TILE_DIR)/$(TIL
 	done
 	mv $@.new $@
 
+# VT REPORT
+# Vt mix, leakage at TT and slack of tile and top on the databases that enter
+# the Vt stage and on those that leave it, in runs/vt-report.rst and .csv.
+# The databases are named by absolute path and only where they exist, so
+# that make never starts the flow that writes them; the script stops on a
+# missing one.
+.PHONY: vt-report
+TILE_BEFORE_STAGE ?= 7_eco
+TOP_BEFORE_STAGE ?= 6_eco
+VT_REPORT_INPUTS := $(abspath $(foreach stage,$(TILE_BEFORE_STAGE) $(TILE_FINAL_STAGE),$(TILE_DIR)/$(stage).odb \
+  $(TILE_DIR)/$(stage).spef) $(foreach stage,$(TOP_BEFORE_STAGE) $(TOP_FINAL_STAGE),$(TOP_DIR)/$(stage).odb \
+  $(TOP_DIR)/$(stage).spef))
+
+vt-report: | $(wildcard $(VT_REPORT_INPUTS))
+	BUILD=$(BUILD) TILE_BEFORE_STAGE=$(TILE_BEFORE_STAGE) TILE_AFTER_STAGE=$(TILE_FINAL_STAGE) \
+	  TOP_BEFORE_STAGE=$(TOP_BEFORE_STAGE) TOP_AFTER_STAGE=$(TOP_FINAL_STAGE) SESSIONS=4 SESSION_THREADS=1 \
+	  python3 scripts/vt_report.py
+
 # SIGN-OFF
 # Every level from a clean checkout to its final database, the signoff
 # command on each and the project's own checks. It takes hours and runs

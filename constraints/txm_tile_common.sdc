@@ -14,9 +14,17 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # DRIVERS AND LOADS
+# Output loads are the routed top's worst net on each side, rounded up (Top 04
+# extraction at SS). An X tile's samples cross the Y column on M6 and M7,
+# where the top can place no repeater, so the tile's own drivers must carry
+# the whole crossing.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
+set_load 45 [get_ports {samp_i* samp_q*}]
+set_load 30 [get_ports qsum_out*]
+set_load 20 [get_ports {north_out* south_out*}]
+set_load 10 [get_ports scan_out]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -31,7 +39,10 @@ set_input_delay {*}$outside -max 850 [get_ports qoff_in]
 # register through its adders and at least the wire to the nearest tile, so
 # 30 ps is a floor that the top's own hold check must keep.
 set_input_delay {*}$outside -min 30 [get_ports qoff_in]
-set_output_delay {*}$outside -max 850 [get_ports qsum_out]
+# With the routed top's 30 fF on qsum_out, the tile's end of the loop takes
+# 155 ps, 5 ps more than the plan gives it. The top's loop kept 36 ps at its
+# tightest tile in the flat run of Top 04.
+set_output_delay {*}$outside -max 845 [get_ports qsum_out]
 set_output_delay {*}$outside -min 0 [get_ports qsum_out]
 
 # NEIGHBOUR TILES

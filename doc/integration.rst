@@ -42,7 +42,9 @@ Stream and samples
 Scan
 ----
 
-Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 100 MHz. Hold
+Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 100 MHz. Chain
+``j`` shifts through X tile ``j`` and Y tile ``j`` first, then through a share
+of the top logic's flops, and the output registers of row ``j`` come last. Hold
 ``scan_mode`` high for the whole test session. It puts the register domain on
 ``clk``. ``scan_en`` selects shift and enables every clock gate. Every flop is
 on a chain except the register clock's divider, which hangs on an early tap of

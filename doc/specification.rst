@@ -324,9 +324,11 @@ Scan
 Every flop is a scan flop. ``scan_mode`` selects ``clk`` for the register
 domain, so that every chain shifts on ``clk``. ``scan_en`` selects shift and is
 the clock gates' test enable. Each tile has one chain. Top chain ``j`` runs from
-``scan_in[j]`` through the top logic's share of flops, X tile ``j``, Y tile
-``j`` and the output registers of row ``j`` to ``scan_out[j]``. ASAP7 scan flops
-have no asynchronous reset, which the synchronous resets allow.
+``scan_in[j]`` through X tile ``j`` and Y tile ``j``, then through the top
+logic's share of flops and the output registers of row ``j``, to
+``scan_out[j]``. The RTL connects the tiles in this order, and the top's own
+flops are stitched in after placement. ASAP7 scan flops have no asynchronous
+reset, which the synchronous resets allow.
 
 Clock gates (ICG cells behind a wrapper) serve the coefficient banks, the
 register file and the training tables. Each gate's enable includes the reset of

@@ -105,15 +105,19 @@ on all sixteen copies, and each ends in a PASS or FAIL line (``flow/hier.mk``).
   clock has no tree.
 - ``tests/scan/chain_lengths.tcl`` traces the eight top chains through the
   tiles' databases and fails on a fork, a break, a loop or a flop on no chain
-  or on two. The divider register, whose scan input is its own output, is held
-  off the chains on purpose. ``scripts/scan_shift.sh`` then shifts a pattern
-  through every chain at its traced length. A broken link
-  (``tests/scan/break_link.tcl``) made both fail.
+  or on two. It also fails unless chain ``j`` starts with X tile ``j`` followed
+  directly by Y tile ``j``, as the RTL connects them. The divider register,
+  whose scan input is its own output, is held off the chains on purpose.
+  ``scripts/scan_shift.sh`` then shifts a pattern through every chain at its
+  traced length. A broken link (``tests/scan/break_link.tcl``) made both fail.
 
 On the routed top of Top 04, flat timing meets setup in both modes and misses
 hold on the tile-to-output paths, and the clock report reads a spread of 127 ps
-at SS. The scan trace and shift pass on it: seven chains of 4,721 flops and one
-of 4,720, 37,767 flops in all (the divider held off), shifted for 9,506 cycles.
+at SS. The scan trace and shift passed on it: seven chains of 4,721 flops and
+one of 4,720, 37,767 flops in all (the divider held off), shifted for 9,506
+cycles. Its chains were stitched in the earlier order, with the tiles in the
+middle, so the trace now fails on it. On a placed top in the new order the
+trace and shift pass with the same lengths and cycles.
 
 Not verified
 ------------
@@ -121,6 +125,12 @@ Not verified
 - The UNDERRUNS count wrapping at 256, writes to STATUS, and requests on the very
   edge at which a reset is first sampled.
 - Other values of ``TAPS`` than 19.
-- Equivalence and the RTL comparison of the top leave one register
-  (``qoff_x[1]``) undecided, and the tiles' rewired ``scan_in`` pins are
-  reported as differences. Gate-level simulation of the top passes.
+- Equivalence and the RTL comparison of the routed top of Top 04. Its stitch
+  rewired the tiles' ``scan_in`` pins, which both checks report as
+  differences, and the RTL comparison leaves ``qoff_x[1]`` undecided beside
+  them. With the tiles' chains connected in the RTL, both checks pass on a
+  placed top and prove every register. ``qoff_x[1]`` is also proved on the
+  routed netlist of Top 04 once its X tiles take ``scan_in`` as the RTL does,
+  so the undecided point came from the differences and not from synthesis.
+  The top has not been routed again in the new order. Gate-level simulation of
+  the top passes.

@@ -127,12 +127,13 @@ $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $
 	$(TOP_ENV) STAGE=$* MODE=shift $(TOP_OPENROAD) -log $(TOP_DIR)/logs/$*_shift.log flow/top/report.tcl
 
 # ECO ON THE ROUTED TOP
-# Slew repair and delay cells for the hold misses that the routed wires
-# leave, with an incremental route of the changed nets.
+# The clock groups balanced on the extraction, then slew repair and delay
+# cells for the hold misses that the routed wires leave, with an incremental
+# route of the changed nets.
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/6_eco.odb
 
-$(eval $(call stamp_rule,top_eco,flow/top/eco.tcl $(TOP_TCL) $(TOP_SDC)))
+$(eval $(call stamp_rule,top_eco,flow/top/eco.tcl flow/top/balance.tcl $(TOP_TCL) $(TOP_SDC)))
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(call stamp,top_eco)
 	$(TOP_ENV) INPUT=6_final OUTPUT=6_eco $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/6_eco.log flow/top/eco.tcl
 

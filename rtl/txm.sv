@@ -34,9 +34,7 @@ module txm
 
   input  logic           scan_en,
   input  logic           scan_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]     scan_in,      // chains are stitched after synthesis
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0]     scan_in,
   output logic [7:0]     scan_out
 );
 
@@ -44,8 +42,6 @@ module txm
   localparam int EDGE_BITS = EDGE * SYM_BITS;
   localparam int TILE_BITS = TILE_SAMPLES * SAMPLE_BITS;
   localparam int COLUMN_BITS = 2 * TILES * TILE_BITS;    // I and Q of one polarization
-
-  assign scan_out = '0;
 
   // REGISTER CLOCK
   logic divided_clk;
@@ -292,9 +288,10 @@ module txm
   // TILES
   // Samples of polarization p, quadrature a, tile k sit at bit 1536 p + 768 a + 96 k.
   logic [2*COLUMN_BITS-1:0] samples;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [2*TILES-1:0]       tile_scan_out;   // stitched after synthesis
-  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Row k's chain runs through X tile k and then Y tile k. The top's own
+  // flops are stitched in after placement, between Y tile k and scan_out[k].
+  logic [TILES-1:0]         scan_x;
 
   for (genvar k = 0; k < TILES; k++) begin : gen_x
     txm_tile u_tile (
@@ -317,9 +314,9 @@ module txm
       .south_out (south_out_x[k]),
       .samp_i    (samples[TILE_BITS*k+:TILE_BITS]),
       .samp_q    (samples[COLUMN_BITS/2+TILE_BITS*k+:TILE_BITS]),
-      .scan_in   (1'b0),
+      .scan_in   (scan_in[k]),
       .scan_en   (scan_en),
-      .scan_out  (tile_scan_out[k])
+      .scan_out  (scan_x[k])
     );
   end
 
@@ -344,9 +341,9 @@ module txm
       .south_out (south_out_y[k]),
       .samp_i    (samples[COLUMN_BITS+TILE_BITS*k+:TILE_BITS]),
       .samp_q    (samples[COLUMN_BITS+COLUMN_BITS/2+TILE_BITS*k+:TILE_BITS]),
-      .scan_in   (1'b0),
+      .scan_in   (scan_x[k]),
       .scan_en   (scan_en),
-      .scan_out  (tile_scan_out[TILES+k])
+      .scan_out  (scan_out[k])
     );
   end
 

@@ -131,6 +131,7 @@ if {$pairs == 0} {
 verdict alignment $faults "($pairs pairs)"
 
 # ROUTING LAYERS
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -146,9 +147,11 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend layer_faults "[$net getName] is routed on [[$shape getTechLayer] getName]"
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        lappend layer_faults "[$net getName] is routed on [$layer getName]"
         break
       }
     }

@@ -5,6 +5,9 @@ if {[[ord::get_db] getChip] eq "NULL"} {
 if {![info exists check_cells]} {
   set check_cells 1
 }
+if {![info exists check_rails]} {
+  set check_rails 1
+}
 
 set block [ord::get_db_block]
 set faults {}
@@ -254,14 +257,15 @@ set limit [$block getMaxRoutingLayer]
 if {$limit > $top_signal} {
   fault "the signal routing limit is layer $limit, above M7"
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    set layer [$shape getTechLayer]
-    if {[$layer getRoutingLevel] > $top_signal} {
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
       fault "signal net [$net getName] is routed on [$layer getName]"
       break
     }
@@ -344,6 +348,82 @@ if {$check_cells} {
     }
   }
   lappend notes [format "fullest channel %.0f%%" [expr {100 * $fullest}]]
+}
+
+# SUPPLY RAILS
+# Every piece of a row's M1 and M2 rail must carry at least one via of its own
+# net up to the next layer, or the cells along it are cut off. A rail on the
+# die edge is where pdngen leaves one without.
+proc rail_faults {net_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    return [list "supply net $net_name is missing"]
+  }
+  set pitch [expr {round($::row_height * [$block getDbUnitsPerMicron])}]
+  set rails {}
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set bottom [[$via getBottomLayer] getName]
+        if {$bottom in {M1 M2}} {
+          set row [expr {round(([$box yMin] + [$box yMax]) / 2.0 / $pitch)}]
+          dict lappend vias $bottom,$row [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      } elseif {[$box getWireShapeType] eq "FOLLOWPIN"} {
+        set layer [[$box getTechLayer] getName]
+        if {$layer in {M1 M2}} {
+          lappend rails [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  if {![llength $rails]} {
+    return [list "$net_name has no rails"]
+  }
+  set faults {}
+  set cut 0
+  foreach rail $rails {
+    lassign $rail layer x0 y0 x1 y1
+    set joined 0
+    set key $layer,[expr {round(($y0 + $y1) / 2.0 / $pitch)}]
+    if {[dict exists $vias $key]} {
+      foreach via [dict get $vias $key] {
+        lassign $via vx0 vx1 vy0 vy1
+        if {$vy1 >= $y0 && $vy0 <= $y1 && $vx1 >= $x0 && $vx0 <= $x1} {
+          set joined 1
+          break
+        }
+      }
+    }
+    if {!$joined} {
+      incr cut
+      if {$cut <= 5} {
+        lappend faults [format "%s rail on %s from (%.3f, %.3f) to (%.3f, %.3f) reaches no via" \
+          $net_name $layer [um $x0] [um $y0] [um $x1] [um $y1]]
+      }
+    }
+  }
+  if {$cut > 5} {
+    lappend faults "$net_name has [expr {$cut - 5}] more rail pieces without a via"
+  }
+  lappend ::notes "[llength $rails] $net_name rail pieces"
+  return $faults
+}
+
+if {$check_rails} {
+  foreach net_name {VDD VSS} {
+    foreach text [rail_faults $net_name] {
+      fault $text
+    }
+  }
+} else {
+  lappend notes "rails not checked before the grid"
 }
 
 # VERDICT

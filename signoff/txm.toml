@@ -40,7 +40,7 @@ reason = "accesses are whole words and wstrb is ignored, as the interface gives"
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after placement; scan_out is tied low in the RTL"
+reason = "the tile chains are linked in the RTL, and the top's own flops are stitched into the chains after placement, between Y tile k and scan_out[k]"
 
 [[timing.port]]
 name = "s_axis_tready"

@@ -53,8 +53,12 @@ proc unwired_nets {} {
 set unwired [unwired_nets]
 set violators [slew_violators]
 puts "ECO: [llength $violators] pins over the slew limit: $violators"
+# With nothing over the limit the routed tile passes through as it stands.
 if {![llength $violators]} {
-  error "no slew violations to repair"
+  write_db $tile_dir/7_eco.odb
+  write_def $tile_dir/7_eco.def
+  file copy -force $tile_dir/6_final.spef $tile_dir/7_eco.spef
+  exit
 }
 
 set block [ord::get_db_block]

@@ -22,9 +22,6 @@ set branch_buffer [$db findMaster BUFx16f_ASAP7_75t_$primary_tag]
 set leaf_buffer [$db findMaster BUFx12f_ASAP7_75t_$primary_tag]
 set leaf_sizes {west 24 east 50 channel 8}
 
-# The tile's own mean insertion at the slow corner, from its routed report.
-set tile_insertion 213.8
-
 proc buffer_at {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
@@ -177,20 +174,24 @@ foreach group {x_tiles y_tiles} {
 # The quadrant loop's worst path runs from tile 0 through the accumulator at
 # mid-height to tile 7's offset register, across both ends of the column,
 # and had 15 ps left after the first tree. Tile 7 of each column takes its
-# clock one delay buffer (about 15 ps at SS) later than the other tiles.
-foreach column {x y} {
+# clock later than the other tiles by delay buffers of about 15 ps at SS. The
+# Y column takes two, because flat timing of Top 04, with the nets across the
+# tile edges annotated, read its loop to tile 7 at -20.7 ps with one.
+foreach {column count} {x 1 y 2} {
   set iterm [[sta::sta_to_db_inst [lindex [tiles $column] 7]] findITerm clk]
-  foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal]} {
-      set leaf [$driver getInst]
+  for {set index 0} {$index < $count} {incr index} {
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set leaf [$driver getInst]
+      }
     }
+    set input [input_iterm $leaf]
+    set net [$input getNet]
+    lassign [iterm_location $input] x y
+    $input disconnect
+    set skew [buffer_at clkbuf_skew_${column}_$index $leaf_buffer $x $y $net]
+    $input connect [output_net $skew]
   }
-  set input [input_iterm $leaf]
-  set net [$input getNet]
-  lassign [iterm_location $input] x y
-  $input disconnect
-  set skew [buffer_at clkbuf_skew_$column $leaf_buffer $x $y $net]
-  $input connect [output_net $skew]
 }
 
 # NEAREST LEAF

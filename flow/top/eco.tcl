@@ -51,6 +51,42 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_touch [get_nets clknet_*]
 global_route -start_incremental
 
+# CLOCK BALANCE ON ROUTED WIRES
+# The tree was balanced on placement estimates. Routed, Top 04 clocked the
+# output strip 30 ps later and the logic strip 10 to 20 ps earlier than
+# estimated, because the trunk across the tiles and the strip's branches
+# came out slower than the estimate's M5 and M6 and the logic strip's
+# faster. Global route had read the strip 5 ps early, so only the extraction
+# can judge it. Delay buffers in front of each group are taken out or added
+# on the extracted arrivals at SS, before the repair reads hold.
+source $flow_dir/top/balance.tcl
+set pad_delay 15.5
+set pad_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_tag]
+set sinks [balance_sinks]
+set arrivals [balance_arrivals $sinks $tile_insertion slow]
+puts "ECO: clock groups [join [lmap {group arrival} $arrivals {format "%s %.1f" $group $arrival}] {, }]"
+lassign [balance_moves $arrivals $pad_delay] target moves
+puts "ECO: target [format %.1f $target] ps, delay buffers to move $moves"
+unset_dont_touch [get_nets clknet_*]
+set balance_nets {}
+set added 0
+dict for {group count} $moves {
+  for {set index 0} {$index < -$count} {incr index} {
+    foreach net [balance_remove_pad $group] {
+      lappend balance_nets [$net getName]
+    }
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    foreach net [balance_add_pad $group $pad_master clkbuf_pad_${group}_eco_$added] {
+      lappend balance_nets [$net getName]
+    }
+    incr added
+  }
+}
+set_dont_touch [get_nets clknet_*]
+set arrivals [balance_arrivals $sinks $tile_insertion slow]
+puts "ECO: clock groups after [join [lmap {group arrival} $arrivals {format "%s %.1f" $group $arrival}] {, }]"
+
 # REPAIR
 repair_design
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
@@ -103,7 +139,14 @@ foreach inst [$block getInsts] {
     incr rewired
   }
 }
-puts "ECO: $rewired nets of resized cells lose their wires"
+foreach name [lsort -unique $balance_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "ECO: $rewired nets of resized cells and the clock's delay buffers lose their wires"
 global_route -end_incremental -congestion_report_file $top_dir/reports/${output}_congestion.rpt
 
 # DETAILED ROUTE

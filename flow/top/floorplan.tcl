@@ -52,9 +52,12 @@ set die_height [snap_up [expr {2 * $edge_margin + 7 * $row_pitch + $tile_height}
 set tile_y0 [snap_down [expr {($die_height - 7 * $row_pitch - $tile_height) / 2}] $tile_origin_grid]
 set middle [expr {$tile_y0 + 3 * $row_pitch + ($row_pitch + $tile_height) / 2}]
 
+# The rows start one row above the die's south edge. With the first row on
+# the edge, its VSS rail lay half outside the die and pdngen gave it no via,
+# which cut off the whole row.
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $row_height $die_width $die_height]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
@@ -239,6 +242,7 @@ foreach column {x y} low [list [expr {$sram_low + 8}] [expr {$gap_high + 8}]] {
 puts [format "Die %.2f x %.2f um, tiles %.2f x %.2f um at a pitch of %.2f um" \
   $die_width $die_height $tile_width $tile_height $row_pitch]
 set check_cells 0
+set check_rails 0
 source $repo_dir/scripts/check_floorplan_top.tcl
 report_design_area
 write_db $top_dir/2_1_floorplan.odb

@@ -34,6 +34,10 @@ report_worst_slack -min -digits 1
 # hence the raised buffer allowance. The kit's delay cells (HB*xp67), which
 # the flow otherwise bars, are freed here, so that one cell serves where two
 # or three buffers would.
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 set hold_margin 5
 if {$corner eq "fast"} {
   if {$mode eq "func"} {
@@ -46,7 +50,23 @@ if {$corner eq "fast"} {
 }
 
 # LEGALIZATION
+# Registers and tree buffers are locked while the new cells are legalized.
+# Left free, reset copies beside the tiles moved up to 20 um off their leaves
+# in Top 04, which broke the clock slew limit and set the latest arrivals.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[[$inst getMaster] isSequential] || [string match clkbuf_* $name]} {
+    lappend held $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement -max_displacement {60 40}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

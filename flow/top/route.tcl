@@ -27,7 +27,9 @@ report_tns -digits 1
 # SETUP REPAIR ON ROUTED WIRES
 # Only setup is repaired here, since this session holds the slow corner
 # alone. Hold is checked at the fast corner after routing.
-repair_design
+# Detailed routing lengthened the long sample and symbol nets of Top 04 past
+# the slew limit, so slew and capacitance keep a margin here.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement {60 40}
 global_route -end_incremental -congestion_report_file $top_dir/reports/5_1_congestion_design.rpt

@@ -1,9 +1,11 @@
 source [file join [file dirname [info script]] .. tile scan.tcl]
 
 # TOP CHAINS
-# Chain j runs from scan_in[j] through the j-th band of the top's own flops
-# from the south, then X tile j, Y tile j and the output registers of row j,
-# to scan_out[j]. Flops are ordered in vertical strips, snaking up and down.
+# The RTL runs chain j from scan_in[j] through X tile j and Y tile j to
+# scan_out[j]. The top's own flops go in between Y tile j and the port buffer
+# of scan_out[j]: the j-th band of the top logic's flops from the south, then
+# the output registers of row j, which lie beside that pin. Flops are ordered
+# in vertical strips from the west, snaking up and down.
 proc order_by_place {insts {strip_width 3.0}} {
   set strip_dbu [expr {round($strip_width * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set entries {}
@@ -20,15 +22,6 @@ proc order_by_place {insts {strip_width 3.0}} {
   }]
 }
 
-proc chain_net {iterm name} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $iterm connect $net
-  }
-  return $net
-}
-
 proc drive_input {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
@@ -36,19 +29,6 @@ proc drive_input {iterm net} {
     remove_dead_ties $old
   }
   $iterm connect $net
-}
-
-# A buffer beside the pin, for the placer to legalize.
-proc port_buffer {port name buffer_cell input output} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_cell]
-  set buffer [odb::dbInst_create $block $master $name]
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-  set x [expr {max([$pin_box xMin] - [$master getWidth] - 1000, 1000)}]
-  $buffer setLocation [expr {min($x, [[$block getDieArea] xMax] - [$master getWidth] - 1000)}] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
 }
 
 proc stitch_top_chains {output_fences buffer_cell} {
@@ -79,43 +59,29 @@ proc stitch_top_chains {output_fences buffer_cell} {
   set band [expr {int(ceil([llength $others] / 8.0))}]
 
   for {set chain 0} {$chain < 8} {incr chain} {
-    # scan_in drives nothing in the RTL, so its port buffer is made here.
-    set port [$block findBTerm "scan_in\[$chain\]"]
-    set port_net [$port getNet]
-    if {$port_net eq "NULL"} {
-      set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-      $port connect $port_net
+    set x_tile [$block findInst "gen_x\\\[$chain\\\].u_tile"]
+    set y_tile [$block findInst "gen_y\\\[$chain\\\].u_tile"]
+    set net [[$x_tile findITerm scan_out] getNet]
+    if {$net eq "NULL" || [[$y_tile findITerm scan_in] getNet] ne $net} {
+      error "X tile $chain does not feed the scan input of Y tile $chain"
     }
-    set net [odb::dbNet_create $block "scan_chain_$chain"]
-    port_buffer $port "scan_in_buffer_$chain" $buffer_cell $port_net $net
+
+    # The port buffer that buffer_ports put on scan_out[j] moves to the end
+    # of the chain.
+    set net [[$y_tile findITerm scan_out] getNet]
+    set port_buffer [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
+    if {[[$port_buffer getMaster] getName] ne $buffer_cell
+        || [[$port_buffer findITerm A] getNet] ne $net} {
+      error "scan_out\[$chain\] has no port buffer behind Y tile $chain"
+    }
 
     set top_flops [order_by_place [lrange $others [expr {$chain * $band}] [expr {($chain + 1) * $band - 1}]]]
-    foreach inst $top_flops {
-      drive_input [$inst findITerm SI] $net
-      set net [[$inst findITerm QN] getNet]
-    }
-
-    foreach column {x y} {
-      set tile [$block findInst "gen_$column\\\[$chain\\\].u_tile"]
-      drive_input [$tile findITerm scan_in] $net
-      set net [chain_net [$tile findITerm scan_out] "scan_$column\[$chain\]"]
-    }
-
     set outputs [order_by_place [dict get $rows $chain]]
-    foreach inst $outputs {
+    foreach inst [concat $top_flops $outputs] {
       drive_input [$inst findITerm SI] $net
       set net [[$inst findITerm QN] getNet]
     }
-
-    # scan_out is tied low in the RTL, so the tie goes and the port gets a
-    # buffer of its own beside its pin.
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set old [$port getNet]
-    $port disconnect
-    remove_dead_ties $old
-    set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
-    $port connect $port_net
-    port_buffer $port "scan_out_buffer_$chain" $buffer_cell $net $port_net
-    puts "Scan: chain $chain has [llength $top_flops] top flops, two tiles and [llength $outputs] output registers"
+    drive_input [$port_buffer findITerm A] $net
+    puts "Scan: chain $chain has two tiles, [llength $top_flops] top flops and [llength $outputs] output registers"
   }
 }

@@ -7,6 +7,10 @@ set tile_views $::env(TILE_VIEWS)
 set sram_name fakeram7_256x256
 set tile_name txm_tile
 
+# The tile's mean clock insertion at the slow corner, from its routed
+# database, which the top's tree adds to every tile's clock pin.
+set tile_insertion 214.0
+
 proc read_macro_views {{corners slow}} {
   global platform_dir sram_name tile_name tile_views corner_libs
   foreach corner $corners {

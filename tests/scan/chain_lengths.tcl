@@ -66,11 +66,13 @@ proc chain_ends {net} {
 
 # Follows a chain from an input port to the output port it ends on. Returns
 # the flops in order of shift (a block's flops by instance path), the
-# inverters between them and the port.
+# inverters between them, the port, and each block passed with the number of
+# flops ahead of it.
 proc trace_chain {block port} {
   set net [[$block findBTerm $port] getNet]
   set flops {}
   set passed {}
+  set blocks {}
   set inversions 0
   while 1 {
     set ends [chain_ends $net]
@@ -83,7 +85,7 @@ proc trace_chain {block port} {
     incr inversions $added
     switch $kind {
       port {
-        return [list $flops $inversions $object]
+        return [list $flops $inversions $object $blocks]
       }
       flop {
         if {[dict exists $passed [$object getName]]} {
@@ -100,6 +102,7 @@ proc trace_chain {block port} {
           fail "no database given for the block $name"
         }
         lassign [dict get $::block_chains $name] inner_flops inner_inversions
+        lappend blocks [list [string map {\\ {}} [$object getName]] [llength $flops]]
         foreach flop $inner_flops {
           lappend flops "[$object getName]/$flop"
         }
@@ -150,6 +153,10 @@ proc state_cells {block prefix} {
   return $cells
 }
 
+proc block_places {blocks} {
+  return [join [lmap entry $blocks {format "%s from flop %d" {*}$entry}] " and "]
+}
+
 set on_chain {}
 set lengths {}
 set faults {}
@@ -157,10 +164,20 @@ set ports [lsort -dictionary [lmap bterm [$block getBTerms] {
   expr {[string match {scan_in*} [$bterm getName]] ? [$bterm getName] : [continue]}
 }]]
 foreach port $ports {
-  lassign [trace_chain $block $port] flops inversions end
+  lassign [trace_chain $block $port] flops inversions end blocks
   set expected [string map {scan_in scan_out} $port]
   if {$end ne $expected} {
     lappend faults "$port ends on $end, not $expected"
+  }
+
+  # The RTL feeds X tile j from scan_in[j] and Y tile j from X tile j, and the
+  # equivalence checks hold the layout to that, so the two tiles lead the
+  # chain back to back and the top's own flops follow.
+  regexp {\[(\d+)\]} $port -> row
+  set tile_flops [llength [lindex [dict get $block_chains txm_tile] 0]]
+  set planned [list [list "gen_x\[$row\].u_tile" 0] [list "gen_y\[$row\].u_tile" $tile_flops]]
+  if {$blocks ne $planned} {
+    lappend faults "$port passes [block_places $blocks], not [block_places $planned]"
   }
   foreach flop $flops {
     if {[dict exists $on_chain $flop]} {
@@ -172,7 +189,7 @@ foreach port $ports {
     lappend faults "$port passes an odd number of inverters besides its flops"
   }
   lappend lengths [llength $flops]
-  puts "Scan: $port to $end, [llength $flops] flops"
+  puts "Scan: $port to $end, [llength $flops] flops, [block_places $blocks]"
 }
 
 set state [state_cells $block ""]

@@ -1,0 +1,169 @@
+# CLOCK GROUPS
+# The groups of the tree that cts.tcl built are found again by name: the
+# register groups from their leaf nets, the tile groups from the tiles' clock
+# pins. Each group hangs below the root or the trunk by a chain of delay
+# buffers (clkbuf_pad_GROUP_N) in front of its subtree (clkbuf_GROUP_).
+set balance_groups {west east channel x_tiles y_tiles}
+
+proc balance_sinks {} {
+  global tile_name
+  set block [ord::get_db_block]
+  set sinks [dict create west {} east {} channel {} x_tiles {} y_tiles {}]
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_(west|east|channel)_} [$net getName] -> group]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![$master isSequential]} continue
+      dict lappend sinks $group $iterm
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_name} continue
+    set group [expr {[string match gen_x* [$inst getName]] ? "x_tiles" : "y_tiles"}]
+    dict lappend sinks $group [$inst findITerm clk]
+  }
+  dict for {group iterms} $sinks {
+    if {![llength $iterms]} {
+      error "the $group clock group has no sinks"
+    }
+  }
+  return $sinks
+}
+
+# The chain from the root or trunk net down to the subtree's own root.
+proc balance_chain {group} {
+  set block [ord::get_db_block]
+  set inst [$block findInst clkbuf_${group}_]
+  if {$inst eq "NULL"} {
+    error "clkbuf_${group}_ is missing"
+  }
+  set chain [list $inst]
+  while 1 {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_pad_${group}_* [$driver getName]]} break
+    set inst $driver
+    set chain [linsert $chain 0 $inst]
+  }
+  return $chain
+}
+
+proc balance_arrival {pin corner} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $times clk]} {
+    error "$pin has no arrival of clk"
+  }
+  # A session of one corner names it default.
+  set corners [dict get $times clk]
+  if {[dict size $corners] == 1} {
+    return [expr {[lindex $corners 1] * 1e12}]
+  }
+  if {![dict exists $corners $corner]} {
+    error "$pin has no arrival of clk at the $corner corner"
+  }
+  return [expr {[dict get $corners $corner] * 1e12}]
+}
+
+# Mean arrival of each group at one corner, midway between early and
+# late, with the tile's own insertion added to its clock pin.
+proc balance_arrivals {sinks tile_insertion corner} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  dict for {group iterms} $sinks {
+    set total 0.0
+    foreach iterm $iterms {
+      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set total [expr {$total + [balance_arrival $pin $corner]}]
+    }
+    set mean [expr {$total / [llength $iterms]}]
+    if {[string match *_tiles $group]} {
+      set mean [expr {$mean + $tile_insertion}]
+    }
+    dict set arrivals $group $mean
+  }
+  return $arrivals
+}
+
+# Edits are made at the subtree's end of a chain, where the delay buffers
+# stand together, so that only short nets lose their extraction and the
+# trunk keeps its own. The last delay buffer goes, and its input net takes
+# over its loads. Returns the nets whose pins changed.
+proc balance_remove_pad {group} {
+  set chain [balance_chain $group]
+  if {[llength $chain] < 2} {
+    error "the $group clock group has no delay buffer left"
+  }
+  set pad [lindex $chain end-1]
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $pad} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $pad
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  return [list $input]
+}
+
+# A new delay buffer goes in front of the subtree's root, beside it.
+proc balance_add_pad {group master name} {
+  set block [ord::get_db_block]
+  set root [lindex [balance_chain $group] end]
+  set input [$root findITerm A]
+  set net [$input getNet]
+  lassign [$input getAvgXY] found x y
+  if {!$found} {
+    lassign [$root getLocation] x y
+  }
+  set pad [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+  $output setSigType CLOCK
+  $input disconnect
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $output
+  $input connect $output
+  $pad setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $pad setPlacementStatus PLACED
+  join_fence $pad
+  return [list $net $output]
+}
+
+proc join_fence {inst} {
+  lassign [$inst getLocation] x y
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        return
+      }
+    }
+  }
+}
+
+# The latest group that has no delay buffer to give up sets the target, and
+# every other group gives up or gains buffers of about pad_delay each until it
+# lies within half a buffer of it.
+proc balance_moves {arrivals pad_delay} {
+  set target -1e9
+  dict for {group arrival} $arrivals {
+    set pads [expr {[llength [balance_chain $group]] - 1}]
+    set target [expr {max($target, $arrival - $pads * $pad_delay)}]
+  }
+  set moves {}
+  dict for {group arrival} $arrivals {
+    dict set moves $group [expr {int(round(($target - $arrival) / $pad_delay))}]
+  }
+  return [list $target $moves]
+}
