@@ -39,10 +39,7 @@ set_input_delay {*}$outside -max 850 [get_ports qoff_in]
 # register through its adders and at least the wire to the nearest tile, so
 # 30 ps is a floor that the top's own hold check must keep.
 set_input_delay {*}$outside -min 30 [get_ports qoff_in]
-# With the routed top's 30 fF on qsum_out, the tile's end of the loop takes
-# 155 ps, 5 ps more than the plan gives it. The top's loop kept 36 ps at its
-# tightest tile in the flat run of Top 04.
-set_output_delay {*}$outside -max 845 [get_ports qsum_out]
+set_output_delay {*}$outside -max 850 [get_ports qsum_out]
 set_output_delay {*}$outside -min 0 [get_ports qsum_out]
 
 # NEIGHBOUR TILES
@@ -53,7 +50,12 @@ set_output_delay {*}$outside -min 0 [get_ports {north_out south_out}]
 
 # SAMPLES
 set_output_delay {*}$outside -max 700 [get_ports {samp_i samp_q}]
-set_output_delay {*}$outside -min 0 [get_ports {samp_i samp_q}]
+# The output strip's registers are clocked up to 20 ps after the top's mean
+# and the tile's sample registers about 25 ps before the tile's at FF, with
+# nothing between them but the wire. The samples leave at least 60 ps after
+# the mean, so that the hold delay sits in the tiles rather than in the
+# crowded output strip.
+set_output_delay {*}$outside -min -60 [get_ports {samp_i samp_q}]
 
 # SCAN CHAIN
 # The scan ports get half the period in both modes. In func mode this binds

@@ -108,14 +108,16 @@ budgets leave most of the cycle to the top, where the long wires are.
 Tile ports                             Outside    Path at the top
 =====================================  =========  ==================================
 ``sym_*``, ``coef_*``                  600 ps     framer or bus register to tile
-``qsum_out`` and ``qoff_in``           850 ps     accumulator loop, both ways
+``qsum_out``                          845 ps     accumulator loop, tile to top
+``qoff_in``                           850 ps     accumulator loop, top to tile
 ``north_out`` to ``south_in``          800 ps     neighbour, or the wraps
 ``samp_i``, ``samp_q``                 700 ps     tile to the output strip
 resets, ``last_tile``                  500 ps     reset copies beside each tile
 =====================================  =========  ==================================
 
 - Quadrant loop. Of the 970 ps left after uncertainty, the tile takes about
-  150 ps at each end (clock to output and port buffer, input buffer and setup).
+  150 ps at each end (clock to output and port buffer, input buffer and setup),
+  and 155 ps at ``qsum_out`` once it drives the routed top's 30 fF.
   About 670 ps remain for the top's prefix logic and the wire to the farthest
   tile and back, about 540 um for tile 7.
 - North-going wrap. Tile 0's mapped register to tile 7's window register is
@@ -123,6 +125,12 @@ resets, ``last_tile``                  500 ps     reset copies beside each tile
   It has the same 800 ps at each end as a neighbour link.
 - South-going wrap. The wrap register at mid-column splits it into two hops
   of about 270 um.
+
+The tile's output drivers are sized for the routed top's loads, one figure for
+each side from the worst extracted net of Top 04, rounded up: 45 fF on the
+samples, 30 fF on ``qsum_out``, 20 fF on the neighbour outputs and 10 fF on
+``scan_out``. An X tile's samples cross the Y column on M6 and M7, where the top
+has no room for a repeater, so the tile's own driver carries about 41 fF there.
 
 Clocking
 --------
@@ -159,14 +167,14 @@ it. The root buffer stands beside the clock pin, and a repeater in the column
 channel at mid-height feeds the output strip, the channels and the Y column.
 
 The groups are balanced at SS by delay buffers ahead of their subtrees, counting
-the tile's mean insertion (213.8 ps) for the tile columns, until all means lie
+the tile's mean insertion (214.0 ps) for the tile columns, until all means lie
 within 12 ps. The SRAM clock pins join the nearest leaf of the logic strip, so
 they arrive with the core registers. The divider register and the scan clock
 mux take the net of the core tree whose arrival brings the register clock's
 flops to the core mean, about 190 ps from the pin, and the tree builder builds
-the register clock's own tree below the mux. Tile 7 of each column gets one
-more delay buffer (about 15 ps) as useful skew for the quadrant loop, whose
-worst path runs from tile 0 to tile 7.
+the register clock's own tree below the mux. Tile 7 of the X column gets one
+more delay buffer (about 15 ps) and tile 7 of the Y column two, as useful skew
+for the quadrant loop, whose worst path runs from tile 0 to tile 7.
 
 The registers on port paths (stream input, ``s_axis_tready``, ``reg_phase``,
 output strip, ``dac_valid``) sit in the logic strip and output strip groups,
@@ -174,12 +182,17 @@ whose means are balanced to each other, with the plan's target of 25 ps around
 their mean. ``scripts/clock_tree_report.tcl`` reads every register clock pin of
 the hierarchy flat and holds the tree to these figures.
 
-On the routed top (record Top 04) the core registers lie between 460 and 587
-ps at SS and the register clock's between 486 and 531 ps, inside the insertion
-limits, but the spread is 127 ps against 100. The latest registers are reset
-copies that hold repair's legalization moved away from their leaves, and the
-routed wires shifted the groups against the tree stage's estimate, so the
-groups are to be read again after global route.
+The tree is balanced on placement estimates, and the routed wires shift the
+groups. On the routed top of record Top 04 the output strip came 30 ps later
+than estimated, because the trunk that crosses the tiles and the strip's
+branches routed slower than the estimate's M5 and M6, and the logic strip 10 to
+20 ps earlier. Global route read the strip 5 ps early, so it cannot judge
+this. The ECO stage (``flow/top/eco.tcl``) therefore reads the group means from
+the extraction at SS and takes out or adds delay buffers at the subtree end of
+each chain, where only short nets lose their extraction, before it repairs
+slew and hold. Registers and tree buffers are locked while hold repair
+legalizes its delay cells, because in Top 04 reset copies moved up to 20 um
+off their leaves and set the latest arrivals (587 ps).
 
 IR drop
 -------

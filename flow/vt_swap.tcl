@@ -404,10 +404,10 @@ proc vt_recover {tag from floors batches {keep {}}} {
 proc vt_speed_up {tag target floors {elsewhere {}}} {
   set block [ord::get_db_block]
   set hold_margin [dict get $floors margin min]
+  # A register may take its SLVT twin here, where it launches a path under
+  # the target with no other cell left to speed up. A few registers do not
+  # move the mean clock arrival that the port budgets count from.
   set fixed [vt_clock_cells]
-  foreach inst [all_registers -cells] {
-    dict set fixed [vt_name $inst] 1
-  }
 
   # Setup floors move down to the target, so that a path can give slack
   # above it to the paths under it.

@@ -47,6 +47,7 @@ step clock-report make clock-report BUILD="$build" THREADS="$threads" \
     TOP_NETLIST="$build/txm/7_vt.v" TOP_SPEF="$build/txm/7_vt.spef"
 step fourstate env BUILD="$build" scripts/fourstate.sh
 step handoff make handoff BUILD="$build" THREADS="$threads"
+step vt-report make vt-report BUILD="$build"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
