@@ -52,10 +52,11 @@ set_output_delay {*}$outside -min 0 [get_ports {north_out south_out}]
 set_output_delay {*}$outside -max 700 [get_ports {samp_i samp_q}]
 # The output strip's registers are clocked up to 20 ps after the top's mean
 # and the tile's sample registers about 25 ps before the tile's at FF, with
-# nothing between them but the wire. The samples leave at least 60 ps after
+# nothing between them but the wire. The samples leave at least 45 ps after
 # the mean, so that the hold delay sits in the tiles rather than in the
-# crowded output strip.
-set_output_delay {*}$outside -min -60 [get_ports {samp_i samp_q}]
+# crowded output strip. At 60 ps the tile's hold repair stopped 3.5 ps short
+# on the sample ports.
+set_output_delay {*}$outside -min -45 [get_ports {samp_i samp_q}]
 
 # SCAN CHAIN
 # The scan ports get half the period in both modes. In func mode this binds

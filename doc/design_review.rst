@@ -151,3 +151,62 @@ Findings
        ``reg_phase`` has a 500 ps input budget.
      - sign-off clocks check at the port registers on the routed top (Top
        04): passes; bench register accesses through every run
+   * - 15
+     - The first row of the core sits on the die's south edge. Its VSS rail
+       lies half outside the die and pdngen gives it no via, so the 1,002
+       cells of that row are cut off (grid, IR drop and LVS of Top 04).
+     - high
+     - The core starts one row above the die edge. The floorplan check faults
+       any rail piece that reaches no via of its net, and faults the Top 04
+       database on VSS at y = 0 on M1 and M2.
+     - floorplan check at placement; sign-off grid, IR drop and LVS (Top 05)
+   * - 16
+     - The top's tree is balanced on placement estimates. Routed, the output
+       strip is clocked 30 ps later and the logic strip 10 to 20 ps earlier than
+       estimated, while global route reads the strip 5 ps early. Tile samples
+       into the output strip then miss hold by 50 ps at FF.
+     - high
+     - The ECO stage reads the group means from the extraction and takes out
+       or adds delay buffers at the subtree end of each chain, before it
+       repairs slew and hold. Registers and tree buffers are locked while hold
+       repair legalizes, so that no register leaves its leaf.
+     - ``scripts/clock_tree_report.tcl`` and sign-off clocks and slack on the
+       routed top (Top 05)
+   * - 17
+     - An X tile's samples cross the Y column on M6 and M7 with about 41 fF
+       and no room for a repeater, but the tile's drivers were sized for 5 fF.
+       255 pins broke the 320 ps slew limit at SS.
+     - medium
+     - The tile's output loads are set by side from the routed top's worst
+       nets (samples 45 fF, ``qsum_out`` 30 fF, neighbours 20 fF). The
+       quadrant loop's tile end then needs a register in SLVT to meet its 850 ps
+       budget.
+     - tile sign-off electrical and slack; top sign-off electrical (Top 05)
+   * - 18
+     - The scan stitch rewired the tiles' ``scan_in`` pins, which were tied
+       low in the RTL, so equivalence and the RTL comparison cannot match the
+       macros' inputs.
+     - medium
+     - The RTL links each row's chain through X tile ``j`` and Y tile ``j``,
+       and the stitch adds only the top's own flops between Y tile ``j`` and
+       ``scan_out[j]``. A reading of the change against the requirements and
+       the plan found it consistent, on condition that the shift is simulated
+       again on the final netlist and that ``scan_out`` is not compared; the
+       route from the Y column back to the logic strip costs about 400 um a
+       chain.
+     - sign-off equiv and rtl; chain trace and shift of all eight chains
+       (Top 05)
+   * - 19
+     - The tile's timing view holds one clock-to-output arc, its late path at
+       nominal delay, so the top reads hold on tile outputs 6 ps (FF) to 12 ps
+       (SS) better than flat timing. The flat run itself left the nets across
+       tile edges without parasitics, which made its hold 23 to 42 ps too
+       pessimistic and its quadrant loop too optimistic (Y7 read +36.2 ps,
+       really -20.7 ps at SS).
+     - high
+     - The top's constraints derate the tile's arcs by 9% early. Flat timing
+       stitches the nets across tile edges into one extraction and fails on
+       any driver left unannotated. Y tile 7 takes a second delay buffer of
+       useful skew. The sample outputs leave the tile at least 45 ps after
+       its mean clock.
+     - flat timing on the final databases (Top 05)

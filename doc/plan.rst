@@ -108,16 +108,16 @@ budgets leave most of the cycle to the top, where the long wires are.
 Tile ports                             Outside    Path at the top
 =====================================  =========  ==================================
 ``sym_*``, ``coef_*``                  600 ps     framer or bus register to tile
-``qsum_out``                          845 ps     accumulator loop, tile to top
-``qoff_in``                           850 ps     accumulator loop, top to tile
+``qsum_out`` and ``qoff_in``           850 ps     accumulator loop, both ways
 ``north_out`` to ``south_in``          800 ps     neighbour, or the wraps
-``samp_i``, ``samp_q``                 700 ps     tile to the output strip
+``samp_i``, ``samp_q``                 700 ps     tile to the output strip, and held at least 45 ps
 resets, ``last_tile``                  500 ps     reset copies beside each tile
 =====================================  =========  ==================================
 
 - Quadrant loop. Of the 970 ps left after uncertainty, the tile takes about
-  150 ps at each end (clock to output and port buffer, input buffer and setup),
-  and 155 ps at ``qsum_out`` once it drives the routed top's 30 fF.
+  150 ps at each end (clock to output and port buffer, input buffer and setup).
+  Driving the routed top's 30 fF, the ``qsum_out`` end needs its register in
+  SLVT to stay within it.
   About 670 ps remain for the top's prefix logic and the wire to the farthest
   tile and back, about 540 um for tile 7.
 - North-going wrap. Tile 0's mapped register to tile 7's window register is
@@ -211,9 +211,10 @@ ordered by setup slack, and a batch's cells on any path that falls under its
 floor go back. The tile keeps 20 ps of setup and 6 ps of hold on every path a
 swap touches, because each swap moves all sixteen copies and flat timing reads
 the tile's hold a few ps worse than the tile alone. Clock cells and registers
-keep their flavor at both levels, since a register's clock pin moves the mean
-arrival that the port budgets count from. At the top a path still under zero
-afterwards takes SLVT cells along it.
+keep their flavor in the recovery at both levels, since a register's clock pin
+moves the mean arrival that the port budgets count from. A path still under
+its target afterwards takes SLVT cells along it, in the tile its launching
+register too, which a few registers do not move the mean for.
 
 =======  ======================  ======================  ==================
 Level    Before (SLVT / RVT)     After (SLVT / RVT)      Record

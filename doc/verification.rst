@@ -97,7 +97,13 @@ on all sixteen copies, and each ends in a PASS or FAIL line (``flow/hier.mk``).
 
 - ``scripts/flat_timing.tcl`` times func and shift mode at SS and FF, each in a
   session of its own, and lists the quadrant loop, the wraps and the tile to
-  output paths. It fails on any negative slack.
+  output paths. Each net that crosses a tile pin is split between the two
+  extractions, and a driver given one part sees only pin capacitance on the
+  other. ``scripts/spef_stitch.py`` joins the two parts at the tile pin, with
+  coupling capacitance grounded, and the session reads the joined nets last.
+  It fails on any negative slack, and on any driver whose net is partly or
+  wholly without parasitics, unless the driver has no load, as the tree
+  builder's dummy loads (``clkload*``) do.
 - ``scripts/clock_tree_report.tcl`` reads every register clock pin of the
   hierarchy, the SRAMs' included, and fails on insertion over 600 ps (core)
   or 700 ps (register clock), a spread over 100 ps, or a port register more
@@ -111,13 +117,16 @@ on all sixteen copies, and each ends in a PASS or FAIL line (``flow/hier.mk``).
   ``scripts/scan_shift.sh`` then shifts a pattern through every chain at its
   traced length. A broken link (``tests/scan/break_link.tcl``) made both fail.
 
-On the routed top of Top 04, flat timing meets setup in both modes and misses
-hold on the tile-to-output paths, and the clock report reads a spread of 127 ps
-at SS. The scan trace and shift passed on it: seven chains of 4,721 flops and
-one of 4,720, 37,767 flops in all (the divider held off), shifted for 9,506
-cycles. Its chains were stitched in the earlier order, with the tiles in the
-middle, so the trace now fails on it. On a placed top in the new order the
-trace and shift pass with the same lengths and cycles.
+On the routed top of Top 04, flat timing misses setup on the quadrant loop to
+tile Y7 by 20.7 ps (func, SS) and hold on the tile-to-output paths in both
+modes, by up to 36.4 ps at SS and 55.7 ps at FF. Before the boundary nets were
+joined it read that loop as met and the hold misses about 42 ps (SS) and 23 ps
+(FF) too deep. The clock report reads a spread of 127 ps at SS. The scan trace
+and shift passed on it: seven chains of 4,721 flops and one of 4,720, 37,767
+flops in all (the divider held off), shifted for 9,506 cycles. Its chains were
+stitched in the earlier order, with the tiles in the middle, so the trace now
+fails on it. On a placed top in the new order the trace and shift pass with the
+same lengths and cycles.
 
 Not verified
 ------------

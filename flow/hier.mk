@@ -34,12 +34,20 @@ FLAT_CASES := func_slow func_fast shift_slow shift_fast
 flat-timing: $(foreach case,$(FLAT_CASES),$(HIER_DIR)/flat_$(case).passed)
 	@cat $^
 
+# The nets across the tile boundary, joined at the tile pins, once for all cases
+$(eval $(call stamp_rule,hier_boundary,scripts/spef_stitch.py $(TOP_SPEF) $(TILE_SPEF)))
+$(HIER_DIR)/flat_boundary.spef: $(call stamp,hier_boundary)
+	@mkdir -p $(HIER_DIR)/logs
+	$(HIER_TIMED) python3 scripts/spef_stitch.py $(TOP_SPEF) $(TILE_SPEF) $@ > $(HIER_DIR)/logs/flat_boundary.log 2>&1 \
+	  || { tail -5 $(HIER_DIR)/logs/flat_boundary.log; exit 1; }
+
 $(eval $(call stamp_rule,hier_flat,scripts/flat_timing.tcl flow/common.tcl flow/top/setup.tcl $(HIER_SDC) \
   $(HIER_INPUTS)))
-$(HIER_DIR)/flat_%.passed: $(call stamp,hier_flat)
+$(HIER_DIR)/flat_%.passed: $(call stamp,hier_flat) $(HIER_DIR)/flat_boundary.spef
 	@rm -f $@
 	@mkdir -p $(HIER_DIR)/logs
 	$(HIER_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$(HIER_DIR)/flat_$*.rpt \
+	  BOUNDARY_SPEF=$(HIER_DIR)/flat_boundary.spef \
 	  $(HIER_TIMED) $(HIER_STA) scripts/flat_timing.tcl > $(HIER_DIR)/logs/flat_$*.log 2>&1 \
 	  || { tail -5 $(HIER_DIR)/logs/flat_$*.log; exit 1; }
 	grep -h '^FLATTIMING PASS' $(HIER_DIR)/flat_$*.rpt > $@

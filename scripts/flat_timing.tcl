@@ -45,6 +45,98 @@ if {$clock_tree} {
 # their parasitics again, so the top's are read once more.
 read_spef $top_spef
 
+# Neither extraction holds the whole of a net that crosses a tile pin, and a
+# driver given one part sees no wire on the other. These nets come joined at
+# the tile pin (scripts/spef_stitch.py) and are read last, since a read of
+# the top puts back the top's part alone.
+set boundary_spef $::env(BOUNDARY_SPEF)
+read_spef $boundary_spef
+
+# REPORT
+set header [list "Flat timing, $mode mode, $corner corner, clocks [expr {$clock_tree ? "propagated" : "ideal"}]" \
+  "Top: $::env(TOP_NETLIST) with $top_spef" \
+  "Tile: $::env(TILE_NETLIST) with $::env(TILE_SPEF), on 16 copies" \
+  "Boundary nets: $boundary_spef"]
+proc write_report {lines {body ""}} {
+  set file [open $::report w]
+  puts $file [join $lines \n]
+  puts $file $body
+  close $file
+  puts [join $lines \n]
+}
+
+# PARASITIC ANNOTATION
+# Every driver must see its whole net. A driver without a load has no wire to
+# extract and is let through: the tree builder's dummy loads (clkload*) and a
+# few outputs nothing reads, such as the SRAMs' top read bits.
+proc load_count {name} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set port [get_ports -quiet $name]
+    if {![llength $port]} {
+      error "flat timing finds no driver $name"
+    }
+    set pin [sta::get_port_pin $port]
+  }
+  set loads 0
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    if {[[$connected next] is_load]} {
+      incr loads
+    }
+  }
+  $connected finish
+  return $loads
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set found {}
+set drivers {unannotated {} partial {}}
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partially]} {
+    set section [expr {$partially eq "" ? "unannotated" : "partial"}]
+    dict set found $section $count
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+    dict lappend drivers $section $name
+  } elseif {$line ne "" && !($section eq "partial" && [regexp {^  \S+$} $line])} {
+    error "flat timing cannot read the annotation report at: $line"
+  }
+}
+foreach section {unannotated partial} {
+  if {![dict exists $found $section] || [dict get $found $section] != [llength [dict get $drivers $section]]} {
+    error "flat timing reads no whole $section list in the annotation report"
+  }
+}
+
+set bare {}
+set unloaded 0
+set dummies 0
+foreach name [dict get $drivers unannotated] {
+  if {[load_count $name]} {
+    lappend bare $name
+  } else {
+    incr unloaded
+    incr dummies [string match *clkload*/Y $name]
+  }
+}
+set partial [dict get $drivers partial]
+lappend header [format "Parasitics: %d drivers partly annotated, %d with loads unannotated, %d without a load unannotated (%d clkload*)" \
+  [llength $partial] [llength $bare] $unloaded $dummies] ""
+if {[llength $bare] || [llength $partial]} {
+  set missing {}
+  foreach list [list $partial $bare] what {"part of" "none of"} {
+    if {[llength $list]} {
+      lappend missing "[llength $list] see $what their net ([join [lrange $list 0 4] {, }][expr {[llength $list] > 5 ? ", ..." : ""}])"
+    }
+  }
+  lappend header "FLATTIMING FAIL: $mode $corner, parasitics missing: [join $missing {; }]"
+  write_report $header "\n$annotation"
+  exit 1
+}
+
 # CLOCK GATES IN SHIFT
 # With SE held at 1, OpenSTA passes no rising edge through an ICG and the
 # gated flops of the top and of every tile would read as unclocked. The SE
@@ -127,9 +219,7 @@ report_checks -path_delay min -group_path_count 5 -format end
 set ends [sta::redirect_string_end]
 
 # VERDICT
-set lines [list "Flat timing, $mode mode, $corner corner, clocks [expr {$clock_tree ? "propagated" : "ideal"}]" \
-  "Top: $::env(TOP_NETLIST) with $::env(TOP_SPEF)" \
-  "Tile: $::env(TILE_NETLIST) with $::env(TILE_SPEF), on 16 copies" ""]
+set lines $header
 lappend lines [format "%-40s %9s %9s  %s" Path "Setup ps" "Hold ps" "Worst [expr {$binding eq "max" ? "setup" : "hold"}] path"]
 set misses {}
 foreach row $rows {
@@ -153,11 +243,7 @@ if {[llength $misses]} {
   lappend lines [format "FLATTIMING PASS: %s %s, worst setup %.1f ps, worst hold %.1f ps" \
     $mode $corner $setup_worst $hold_worst]
 }
-set file [open $report w]
-puts $file [join $lines \n]
-puts $file "\n$ends\n$details"
-close $file
-puts [join $lines \n]
+write_report $lines "\n$ends\n$details"
 if {[llength $misses]} {
   exit 1
 }
