@@ -167,7 +167,7 @@ it. The root buffer stands beside the clock pin, and a repeater in the column
 channel at mid-height feeds the output strip, the channels and the Y column.
 
 The groups are balanced at SS by delay buffers ahead of their subtrees, counting
-the tile's mean insertion (214.0 ps) for the tile columns, until all means lie
+the tile's mean insertion (210.4 ps) for the tile columns, until all means lie
 within 12 ps. The SRAM clock pins join the nearest leaf of the logic strip, so
 they arrive with the core registers. The divider register and the scan clock
 mux take the net of the core tree whose arrival brings the register clock's

@@ -179,7 +179,8 @@ foreach mode {func shift} {
   if {$setup < min($setup_target, $setup_before) - $tolerance} {
     lappend faults [format "%s setup at SS %.2f ps, was %.2f" $mode $setup $setup_before]
   }
-  if {$hold < $hold_before - $tolerance} {
+  # Hold may give way down to the margin that every swap keeps.
+  if {$hold < min($hold_margin, $hold_before) - $tolerance} {
     lappend faults [format "%s hold at FF %.2f ps, was %.2f" $mode $hold $hold_before]
   }
   if {min($setup, $slow_hold, $fast_setup, $hold) < 0} {

@@ -9,7 +9,7 @@ set tile_name txm_tile
 
 # The tile's mean clock insertion at the slow corner, from its routed
 # database, which the top's tree adds to every tile's clock pin.
-set tile_insertion 214.0
+set tile_insertion 210.4
 
 proc read_macro_views {{corners slow}} {
   global platform_dir sram_name tile_name tile_views corner_libs
