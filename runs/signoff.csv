@@ -13,15 +13,15 @@ txm,setup_slack_ns,0.002115
 txm,synth_cells,13906
 txm,timed_endpoints,32496
 txm,wire_length_um,764181
-txm_tile,cell_area_um2,3494.34
+txm_tile,cell_area_um2,3511.24
 txm_tile,core_area_um2,5606.77
 txm_tile,die_area_um2,5772.9
 txm_tile,excepted_endpoints,0
 txm_tile,exceptions,1
-txm_tile,hold_slack_ns,0.00314
+txm_tile,hold_slack_ns,0.004715
 txm_tile,period_ns,1
-txm_tile,power_mw,10.1256
-txm_tile,setup_slack_ns,0.00394
+txm_tile,power_mw,10.6773
+txm_tile,setup_slack_ns,0.001404
 txm_tile,synth_cells,24833
 txm_tile,timed_endpoints,8630
-txm_tile,wire_length_um,122823
+txm_tile,wire_length_um,122290
