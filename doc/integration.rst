@@ -50,6 +50,27 @@ of the top logic's flops, and the output registers of row ``j`` come last. Hold
 on a chain except the register clock's divider, which hangs on an early tap of
 the clock tree and shifts into itself.
 
+Power
+-----
+
+The supply pins are the M9 straps, VDD and VSS alternating every 5.76 um, each
+1.6 um wide, over the whole die. The chip must feed every strap. The 3% static
+drop of each rail is shared as 2% in the top and 1% in the tiles (each SRAM
+taken at 5 mW), both measured from the M9 straps, so the chip's own grid up to
+those straps is outside this budget.
+
+The timing views against the flat run
+-------------------------------------
+
+The tile's timing view holds one clock-to-output arc per pin, its late path at
+nominal delay, since OpenSTA writes no early arc. On the sample outputs the
+early path is up to 12 ps (SS) and 6 ps (FF) shorter, so the top's
+constraints derate the tile's arcs by 9% early, which brought the top's
+reading within a few ps of flat timing on Top 04. Flat timing of the whole
+hierarchy (``make flat-timing``) reads both netlists and both extractions,
+with the nets that cross a tile pin joined into one, and is the reference for
+the paths between the tiles and the top.
+
 Hand-off views
 --------------
 

@@ -45,6 +45,9 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # register clock's paths out. Sign-off times them as usual.
 set_false_path -hold -from [get_clocks reg_clk]
 set_false_path -hold -to [get_clocks reg_clk]
+# scan_en and scan_mode are constant in every mode that sign-off times, so
+# their own paths to the flops' SE pins and the clock mux get no delay cells.
+set_false_path -hold -from [get_ports {scan_en scan_mode}]
 puts "ECO: hold before [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 
 # INCREMENTAL ROUTE
@@ -165,8 +168,44 @@ foreach name [unwired_nets] {
   }
 }
 puts "ECO: [llength $open_nets] nets to route"
-if {[llength $open_nets]} {
-  detailed_route -output_drc $top_dir/reports/${output}_route_drc.rpt -verbose 1
+# The router can stop on a pin that it finds no access to (DRT-1231) on a
+# net beside the new cells. That net's wires go as well, and the route is run
+# again, up to three times.
+proc access_failures {log} {
+  set pins {}
+  set file [open $log]
+  foreach line [split [read $file] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+set log $top_dir/logs/$output.log
+set retried {}
+for {set attempt 1} {[llength $open_nets]} {incr attempt} {
+  if {![catch {detailed_route -output_drc $top_dir/reports/${output}_route_drc.rpt -verbose 1} message]} break
+  set pins {}
+  foreach pin [access_failures $log] {
+    if {$pin ni $retried} {
+      lappend pins $pin
+    }
+  }
+  if {$attempt >= 3 || ![llength $pins]} {
+    error $message
+  }
+  puts "ECO: route attempt $attempt stopped on [llength $pins] pins without access: $pins"
+  lappend retried {*}$pins
+  global_route -start_incremental
+  foreach pin $pins {
+    set inst [$block findInst [file dirname $pin]]
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $top_dir/reports/${output}_congestion_$attempt.rpt
 }
 if {[llength [unwired_nets]] != [llength $unwired]} {
   error "nets are left without wires"
