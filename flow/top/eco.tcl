@@ -168,26 +168,26 @@ foreach name [unwired_nets] {
   }
 }
 puts "ECO: [llength $open_nets] nets to route"
-# The router can stop on a pin that it finds no access to (DRT-1231) on a
-# net beside the new cells. That net's wires go as well, and the route is run
-# again, up to three times.
-proc access_failures {log} {
+# The router can stop on a pin that it finds no access to (DRT-1231) beside
+# the new cells. The wires of every net within 2 um of that pin's cell go as
+# well, and the route is run again, up to three times.
+proc access_failures {text} {
   set pins {}
-  set file [open $log]
-  foreach line [split [read $file] \n] {
+  foreach line [split $text \n] {
     if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
       lappend pins $pin
     }
   }
-  close $file
   return [lsort -unique $pins]
 }
-set log $top_dir/logs/$output.log
 set retried {}
 for {set attempt 1} {[llength $open_nets]} {incr attempt} {
-  if {![catch {detailed_route -output_drc $top_dir/reports/${output}_route_drc.rpt -verbose 1} message]} break
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $top_dir/reports/${output}_route_drc.rpt -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
   set pins {}
-  foreach pin [access_failures $log] {
+  foreach pin [access_failures $text] {
     if {$pin ni $retried} {
       lappend pins $pin
     }
@@ -198,11 +198,23 @@ for {set attempt 1} {[llength $open_nets]} {incr attempt} {
   puts "ECO: route attempt $attempt stopped on [llength $pins] pins without access: $pins"
   lappend retried {*}$pins
   global_route -start_incremental
+  set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
   foreach pin $pins {
-    set inst [$block findInst [file dirname $pin]]
-    set net [[$inst findITerm [file tail $pin]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set box [[$block findInst [file dirname $pin]] getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
     }
   }
   global_route -end_incremental -congestion_report_file $top_dir/reports/${output}_congestion_$attempt.rpt
