@@ -5,9 +5,9 @@ SCAN_TOP_DIR := $(BUILD)/scan-shift/txm
 # FINAL INPUTS
 # For work ahead of the final databases, name the placed top and the ECO tile
 # on the command line (see hier-dev below).
-TOP_FINAL_DB ?= $(BUILD)/txm/6_final.odb
-TOP_NETLIST ?= $(BUILD)/txm/6_final.v
-TOP_SPEF ?= $(BUILD)/txm/6_final.spef
+TOP_FINAL_DB ?= $(BUILD)/txm/7_vt.odb
+TOP_NETLIST ?= $(BUILD)/txm/7_vt.v
+TOP_SPEF ?= $(BUILD)/txm/7_vt.spef
 TILE_FINAL_DB ?= $(BUILD)/txm_tile/8_vt.odb
 TILE_NETLIST ?= $(BUILD)/txm_tile/8_vt.v
 TILE_SPEF ?= $(BUILD)/txm_tile/8_vt.spef

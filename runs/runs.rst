@@ -129,3 +129,25 @@ stage that measures them.
      - 0 router markers; DRC in Top 04
      - see Top 04
      - Top 04
+   * - T5
+     - tile, loads by side, sample hold budget, sign-off
+     - 599745c
+     - SIGNOFF PASS on 8_vt
+     - +2.8 (sign-off +1.4)
+     - 0
+     - +6.2 FF (sign-off +4.7)
+     - 0
+     - 0
+     - 3,511
+     - Tile 07
+   * - P5a
+     - top, rails inside the die, ECO balance, tile with 845 ps budget
+     - 622fb56
+     - routed; ECO stopped before its route
+     - +1.6 at global route
+     - 0
+     - -6.2 FF before route; ECO -98.3 (two-corner register clock)
+     - 0
+     - 0 router markers
+     - not measured
+     - Top 05

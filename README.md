@@ -84,9 +84,10 @@ signed off.
 | `make ci` | the test command: benches, coverage and mutants at both levels, the four-state run, the tile through global placement with the floorplan check, and the early constraint checks of both levels |
 | `make tile-vt` | tile from RTL to the routed, Vt-recovered `8_vt` database and its GDS (`build/txm_tile`) |
 | `make top-route` | top from RTL to `6_final` with the tile's views from `8_vt` (`build/txm`) |
-| `make top-eco top-vt` | hold and slew ECO on the routed top, then its Vt recovery and GDS (`7_vt`) |
+| `make top-eco top-vt` | the ECO on the routed top (clock groups balanced on the extraction, slew and hold repair, incremental route), then its Vt recovery and GDS (`7_vt`) |
 | `make flat-timing clock-report top-scan-shift` | flat timing, clock insertion and skew, and the scan shift of the hierarchy |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, resolved SDC of both modes and the Vt table (`build/handoff`) |
+| `make vt-report` | Vt mix, TT leakage and slack of tile, top and the whole block before and after Vt recovery (`runs/vt-report.rst`) |
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` command on each and the project's checks (hours) |
 | `make tile-check top-check` | floorplan and scan targets on the placed databases |
 | `make fourstate` | four-state run of the top's control outputs after each reset |
