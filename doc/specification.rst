@@ -389,9 +389,12 @@ physical plan*, with the sizes measured after synthesis.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 0837e1a, the last commit that changed ``rtl/``. Any
-later change to it needs a reason from a report, a review finding or a failing
-test, named in its commit. The outline is fixed with it:
+The RTL is frozen at commit 0837e1a. Any later change to it needs a reason
+from a report, a review finding or a failing test, named in its commit. One
+change followed: commit 622fb56 links the tile chains in the RTL (``scan_in[j]``
+to X tile ``j`` to Y tile ``j`` to ``scan_out[j]``), because the sign-off's
+equivalence check compared the tiles' ``scan_in`` pins, which the stitch had
+rewired (review finding 18). The outline is fixed with the freeze:
 
 =======================  =========================================================
 Item                     Size

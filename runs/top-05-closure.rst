@@ -83,3 +83,78 @@ paths (``s_axil_arready_reg``, the register file's scan inputs), which only
 its two-corner session shows. Those paths are now left out of the ECO's hold
 repair. The run was stopped before its detailed route, since its tile was
 replaced.
+
+Second top run
+--------------
+
+The second run (commit e771152 for the ECO stage, on the tile of Tile 07)
+went from the floorplan to ``7_vt`` with ``make top-vt``:
+
+==============================  ===========  ==================================
+Stage                           Time         Result
+==============================  ===========  ==================================
+Floorplan to tree and repairs   7 min        4,395 delay cells for hold at FF
+                                             (5,087 in the first run), largest
+                                             move 37.6 um
+Global and detailed route       48 min       no overflow, 0 violations, 19.2 GB
+ECO                             53 min       groups balanced, 1,513 cells, one
+                                             violation left after 57 passes
+Vt recovery and GDS             4 min        SLVT 0.7%, RVT 35.9%
+==============================  ===========  ==================================
+
+The ECO read the extracted groups and moved them as follows::
+
+    ECO: clock groups west 518.2, east 550.2, channel 537.4, x_tiles 519.6, y_tiles 558.5
+    ECO: target 558.5 ps, delay buffers to move west 3 east 1 channel 1 x_tiles 3 y_tiles 0
+    ECO: clock groups after west 564.2, east 565.4, channel 551.5, x_tiles 565.5, y_tiles 558.5
+
+The Y tiles, which have no delay buffer to give up, set the target, so every
+other group was delayed and insertion rose. Its first route stopped two
+minutes in on ``u_regfile.coef[119]_reg/SE`` (DRT-1231). The stage now frees
+the nets within 2 um of such a pin and routes again, which got through.
+
+The register clock's divider and mux hang on a net in the logic strip's chain
+ahead of the delay buffers that the ECO added, so the register clock's flops
+stayed at 490 ps at SS while the core moved to about 536 ps. That is the cause
+of the largest misses left:
+
+- Hold at FF, func mode: -19.0 ps at ``s_axis_tready_reg`` (from the register
+  clock's domain) and -11.3 ps on tile samples into the output strip; in
+  shift mode, where ``clk`` also clocks the register domain, up to -70 ps on
+  the same paths (the flow's own reports of ``7_vt``).
+- The clock report (``make clock-report`` on ``7_vt`` with the tile's
+  ``8_vt``): the core registers spread 94.8 ps at SS and 88.1 ps at FF, under
+  100, but with the register clock's flops 133.2 ps and 107.2 ps. The latest
+  core register is a reset copy at 601.8 ps, over the 600 ps limit by 1.8 ps.
+
+Flat timing of the final databases (``make flat-timing``, the nets across tile
+pins joined, 0 drivers partly annotated) reads, in func mode:
+
+==============================  ============  ============
+Path                            SS setup/hold FF setup/hold
+==============================  ============  ============
+Quadrant loop to X7             -28.2 / +299  +249 / +173
+Quadrant loop to Y7             +78.8 / +305  +361 / +184
+North wrap X / Y                +314 / +292   +506 / +491
+Tile X to output                +165 / +17.4  +580 / -10.5
+Tile Y to output                +550 / +23.9  +763 / -0.1
+Whole design                    -28.2 / +14.5 +164 / -19.0
+==============================  ============  ============
+
+The second skew buffer moved the Y loop from -20.7 to +78.8 ps, but the loop
+to X7 now misses by 28.2 ps at SS, which the top's own timing with the tile's
+view reads as met (+8.2 ps). The scan trace and shift of all eight chains on
+``7_vt`` pass: seven chains of 4,721 flops and one of 4,720, 9,506 shift
+cycles. The tile's own chain shifts clean on its ``8_vt`` (2,034 flops).
+
+Next
+----
+
+- Move the register clock's tap with its group in the ECO, or choose it again
+  there, so that the register domain stays at the core mean.
+- Give the Y tiles' group a delay buffer to give up, so that the balance can
+  pull the later groups in rather than push every other group out, and bring
+  the reset copies in the channels nearer their leaves (601.8 ps).
+- Find why flat timing reads the X loop 36 ps worse than the top with the
+  tile's view, and add a skew buffer or move the X accumulator as the path
+  shows.

@@ -15,12 +15,15 @@ columns of the top (`txm`).
 ## Status
 
 The design is **not signed off**. The tile passes a whole `signoff run`
-(SIGNOFF PASS) on its Vt-recovered database. The top is routed, Vt-recovered
-and streamed to GDS, and its first whole `signoff run` has setup met in both
-modes at every corner but misses hold, slew, the bottom row's VSS rail and five
-clock pins' slew (record Top 04). Tile figures are from commit 60d2471 (Tile
-06), top figures from commit b9835e5 (Top 04), and bench figures from 19465f9,
-unless a row says otherwise.
+(SIGNOFF PASS, 27 checks) on its Vt-recovered database (record Tile 07,
+commit 599745c). The top was rebuilt from the RTL with the fixes of record
+Top 05 (rails inside the die, the tile chains linked in the RTL, the clock
+groups balanced on the extraction in the ECO stage, tile outputs sized for the
+routed loads) and now passes equivalence, the RTL comparison, the supply grid,
+IR drop and LVS. Its hold, the register clock's place in the tree, clock
+insertion by 1.8 ps and the flat quadrant loop to X7 are still open. Top
+figures are from commit e771152 (Top 05), tile figures from 599745c (Tile 07)
+and bench figures from 19465f9, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,36 +31,35 @@ unless a row says otherwise.
 | Latency, frame-buffer read to output | 11 cycles at most | 10 | bench `test=workload` |
 | Bench, coverage, mutants (tile and top) | pass, 90%, 85%/70% | pass | `make ci` |
 | Tile cells | about 22,000 (25 taps planned) | 24,833 at 19 taps | Tile 01 |
-| Tile routed setup and hold, sign-off | met at SS and FF | setup +3.9 ps SS, hold +3.1 ps FF | Tile 06 |
-| Tile clock insertion | 150 ps planned inside the tile | 214 ps at SS | Tile 03 |
-| Tile whole sign-off run | SIGNOFF PASS | SIGNOFF PASS on `8_vt` (27 passed) | Tile 06 |
-| Tile Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.4%, RVT 83.8% (before: 1.4%, 0.1%) | Tile 06 |
-| Tile TT leakage, workload | reported | 0.0125 mW (before: 0.0325 mW) | Tile 06 |
-| Tile IR drop at the top's landings | 1% (tile share of 3%) | 0.35% | Tile 04 |
-| Top routed setup, sign-off | met at SS | met in both modes at every corner | Top 04 |
-| Top routed hold, sign-off | met at SS and FF | -24.1 ps SS (144 endpoints), -49.7 ps FF (850) | Top 04 |
-| Top slew | 320 ps | 255 pins over at SS, worst 509 ps | Top 04 |
-| Flat quadrant loop and wraps, SS | met | loop +173 ps (X7), +36.2 ps (Y7); wraps +322 ps and more | Top 04 |
-| Flat hold, tile to output strip | met | -78.9 ps at SS | Top 04 |
-| Top Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.4%, RVT 37.1% (before: 0.6%, 0.1%) | Top 04 |
-| Top TT leakage of its own cells | reported | 28.0 uW on the workload (before, default activity: 36.7 uW, after: 27.3 uW) | Top 04 |
-| Top DRC, LVS | no rule beyond a stock block's, clean | DRC passes (305 of 1,525 windows drawn); LVS: VSS open at the bottom row | Top 04 |
-| Top IR drop | 2% (top share of 3%) | VDD passes; VSS not in one piece | Top 04 |
-| Clock insertion and skew across the hierarchy | 600 ps, 100 ps | 587 ps at most; spread 127 ps SS, 107 ps FF | Top 04 |
-| Top whole sign-off run | SIGNOFF PASS | 22 passed; open: equiv, rtl, grid, ir, lvs, slack, clocks, electrical (second run, recorded) | Top 04 |
-| Scan chains of the top | eight chains through every flop | 7 x 4,721 and 4,720 flops on the routed top, shift clean | `make top-scan-shift` |
+| Tile die area | 5,800 um2 | 5,773 um2 | Tile 07 |
+| Tile routed setup and hold, sign-off | met at SS and FF | setup +1.4 ps SS, hold +4.7 ps FF | Tile 07 |
+| Tile clock insertion | 150 ps planned inside the tile | 210.4 ps at SS | Tile 07 |
+| Tile whole sign-off run | SIGNOFF PASS | SIGNOFF PASS on `8_vt` (27 passed) | Tile 07 |
+| Tile Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.4%, RVT 83.9% | Tile 07 |
+| Tile TT leakage, workload | reported | 0.0124 mW | Tile 07 |
+| Tile IR drop at the top's landings | 1% (tile share of 3%) | 0.365% | Tile 07 |
+| Top die area | 148,000 um2 | 145,961 um2 | Top 05 |
+| Top routed setup, own report with the tile's view | met at SS | +8.2 ps (func) | Top 05 |
+| Top routed hold, own report | met at FF | -19.0 ps func, -70 ps shift (register clock's paths) | Top 05 |
+| Flat timing, func | met | setup -28.2 ps (loop to X7, SS), hold -19.0 ps (FF) | Top 05 |
+| Clock insertion and skew across the hierarchy | 600 ps, 100 ps | 601.8 ps; core 94.8 ps SS, 133.2 ps with the register clock | Top 05 |
+| Top Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.7%, RVT 35.9% | Top 05 |
+| Top equivalence, RTL comparison, grid, IR drop, LVS | pass | pass | Top 05 sign-off |
+| Top whole sign-off run | SIGNOFF PASS | see Top 05 | Top 05 |
+| Scan chains of the top | eight chains through every flop | 7 x 4,721 and 4,720 flops on `7_vt`, shift clean | Top 05 |
 
 Closed: the specification and interface, the review table, the reference model,
-the RTL at full size (frozen at 0837e1a, see the specification), both benches
-with coverage and mutants, the four-state check, the tile's flow to GDS with
-its Vt recovery and SIGNOFF PASS, the top's flow to GDS (floorplan, own clock
-tree, hold repair, route, Vt recovery), and the project's checks of the
-hierarchy (flat timing, clock insertion and skew, scan trace and shift).
-Open: the top's hold, slew and bottom-row VSS misses and the five clock pins of
-Top 04, the hold and slew ECO stage (`make top-eco`, written but not finished
-on the final top), and a clean `make signoff` from a fresh checkout (not run
-end to end; `make handoff` was run on the routed top of Top 04). What stands open in sign-off is listed
-in `signoff/pending`.
+the RTL at full size (frozen at 0837e1a; the tile chains were linked in the RTL
+afterwards, see the specification), both benches with coverage and mutants,
+the four-state check, the tile's flow to GDS with its Vt recovery and SIGNOFF
+PASS, the top's flow to GDS with its ECO stage, and the project's checks of
+the hierarchy (flat timing with the nets across tile pins joined, clock
+insertion and skew, scan trace and shift).
+Open: the top's hold and the register clock's tap after the ECO's balance,
+insertion (601.8 ps) and the spread with the register clock, the flat loop to
+X7, the Vt report and hand-off views from the final databases, and a clean
+`make signoff` from a fresh checkout (not run end to end). What stands open in
+sign-off is listed in `signoff/pending`.
 
 ## Documents
 
