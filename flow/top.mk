@@ -146,7 +146,9 @@ $(TOP_DIR)/6_eco.spef $(TOP_DIR)/6_eco.def $(TOP_DIR)/6_eco.v: $(TOP_DIR)/6_eco.
 top-vt: $(TOP_DIR)/7_vt.gds $(TOP_DIR)/reports/7_vt_hold_func.rpt $(TOP_DIR)/reports/7_vt_hold_shift.rpt
 
 $(eval $(call stamp_rule,top_vt,flow/top/vt.tcl flow/vt_swap.tcl $(TOP_TCL) $(TOP_SDC)))
-$(TOP_DIR)/7_vt.odb: $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(call stamp,top_vt)
+# Sign-off and the hand-off read the tile's typical view too, which no stage
+# before this one needs.
+$(TOP_DIR)/7_vt.odb: $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(call stamp,top_vt) | $(TILE_VIEWS)/txm_tile_tt.lib
 	$(TOP_ENV) $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/7_vt.log flow/top/vt.tcl
 
 $(TOP_DIR)/7_vt.def $(TOP_DIR)/7_vt.v $(TOP_DIR)/7_vt.spef: $(TOP_DIR)/7_vt.odb

@@ -158,3 +158,41 @@ Next
 - Find why flat timing reads the X loop 36 ps worse than the top with the
   tile's view, and add a skew buffer or move the X accumulator as the path
   shows.
+
+Sign-off of the second run
+--------------------------
+
+``signoff run signoff/txm.toml --record -j 8`` on ``7_vt`` took 36 min and
+ended::
+
+    SIGNOFF FAIL txm (not signed off): 21 passed; failed: equiv, rtl, grid,
+    routing, ir, lvs; open: slack, clocks, electrical
+
+Equivalence, the RTL comparison, the grid, IR drop and LVS failed only on
+their rows in ``signoff/pending``, which are gone: all five checks pass on the
+rebuilt top. DRC passes. What is left:
+
+- routing: one M3 spacing marker beside Y tile 5 (``samples[1310]``), the one
+  violation that the ECO's route left.
+- slack: setup -22.4 ps at SS on 11 endpoints (``core_rst_n`` into the register
+  file), hold -19.0 ps at FF in func mode and -70.0 ps in shift mode from
+  ``enable_reg`` to ``s_axis_tready_reg`` and the SRAMs' control, the register
+  clock's tap as above. The Vt report reads setup -69.4 ps on ``6_eco`` and
+  -22.4 ps on ``7_vt``, so the ECO's balance cost setup that the Vt stage's
+  SLVT cells partly bought back.
+- clocks: 7 register clock pins over 60 ps of slew at TT, worst 100.5 ps, at
+  reset copies in the channels.
+- electrical: 787 pins over 320 ps of slew at SS (worst 641 ps) and 41 over
+  their capacitance limit, all on the ECO's hold delay cells, which it inserts
+  after its slew repair.
+
+Total power on the workload is 225.7 mW. The Vt report (``make vt-report``,
+``runs/vt-report.rst``) gives the top's own cells 0.5% SLVT and 0.1% RVT
+before and 0.7% SLVT and 35.9% RVT after, and TT leakage of 37.7 uW before and
+28.6 uW after; for the whole block 1,079 uW before and 743 uW after.
+
+Further next steps:
+
+- Repair slew once more after the ECO's hold repair, with the delay cells'
+  loads, and keep delay cells off long nets.
+- Route the one net of the M3 marker again in the ECO.
