@@ -196,3 +196,7 @@ Further next steps:
 - Repair slew once more after the ECO's hold repair, with the delay cells'
   loads, and keep delay cells off long nets.
 - Route the one net of the M3 marker again in the ECO.
+
+The sign-off run read the tile's typical view as it stood from Tile 06, since
+no stage of the top had asked for it; only its TT sessions used it. The view
+was written again from Tile 07 afterwards, and the Vt stage now asks for it.

@@ -20,8 +20,9 @@ commit 599745c). The top was rebuilt from the RTL with the fixes of record
 Top 05 (rails inside the die, the tile chains linked in the RTL, the clock
 groups balanced on the extraction in the ECO stage, tile outputs sized for the
 routed loads) and now passes equivalence, the RTL comparison, the supply grid,
-IR drop and LVS. Its hold, the register clock's place in the tree, clock
-insertion by 1.8 ps and the flat quadrant loop to X7 are still open. Top
+IR drop and LVS. Its setup and hold, slew on the ECO's delay cells, the register clock's place
+in the tree, clock insertion by 1.8 ps, one routing marker and the flat
+quadrant loop to X7 are still open. Top
 figures are from commit e771152 (Top 05), tile figures from 599745c (Tile 07)
 and bench figures from 19465f9, unless a row says otherwise.
 
@@ -39,13 +40,15 @@ and bench figures from 19465f9, unless a row says otherwise.
 | Tile TT leakage, workload | reported | 0.0124 mW | Tile 07 |
 | Tile IR drop at the top's landings | 1% (tile share of 3%) | 0.365% | Tile 07 |
 | Top die area | 148,000 um2 | 145,961 um2 | Top 05 |
-| Top routed setup, own report with the tile's view | met at SS | +8.2 ps (func) | Top 05 |
-| Top routed hold, own report | met at FF | -19.0 ps func, -70 ps shift (register clock's paths) | Top 05 |
+| Top routed setup, sign-off | met at SS | -22.4 ps (11 endpoints, `core_rst_n` into the register file) | Top 05 |
+| Top routed hold, sign-off | met at SS and FF | -19.0 ps func, -70.0 ps shift at FF (register clock's paths) | Top 05 |
 | Flat timing, func | met | setup -28.2 ps (loop to X7, SS), hold -19.0 ps (FF) | Top 05 |
 | Clock insertion and skew across the hierarchy | 600 ps, 100 ps | 601.8 ps; core 94.8 ps SS, 133.2 ps with the register clock | Top 05 |
 | Top Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.7%, RVT 35.9% | Top 05 |
 | Top equivalence, RTL comparison, grid, IR drop, LVS | pass | pass | Top 05 sign-off |
-| Top whole sign-off run | SIGNOFF PASS | see Top 05 | Top 05 |
+| Top slew and capacitance, sign-off | 320 ps | 787 pins over at SS, worst 641 ps, on the ECO's delay cells | Top 05 |
+| Top TT leakage of its own cells, workload | reported | 28.6 uW (before Vt recovery 37.7 uW) | `runs/vt-report.rst` |
+| Top whole sign-off run | SIGNOFF PASS | 21 passed; open: slack, clocks, electrical, routing (one marker) | Top 05 |
 | Scan chains of the top | eight chains through every flop | 7 x 4,721 and 4,720 flops on `7_vt`, shift clean | Top 05 |
 
 Closed: the specification and interface, the review table, the reference model,
@@ -55,9 +58,10 @@ the four-state check, the tile's flow to GDS with its Vt recovery and SIGNOFF
 PASS, the top's flow to GDS with its ECO stage, and the project's checks of
 the hierarchy (flat timing with the nets across tile pins joined, clock
 insertion and skew, scan trace and shift).
-Open: the top's hold and the register clock's tap after the ECO's balance,
+Open: the top's setup and hold, slew on the ECO's delay cells, one routing
+marker, the register clock's tap after the ECO's balance,
 insertion (601.8 ps) and the spread with the register clock, the flat loop to
-X7, the Vt report and hand-off views from the final databases, and a clean
+X7, the hand-off views from the final databases, and a clean
 `make signoff` from a fresh checkout (not run end to end). What stands open in
 sign-off is listed in `signoff/pending`.
 
