@@ -151,3 +151,14 @@ stage that measures them.
      - 0 router markers
      - not measured
      - Top 05
+   * - P5b
+     - top rebuilt, ECO balance and repair, Vt, sign-off
+     - e771152 (records af06a1c)
+     - GDS, whole signoff run
+     - -22.4 sign-off (flat -28.2, loop to X7)
+     - -188.1
+     - -19.0 FF func, -70.0 FF shift
+     - 0
+     - 1 M3 marker after the ECO; DRC passes
+     - 4,068
+     - Top 05
