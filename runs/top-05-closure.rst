@@ -200,3 +200,9 @@ Further next steps:
 The sign-off run read the tile's typical view as it stood from Tile 06, since
 no stage of the top had asked for it; only its TT sessions used it. The view
 was written again from Tile 07 afterwards, and the Vt stage now asks for it.
+
+The hand-off views were written from ``7_vt`` and the tile's ``8_vt`` with
+``make handoff`` (Liberty at SS, TT and FF, LEF, both modes' resolved
+constraints, GDS, netlists, extractions). Its Vt table gives the tile 100 SLVT,
+4,264 LVT and 22,721 RVT cells and the top 184, 17,354 and 9,825, as the Vt
+report does.
