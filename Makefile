@@ -104,7 +104,8 @@ vt-report: | $(wildcard $(VT_REPORT_INPUTS))
 # SIGN-OFF
 # Every level from a clean checkout to its final database, the signoff
 # command on each and the project's own checks. It takes hours and runs
-# outside CI.
+# outside CI. Thread counts are pinned per level in scripts/signoff.sh
+# (TILE_THREADS, TOP_THREADS), not taken from THREADS.
 .PHONY: signoff
 signoff:
-	BUILD=$(BUILD) THREADS=$(THREADS) scripts/signoff.sh
+	BUILD=$(BUILD) scripts/signoff.sh

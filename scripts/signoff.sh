@@ -1,25 +1,37 @@
 #!/usr/bin/env bash
+# Every level from a clean checkout to its final database, `signoff run
+# --release` on each, and the project's own checks. Each step's verdict and
+# wall time go to stdout and to $BUILD/signoff-logs/verdicts.
+#
+# Thread counts are pinned per level, since a run repeats exactly only at the
+# thread count that made it: the tile's records were made with 6, the top's
+# with 8. The top's sign-off runs beside the checks of the hierarchy, which
+# take HIER_THREADS each.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build="${BUILD:-build}"
-threads="${THREADS:-8}"
-jobs="${JOBS:-$threads}"
+tile_threads="${TILE_THREADS:-6}"
+top_threads="${TOP_THREADS:-8}"
+hier_threads="${HIER_THREADS:-2}"
+jobs="${JOBS:-8}"
 logs="$build/signoff-logs"
-passed=0
-failed=0
+verdicts="$logs/verdicts"
 mkdir -p "$logs"
+: > "$verdicts"
 
 step() {
     local name="$1"
     shift
     local start=$SECONDS
+    local line
     if "$@" > "$logs/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
+        line="PASS $name ($((SECONDS - start)) s)"
+        echo "$line" | tee -a "$verdicts"
     else
-        failed=$((failed + 1))
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+        line="FAIL $name ($((SECONDS - start)) s)"
+        echo "$line" >> "$verdicts"
+        echo "$line, last lines of $logs/$name.log:"
         tail -15 "$logs/$name.log"
     fi
 }
@@ -30,24 +42,31 @@ vt_mix() {
 
 # TILE
 # The tile's whole run must come first, since the top's levels check reads it.
-step tile-flow make tile-vt BUILD="$build" THREADS="$threads"
-step tile-signoff signoff run signoff/txm_tile.toml -j "$jobs"
+step tile-flow make tile-vt BUILD="$build" THREADS="$tile_threads"
+step tile-signoff signoff run signoff/txm_tile.toml --release -j "$jobs"
 step tile-vt-mix vt_mix "$build/txm_tile/8_vt.odb"
-step tile-scan-shift scripts/scan_shift.sh "$build/txm_tile/8_vt.odb" "$build/scan-shift/txm_tile"
+step tile-scan-shift env THREADS="$hier_threads" scripts/scan_shift.sh "$build/txm_tile/8_vt.odb" \
+    "$build/scan-shift/txm_tile"
 
 # TOP
-step top-flow make top-vt BUILD="$build" THREADS="$threads"
-step top-signoff signoff run signoff/txm.toml -j "$jobs"
+step top-flow make top-vt BUILD="$build" THREADS="$top_threads"
+# The sign-off run and the checks of the hierarchy read the same final
+# databases and write to folders of their own, so they run side by side.
+step top-signoff signoff run signoff/txm.toml --release -j "$jobs" &
+signoff_pid=$!
 step top-vt-mix vt_mix "$build/txm/7_vt.odb"
-step top-scan-shift make top-scan-shift BUILD="$build" THREADS="$threads" \
+step flat-timing make -k -j2 flat-timing BUILD="$build" THREADS=1 \
+    TOP_NETLIST="$build/txm/7_vt.v" TOP_SPEF="$build/txm/7_vt.spef"
+step clock-report make clock-report BUILD="$build" THREADS="$hier_threads" \
+    TOP_NETLIST="$build/txm/7_vt.v" TOP_SPEF="$build/txm/7_vt.spef"
+step top-scan-shift make top-scan-shift BUILD="$build" THREADS="$hier_threads" \
     TOP_FINAL_DB="$build/txm/7_vt.odb"
-step flat-timing make flat-timing BUILD="$build" THREADS="$threads" \
-    TOP_NETLIST="$build/txm/7_vt.v" TOP_SPEF="$build/txm/7_vt.spef"
-step clock-report make clock-report BUILD="$build" THREADS="$threads" \
-    TOP_NETLIST="$build/txm/7_vt.v" TOP_SPEF="$build/txm/7_vt.spef"
 step fourstate env BUILD="$build" scripts/fourstate.sh
-step handoff make handoff BUILD="$build" THREADS="$threads"
+wait "$signoff_pid"
+step handoff make handoff BUILD="$build" THREADS="$hier_threads"
 step vt-report make vt-report BUILD="$build"
 
+passed=$(grep -c '^PASS' "$verdicts")
+failed=$(grep -c '^FAIL' "$verdicts")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
