@@ -127,15 +127,24 @@ $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $
 	$(TOP_ENV) STAGE=$* MODE=shift $(TOP_OPENROAD) -log $(TOP_DIR)/logs/$*_shift.log flow/top/report.tcl
 
 # ECO ON THE ROUTED TOP
-# The clock groups balanced on the extraction, then slew repair and delay
-# cells for the hold misses that the routed wires leave, with an incremental
-# route of the changed nets.
+# Two rounds, a session each. The first balances the clock groups and the
+# register clock on the extraction, then repairs slew and hold with delay
+# cells and routes the changed nets incrementally (6_eco_1). The second reads
+# the first one's extraction, repairs again and reroutes what changed and the
+# nets of any routing marker, or keeps its input when nothing is left (6_eco).
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/6_eco.odb
 
 $(eval $(call stamp_rule,top_eco,flow/top/eco.tcl flow/top/balance.tcl $(TOP_TCL) $(TOP_SDC)))
-$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(call stamp,top_eco)
-	$(TOP_ENV) INPUT=6_final OUTPUT=6_eco $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/6_eco.log flow/top/eco.tcl
+$(TOP_DIR)/6_eco_1.odb: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(call stamp,top_eco)
+	$(TOP_ENV) INPUT=6_final OUTPUT=6_eco_1 ECO_ROUND=1 $(TOP_TIMED) $(TOP_OPENROAD) \
+	  -log $(TOP_DIR)/logs/6_eco_1.log flow/top/eco.tcl
+
+$(TOP_DIR)/6_eco_1.spef $(TOP_DIR)/6_eco_1.def $(TOP_DIR)/6_eco_1.v: $(TOP_DIR)/6_eco_1.odb
+
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco_1.odb $(TOP_DIR)/6_eco_1.spef $(call stamp,top_eco)
+	$(TOP_ENV) INPUT=6_eco_1 OUTPUT=6_eco ECO_ROUND=2 $(TOP_TIMED) $(TOP_OPENROAD) \
+	  -log $(TOP_DIR)/logs/6_eco.log flow/top/eco.tcl
 
 $(TOP_DIR)/6_eco.spef $(TOP_DIR)/6_eco.def $(TOP_DIR)/6_eco.v: $(TOP_DIR)/6_eco.odb
 

@@ -54,6 +54,7 @@ proc balance_chain {group} {
 }
 
 proc balance_arrival {pin corner} {
+  sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin] vertices] 0]
   set times [::clock_arrival::at_vertex $vertex rise 1]
   if {![dict exists $times clk]} {
@@ -166,4 +167,89 @@ proc balance_moves {arrivals pad_delay} {
     dict set moves $group [expr {int(round(($target - $arrival) / $pad_delay))}]
   }
   return [list $target $moves]
+}
+
+# REGISTER CLOCK
+# The divider register and the clock mux's clk input hang on one tap net,
+# which cts.tcl chose so that the register clock's flops land at the core
+# registers' mean through the divider. The groups' delay buffers leave the
+# tap behind, and in shift mode the mux passes clk without the divider's
+# clock-to-output and inverter, which put the register clock's flops about
+# 50 ps (FF) ahead of the core in shift mode in Top 05. Both are mended with
+# delay buffers in front of pins at the pins' end of the tap net: the
+# divider and the mux's clk input together (clkbuf_pad_regs_N), then the
+# mux's clk input alone (clkbuf_pad_shift_N).
+# The buffer stands at the first pin, or at location {x y} in database units.
+proc balance_pad_pins {iterms master name {location {}}} {
+  set block [ord::get_db_block]
+  set first [lindex $iterms 0]
+  set net [$first getNet]
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne $net} {
+      error "the pins in front of $name are on different nets"
+    }
+  }
+  if {[llength $location]} {
+    lassign $location x y
+  } else {
+    lassign [$first getAvgXY] found x y
+    if {!$found} {
+      lassign [[$first getInst] getLocation] x y
+    }
+  }
+  set pad [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+  $output setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm connect $output
+  }
+  $pad setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $pad setPlacementStatus PLACED
+  join_fence $pad
+  return [list $net $output]
+}
+
+# The register clock's pins at the tap: the divider register's clock pin and
+# the mux's clk input (A1), as cts.tcl finds them.
+proc register_clock_pins {} {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_reg_clock_mux.u_mux]
+  if {$mux eq "NULL"} {
+    error "u_reg_clock_mux.u_mux is missing"
+  }
+  set divider [lindex [registers_driving [get_pins u_reg_clock_mux.u_mux/B1]] 0]
+  if {$divider eq ""} {
+    error "no register drives u_reg_clock_mux.u_mux/B1"
+  }
+  return [list [[sta::sta_to_db_inst $divider] findITerm CLK] [$mux findITerm A1]]
+}
+
+# The late data arrival at a pin at one corner, in ps. A session of one
+# corner names it default.
+proc data_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set latest {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) } [$path tag] -> found]} continue
+    set time [$path arrival]
+    if {![dict exists $latest $found] || $time > [dict get $latest $found]} {
+      dict set latest $found $time
+    }
+  }
+  $paths finish
+  if {[dict size $latest] == 1} {
+    return [expr {[lindex $latest 1] * 1e12}]
+  }
+  if {![dict exists $latest $corner]} {
+    error "$pin has no rising arrival at the $corner corner"
+  }
+  return [expr {[dict get $latest $corner] * 1e12}]
 }

@@ -90,7 +90,7 @@ signed off.
 | `make ci` | the test command: benches, coverage and mutants at both levels, the four-state run, the tile through global placement with the floorplan check, and the early constraint checks of both levels |
 | `make tile-vt` | tile from RTL to the routed, Vt-recovered `8_vt` database and its GDS (`build/txm_tile`) |
 | `make top-route` | top from RTL to `6_final` with the tile's views from `8_vt` (`build/txm`) |
-| `make top-eco top-vt` | the ECO on the routed top (clock groups balanced on the extraction, slew and hold repair, incremental route), then its Vt recovery and GDS (`7_vt`) |
+| `make top-eco top-vt` | the ECO on the routed top in two rounds (`6_eco_1`: clock groups, register clock, useful skew and clock pin slew on the extraction, slew and hold repair, incremental route; `6_eco`: slew and hold again on the first round's extraction, and the nets of routing markers), then its Vt recovery and GDS (`7_vt`) |
 | `make flat-timing clock-report top-scan-shift` | flat timing, clock insertion and skew, and the scan shift of the hierarchy |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, resolved SDC of both modes and the Vt table (`build/handoff`) |
 | `make vt-report` | Vt mix, TT leakage and slack of tile, top and the whole block before and after Vt recovery (`runs/vt-report.rst`) |
