@@ -210,3 +210,60 @@ Findings
        useful skew. The sample outputs leave the tile at least 45 ps after
        its mean clock.
      - flat timing on the final databases (Top 05)
+   * - 20
+     - The ECO's group balance adds delay buffers in front of the core groups
+       (three in front of the west group in Top 05) but not in front of the
+       register clock's tap, which lies on the west group's chain. The
+       register clock's flops then clock 46 ps (SS) earlier against the
+       logic strip than the tree stage left them: hold -19.0 ps at FF func
+       from ``enable_reg``. In shift mode the clock mux passes clk without
+       the divider's clock-to-output and inverter, 60 ps at FF, so the same
+       flops clocked earlier still: hold -44.3 ps at FF shift before the ECO
+       and -70.0 ps after it. The ECO's hold repair leaves the register
+       clock's paths out, since with two corners loaded its latency mixes
+       them.
+     - high
+     - The ECO adds as many delay buffers in front of the divider and the
+       mux's clk input as the west group gained, then as many in front of the
+       mux's clk input alone as bring it level with the divided clock at the
+       mux at FF.
+     - stage hold reports of both modes at FF (Top 06a: -2.7 ps from -19.0 and -70.0 ps); the register clock's flops then miss hold by 5.4 ps at SS in flat timing, open
+   * - 21
+     - The ECO's own route changes the coupling of nets that it does not
+       touch: a sample net whose neighbours gained delay cells lost 12 fF
+       (31.1 to 19.4 fF) and its path 13 ps of hold, so that tile samples into
+       the output strip missed hold by 11.3 ps at FF after an ECO whose
+       repair had ended at +5.0 ps. The delay cells, legalized away from
+       their pins after the slew repair, left 787 pins over the slew limit.
+     - high
+     - The ECO runs in two rounds. The second reads the first one's
+       extraction, repairs slew and hold again, and routes what it changed
+       and the nets of any routing marker that the first left.
+     - second round of Top 06, not finished; open
+   * - 22
+     - Seven reset copies in the channels hang at the far ends of two long
+       leaf wires: 100.5 ps of clock slew at TT (limit 60 ps), and the latest
+       of them set the clock insertion at 601.8 ps (limit 600 ps).
+     - medium
+     - The ECO puts a buffer midway on the leaf wire in front of each cluster
+       of register clock pins over 60 ps of slew at SS.
+     - second round of Top 06, not finished; open
+   * - 23
+     - Flat timing reads the quadrant loop from X tile 0 to X tile 7's offset
+       register at -28.2 ps at SS, with one delay buffer of useful skew in
+       front of X tile 7; its inputs kept 39 ps of hold at FF and its outputs
+       283 ps of setup at SS.
+     - medium
+     - The ECO brings X tile 7's chain of delay buffers to three.
+     - second round of Top 06, not finished; open
+   * - 24
+     - The ECO balances each tile group by its clock pins plus the tile's
+       insertion of 210.4 ps, the tile's own report at its sign-off clock
+       slew. In the top the tiles' registers average 504 to 533 ps at SS
+       against 520 to 550 ps for the top's flops (clock report of release 1.0
+       and Top 06a): the tile's insertion there is about 180 ps, and every
+       tile is balanced about 30 ps early.
+     - medium
+     - Not fixed yet: the constant sets the tree stage's balance as well, so
+       the fix needs a full top run.
+     - open

@@ -13,18 +13,20 @@ Clocks
   block and the DAC interface to one clock latency, so the block's insertion
   delay (at most 600 ps from the pin to a core flop) is part of the chip's
   budget.
-- Clock latency from the ``clk`` pin, from Top 05, which is not signed off:
+- Clock latency from the ``clk`` pin, from the release 1.0 build, which is not
+  signed off:
 
   ========  ===============================  ==============================
   Corner    Mean at the top's registers      Range over the hierarchy
   ========  ===============================  ==============================
-  SS        566 ps (register clock 490 ps)   507 to 602 ps
-  TT        440 ps (register clock 352 ps)   not measured
-  FF        368 ps (register clock 275 ps)   288 to 376 ps
+  SS        551 ps (register clock 495 ps)   474 to 594 ps
+  TT        427 ps (register clock 354 ps)   not measured
+  FF        357 ps (register clock 276 ps)   not measured
   ========  ===============================  ==============================
 
-  The means are sign-off's, the ranges the project's clock report over every
-  register of the top and the tiles. Timing through the SRAMs rests on their
+  The means are sign-off's, the range the project's clock report over every
+  register of the top and the tiles (in the release build it stopped after
+  the SS corner, which failed on its spread). Timing through the SRAMs rests on their
   typical-only model and is an estimate.
 - The block makes its own register clock by dividing ``clk`` by two. The chip
   drives ``reg_phase`` from the divider of its own AXI4-Lite master: high in the
@@ -102,17 +104,18 @@ File                          Contents
 ============================  ======================================================================================================
 
 The SRAMs come from the kit's ``fakeram7_256x256`` LEF and Liberty, which the
-chip reads as well. The views of this hand-off come from the top of record Top
-05 and the tile of record Tile 07. The top is not signed off (see the README).
+chip reads as well. The views of this hand-off come from the release 1.0 build (commit 761ec2f,
+``runs/release-1.0.rst``), whose tile is that of record Tile 07. The top is not
+signed off (see the README).
 
 Not checked
 -----------
 
-- The top's sign-off leaves setup (-22.4 ps at SS), hold (-19.0 ps at FF in
-  func mode, -70.0 ps in shift mode), slew on 787 pins and one routing marker
-  open, as ``signoff/pending`` lists. The chip must not take the views as
+- The top's sign-off of release 1.0 leaves hold (-12.8 ps at FF in func mode,
+  -64.0 ps in shift mode), slew on 812 pins and the clock slew of seven reset
+  copies open, as ``signoff/pending`` lists. The chip must not take the views as
   closed.
-- The top's IR drop (1.53% of the 2% share on Top 05) is static, with ideal
+- The top's IR drop (1.53% of the 2% share in release 1.0) is static, with ideal
   supplies at the M9 straps. No dynamic drop was run.
 - The SRAMs are black boxes with a typical view only. Their timing is derated
   by 10% each way and their inside is not checked.

@@ -407,3 +407,12 @@ Strips                   logic strip 25.31 um, output strip 12.48 um
 
 Both levels are placed and routed inside this outline, and the physical plan
 gives where each block stands within it.
+
+Releases
+--------
+
+Release 1.0 is commit 761ec2f: one ``make signoff`` of it from a fresh clone
+builds both levels from this RTL to GDS, runs the sign-off of each and writes
+the hand-off views. The tile is signed off; the top is not, and what it misses
+is listed in the README and the sign-off's pending list of that commit.
+

@@ -162,3 +162,25 @@ stage that measures them.
      - 1 M3 marker after the ECO; DRC passes
      - 4,068
      - Top 05
+   * - R1
+     - release 1.0: tile and top from a fresh clone, ``make signoff``
+     - 761ec2f
+     - both levels to GDS, ``signoff run --release`` on each, checks, hand-off
+     - tile +1.4, top +0.8 (flat -35.5, loop to X7)
+     - 0
+     - tile +4.7 FF; top -12.8 FF func, -64.0 FF shift
+     - 0
+     - top: 0 markers, DRC passes; tile SIGNOFF PASS
+     - 4,073
+     - Release 1.0
+   * - P6a
+     - top, reworked ECO, first round on Top 05's ``6_final``
+     - 96486e7 (first round without the last two steps)
+     - ``6_eco_1``, Vt stage, flat timing and clock report
+     - +6.1 after Vt (flat -30.3, loop to X7)
+     - not read
+     - -2.7 FF func and shift (stage); flat -5.4 SS
+     - 0
+     - 1 M3 marker
+     - not read
+     - Top 06

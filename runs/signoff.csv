@@ -6,10 +6,10 @@ txm,core_area_um2,145819
 txm,die_area_um2,145961
 txm,excepted_endpoints,0
 txm,exceptions,2
-txm,hold_slack_ns,-0.069954
+txm,hold_slack_ns,-0.063957
 txm,period_ns,1
 txm,power_mw,225.705
-txm,setup_slack_ns,-0.022438
+txm,setup_slack_ns,0.000812
 txm,synth_cells,13926
 txm,timed_endpoints,32496
 txm,wire_length_um,781242

@@ -14,56 +14,69 @@ columns of the top (`txm`).
 
 ## Status
 
+**Release 1.0 is commit 761ec2f.** One `make signoff` of it from a fresh clone
+into an empty folder built both levels from the RTL to GDS, ran `signoff run
+--release` on each and the project's checks, and wrote the hand-off views and
+the Vt report, in 4 h 10 min on this machine (record `runs/release-1.0.rst`).
+
 The design is **not signed off**. The tile passes a whole `signoff run`
-(SIGNOFF PASS, 27 checks) on its Vt-recovered database (record Tile 07,
-commit 599745c). The top was rebuilt from the RTL with the fixes of record
-Top 05 (rails inside the die, the tile chains linked in the RTL, the clock
-groups balanced on the extraction in the ECO stage, tile outputs sized for the
-routed loads) and now passes equivalence, the RTL comparison, the supply grid,
-IR drop and LVS. Its setup and hold, slew on the ECO's delay cells, the register clock's place
-in the tree, clock insertion by 1.8 ps, one routing marker and the flat
-quadrant loop to X7 are still open. Top
-figures are from commit e771152 (Top 05), tile figures from 599745c (Tile 07)
-and bench figures from 19465f9, unless a row says otherwise.
+(SIGNOFF PASS, 27 checks); the release rebuilt the database of record Tile 07
+bit for bit. The top passes 25 checks (equivalence, the RTL comparison, the
+supply grid, IR drop, LVS, DRC and setup among them) and fails on hold (the
+register clock's flops in shift mode and tile samples into the output strip
+at FF), on slew at the ECO's delay cells, on the clock slew of seven reset
+copies, and on the recorded setup figure, which moved from Top 05's; the
+project's flat timing and clock report fail as well. The figures below are
+from the release build unless a row says otherwise; bench figures are from
+19465f9.
+
+After the release, commit 96486e7 reworked the top's ECO stage (two rounds,
+the register clock's tap, X tile 7's useful skew, the reset copies' clock
+slew). Its first round on Top 05's routed top (run Top 06a, see
+`runs/top-06-eco.rst`) brought hold at FF to -2.7 ps in both modes and the
+clock spread to 93.7 ps at SS; the whole ECO and a sign-off of it have not run
+to the end yet, so no figure of the table comes from it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Samples per quadrature per polarization per cycle | 96 | 96 | bench `test=workload` |
 | Latency, frame-buffer read to output | 11 cycles at most | 10 | bench `test=workload` |
 | Bench, coverage, mutants (tile and top) | pass, 90%, 85%/70% | pass | `make ci` |
-| Tile cells | about 22,000 (25 taps planned) | 24,833 at 19 taps | Tile 01 |
-| Tile die area | 5,800 um2 | 5,773 um2 | Tile 07 |
-| Tile routed setup and hold, sign-off | met at SS and FF | setup +1.4 ps SS, hold +4.7 ps FF | Tile 07 |
+| Tile cells | about 22,000 (25 taps planned) | 24,833 at 19 taps | Tile 01, release 1.0 |
+| Tile die area | 5,800 um2 | 5,773 um2 | release 1.0 (= Tile 07) |
+| Tile routed setup and hold, sign-off | met at SS and FF | setup +1.4 ps SS, hold +4.7 ps FF | release 1.0 (= Tile 07) |
 | Tile clock insertion | 150 ps planned inside the tile | 210.4 ps at SS | Tile 07 |
-| Tile whole sign-off run | SIGNOFF PASS | SIGNOFF PASS on `8_vt` (27 passed) | Tile 07 |
-| Tile Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.4%, RVT 83.9% | Tile 07 |
-| Tile TT leakage, workload | reported | 0.0124 mW | Tile 07 |
-| Tile IR drop at the top's landings | 1% (tile share of 3%) | 0.365% | Tile 07 |
-| Top die area | 148,000 um2 | 145,961 um2 | Top 05 |
-| Top routed setup, sign-off | met at SS | -22.4 ps (11 endpoints, `core_rst_n` into the register file) | Top 05 |
-| Top routed hold, sign-off | met at SS and FF | -19.0 ps func, -70.0 ps shift at FF (register clock's paths) | Top 05 |
-| Flat timing, func | met | setup -28.2 ps (loop to X7, SS), hold -19.0 ps (FF) | Top 05 |
-| Clock insertion and skew across the hierarchy | 600 ps, 100 ps | 601.8 ps; core 94.8 ps SS, 133.2 ps with the register clock | Top 05 |
-| Top Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.7%, RVT 35.9% | Top 05 |
-| Top equivalence, RTL comparison, grid, IR drop, LVS | pass | pass | Top 05 sign-off |
-| Top slew and capacitance, sign-off | 320 ps | 787 pins over at SS, worst 641 ps, on the ECO's delay cells | Top 05 |
-| Top TT leakage of its own cells, workload | reported | 28.6 uW (before Vt recovery 37.7 uW) | `runs/vt-report.rst` |
-| Top whole sign-off run | SIGNOFF PASS | 21 passed; open: slack, clocks, electrical, routing (one marker) | Top 05 |
-| Scan chains of the top | eight chains through every flop | 7 x 4,721 and 4,720 flops on `7_vt`, shift clean | Top 05 |
+| Tile whole sign-off run | SIGNOFF PASS | SIGNOFF PASS on `8_vt` (27 passed) | release 1.0 (= Tile 07) |
+| Tile Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.4%, RVT 83.9% | release 1.0 |
+| Tile TT leakage, workload | reported | 12.4 uW (before Vt recovery 32.9 uW) | release 1.0, `runs/vt-report.rst` |
+| Tile IR drop at the top's landings | 1% (tile share of 3%) | 0.365% | release 1.0 |
+| Top die area | 148,000 um2 | 145,961 um2 | release 1.0 |
+| Top routed setup, sign-off | met at SS | +0.8 ps | release 1.0 |
+| Top routed hold, sign-off | met at SS and FF | -12.8 ps func, -64.0 ps shift at FF | release 1.0 |
+| Flat timing, func | met | setup -35.5 ps (loop to X7, SS), hold -12.5 ps (FF) | release 1.0 |
+| Clock insertion and skew across the hierarchy | 600 ps, 100 ps | 593.8 ps; spread 101.2 ps core, 120.1 ps with the register clock (SS) | release 1.0 |
+| Top Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.6%, RVT 35.1% | release 1.0 |
+| Top equivalence, RTL comparison, grid, IR drop, LVS, DRC | pass | pass (IR drop 1.53% of 2%) | release 1.0 |
+| Top slew and capacitance, sign-off | 320 ps | 812 pins over at SS, worst 624 ps, on the ECO's delay cells | release 1.0 |
+| Top clock pin slew, sign-off | 60 ps at TT | 96.5 ps, 7 reset copies | release 1.0 |
+| Top TT leakage of its own cells, workload | reported | 29.1 uW (before Vt recovery 37.7 uW) | release 1.0, `runs/vt-report.rst` |
+| Whole block TT leakage, workload | reported | 743 uW (before Vt recovery 1,079 uW) | release 1.0, `runs/vt-report.rst` |
+| Top power, workload | reported | 225.8 mW | release 1.0 |
+| Top whole sign-off run | SIGNOFF PASS | 25 passed; failed: slack, clocks, electrical, record, routing (a pending row for a marker this build does not have) | release 1.0 |
+| Scan chains of the top | eight chains through every flop | 7 x 4,721 and 4,720 flops on `7_vt`, shift clean | release 1.0 |
 
 Closed: the specification and interface, the review table, the reference model,
 the RTL at full size (frozen at 0837e1a; the tile chains were linked in the RTL
 afterwards, see the specification), both benches with coverage and mutants,
 the four-state check, the tile's flow to GDS with its Vt recovery and SIGNOFF
-PASS, the top's flow to GDS with its ECO stage, and the project's checks of
-the hierarchy (flat timing with the nets across tile pins joined, clock
-insertion and skew, scan trace and shift).
-Open: the top's setup and hold, slew on the ECO's delay cells, one routing
-marker, the register clock's tap after the ECO's balance,
-insertion (601.8 ps) and the spread with the register clock, the flat loop to
-X7, the hand-off views from the final databases, and a clean
-`make signoff` from a fresh checkout (not run end to end). What stands open in
-sign-off is listed in `signoff/pending`.
+PASS, the top's flow to GDS with its ECO stage, the project's checks of the
+hierarchy (flat timing with the nets across tile pins joined, clock insertion
+and skew, scan trace and shift), the hand-off views and the Vt report, and
+release 1.0 from one clean build.
+Open: the top's hold at FF in both modes, slew at the ECO's delay cells, the
+reset copies' clock slew, the spread with the register clock, the flat loop
+to X7, and the ECO of commit 96486e7 run to the end and signed off. What
+stands open in sign-off is listed in `signoff/pending`.
 
 ## Documents
 
@@ -94,7 +107,7 @@ signed off.
 | `make flat-timing clock-report top-scan-shift` | flat timing, clock insertion and skew, and the scan shift of the hierarchy |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, resolved SDC of both modes and the Vt table (`build/handoff`) |
 | `make vt-report` | Vt mix, TT leakage and slack of tile, top and the whole block before and after Vt recovery (`runs/vt-report.rst`) |
-| `make signoff` | every level from a clean checkout to GDS, the `signoff` command on each and the project's checks (hours) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --release` on each, the project's checks, the hand-off views and the Vt report (about 4 h; threads pinned at 6 for the tile and 8 for the top) |
 | `make tile-check top-check` | floorplan and scan targets on the placed databases |
 | `make fourstate` | four-state run of the top's control outputs after each reset |
 | `make scan-shift` | shift simulation through the placed tile's scan chain |
