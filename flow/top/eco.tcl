@@ -422,7 +422,15 @@ for {set attempt 1} {[llength $open_nets]} {incr attempt} {
   global_route -start_incremental
   set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
   foreach pin $pins {
-    set box [[$block findInst [file dirname $pin]] getBBox]
+    # A tile's pin frees the nets around the pin, not around the whole tile.
+    set inst [$block findInst [file dirname $pin]]
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      set iterm [$inst findITerm [file tail $pin]]
+      if {$iterm ne "NULL"} {
+        set box [$iterm getBBox]
+      }
+    }
     set x0 [expr {[$box xMin] - $reach}]
     set y0 [expr {[$box yMin] - $reach}]
     set x1 [expr {[$box xMax] + $reach}]
