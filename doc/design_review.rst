@@ -239,7 +239,9 @@ Findings
      - The ECO runs in two rounds. The second reads the first one's
        extraction, repairs slew and hold again, and routes what it changed
        and the nets of any routing marker that the first left.
-     - second round of Top 06, not finished; open
+     - Top 06: the second round cut slew and load violators from 776 to 209
+       but lost hold again (-11.8 ps at FF) and left 357 routing markers in
+       the column channel; open
    * - 22
      - Seven reset copies in the channels hang at the far ends of two long
        leaf wires: 100.5 ps of clock slew at TT (limit 60 ps), and the latest
@@ -247,7 +249,8 @@ Findings
      - medium
      - The ECO puts a buffer midway on the leaf wire in front of each cluster
        of register clock pins over 60 ps of slew at SS.
-     - second round of Top 06, not finished; open
+     - Top 06 placed the buffers; no sign-off of it was run (its route left
+       357 markers); open
    * - 23
      - Flat timing reads the quadrant loop from X tile 0 to X tile 7's offset
        register at -28.2 ps at SS, with one delay buffer of useful skew in
@@ -255,7 +258,7 @@ Findings
        283 ps of setup at SS.
      - medium
      - The ECO brings X tile 7's chain of delay buffers to three.
-     - second round of Top 06, not finished; open
+     - Top 06 placed the buffers; no flat timing of it was run; open
    * - 24
      - The ECO balances each tile group by its clock pins plus the tile's
        insertion of 210.4 ps, the tile's own report at its sign-off clock

@@ -184,3 +184,14 @@ stage that measures them.
      - 1 M3 marker
      - not read
      - Top 06
+   * - P6
+     - top, reworked ECO, second round on P6a's ``6_eco_1``
+     - 96486e7
+     - ``6_eco``, Vt stage
+     - +0.7 after Vt
+     - not read
+     - -11.8 FF func and shift (stage)
+     - 0
+     - 357 router markers (M3, column channel)
+     - not read
+     - Top 06

@@ -135,4 +135,38 @@ Run from a copy of commit 96486e7's scripts on ``6_eco_1``. Its lines::
 The first attempt was killed by the kernel's out-of-memory killer 82 minutes
 in, in its second detailed route after a DRT-1231 retry on
 ``gen_y[0].u_tile/north_out[4]``, while the release's sign-off ran beside it.
-It was started again at 03:31 UTC; its result is not in this record.
+The second attempt, from 03:31 UTC, met the same DRT-1231 in the third
+iteration of its route (the runs repeat at a fixed thread count), freed the
+nets around the whole tile as the stage then did, and routed again: 64
+iterations, ending at 357 markers (violations per iteration 8,277, 515, then
+9,712, 2,088, 1,463, 399, 370, 360 and 359 to 357). Round 2 took 6,548 s and
+19.5 GB.
+
+The markers: 210 metal spacing, 85 shorts, 45 cut spacing, 17 end-of-line; 219
+name VDD or VSS, most on M3 along x = 145.6 um, in the channel between the
+columns, against nets of the round's own repair (``net12671``, ``net12764``
+and others). Four of the five clock slew buffers also stand in that channel.
+The Vt stage and the fast-corner hold reports on the result:
+
+==============================================  ===============  ===============
+Figure                                          Top 06a          Top 06
+==============================================  ===============  ===============
+Routing markers after the ECO                   1                357
+Hold at FF, func and shift (stage report)       -2.7 ps          -11.8 ps (``dac_data[817]``)
+Setup WNS at SS after Vt (stage)                +6.1 ps          +0.7 ps
+Slew or load violators at SS (Vt stage)         776              209
+==============================================  ===============  ===============
+
+So the second round fixed most slew misses but lost hold on tile samples into
+the output strip again, since its own route moved the coupling once more, and
+it broke the route in the column channel. As committed (96486e7, 4d69935),
+the ECO stage is not better than its first round, and no sign-off of Top 06
+was run. What follows from it:
+
+- A repair after the route has to be sized for the coupling that its own route
+  moves (a hold margin over the 13 ps seen here), or be followed by a
+  metal-only pass, rather than by another full round.
+- A retry on a tile pin now frees only the nets around that pin (4d69935);
+  the whole-tile retry cost this run a second full route.
+- The second round's cells must keep out of the column channel's M3 supply
+  tracks, or its nets out of M3 there.

@@ -34,8 +34,11 @@ After the release, commit 96486e7 reworked the top's ECO stage (two rounds,
 the register clock's tap, X tile 7's useful skew, the reset copies' clock
 slew). Its first round on Top 05's routed top (run Top 06a, see
 `runs/top-06-eco.rst`) brought hold at FF to -2.7 ps in both modes and the
-clock spread to 93.7 ps at SS; the whole ECO and a sign-off of it have not run
-to the end yet, so no figure of the table comes from it.
+clock spread to 93.7 ps at SS; its second round (Top 06) fixed most slew
+misses but left 357 routing markers in the channel between the columns and
+hold at -11.8 ps, so the ECO stage at the current commit is not better than
+its first round. No sign-off of either was run, and no figure of the table
+comes from them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -75,7 +78,8 @@ and skew, scan trace and shift), the hand-off views and the Vt report, and
 release 1.0 from one clean build.
 Open: the top's hold at FF in both modes, slew at the ECO's delay cells, the
 reset copies' clock slew, the spread with the register clock, the flat loop
-to X7, and the ECO of commit 96486e7 run to the end and signed off. What
+to X7, and an ECO stage whose second round routes clean (Top 06 left 357
+markers). What
 stands open in sign-off is listed in `signoff/pending`.
 
 ## Documents
