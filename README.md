@@ -25,8 +25,10 @@ bit for bit. The top passes 25 checks (equivalence, the RTL comparison, the
 supply grid, IR drop, LVS, DRC and setup among them) and fails on hold (the
 register clock's flops in shift mode and tile samples into the output strip
 at FF), on slew at the ECO's delay cells, on the clock slew of seven reset
-copies, and on the recorded setup figure, which moved from Top 05's; the
-project's flat timing and clock report fail as well. The figures below are
+copies; its routing and record checks failed as well, on a pending row for a
+marker that this build does not have and on figures recorded from Top 05, both
+since renewed from the release. The project's flat timing and clock report
+fail too. The figures below are
 from the release build unless a row says otherwise; bench figures are from
 19465f9.
 
