@@ -7,9 +7,14 @@ set tile_views $::env(TILE_VIEWS)
 set sram_name fakeram7_256x256
 set tile_name txm_tile
 
-# The tile's mean clock insertion at the slow corner, from its routed
-# database, which the top's tree adds to every tile's clock pin.
-set tile_insertion 210.4
+# The tile's mean clock insertion at the slow corner inside the top, which
+# the top's tree adds to every tile's clock pin. The tile's own report gives
+# 210.4 ps, at the weak driver and slow slew that its constraints put on its
+# clock pin; driven by the top's leaf buffers, its registers sit 179.7 to
+# 181.2 ps behind the clock pin at SS in all sixteen tiles (clock report and
+# clock pin arrivals of release 1.0). Counted at 210.4 ps, every tile was
+# balanced about 30 ps early.
+set tile_insertion 181.0
 
 proc read_macro_views {{corners slow}} {
   global platform_dir sram_name tile_name tile_views corner_libs
