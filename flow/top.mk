@@ -135,7 +135,7 @@ $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/6_eco.odb
 
-$(eval $(call stamp_rule,top_eco,flow/top/eco.tcl flow/top/balance.tcl $(TOP_TCL) $(TOP_SDC)))
+$(eval $(call stamp_rule,top_eco,flow/top/eco.tcl flow/top/balance.tcl flow/top/loop_gap.tcl $(TOP_TCL) $(TOP_SDC)))
 $(TOP_DIR)/6_eco_1.odb: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(call stamp,top_eco)
 	$(TOP_ENV) INPUT=6_final OUTPUT=6_eco_1 ECO_ROUND=1 $(TOP_TIMED) $(TOP_OPENROAD) \
 	  -log $(TOP_DIR)/logs/6_eco_1.log flow/top/eco.tcl
@@ -154,7 +154,7 @@ $(TOP_DIR)/6_eco.spef $(TOP_DIR)/6_eco.def $(TOP_DIR)/6_eco.v: $(TOP_DIR)/6_eco.
 .PHONY: top-vt
 top-vt: $(TOP_DIR)/7_vt.gds $(TOP_DIR)/reports/7_vt_hold_func.rpt $(TOP_DIR)/reports/7_vt_hold_shift.rpt
 
-$(eval $(call stamp_rule,top_vt,flow/top/vt.tcl flow/vt_swap.tcl $(TOP_TCL) $(TOP_SDC)))
+$(eval $(call stamp_rule,top_vt,flow/top/vt.tcl flow/vt_swap.tcl flow/top/loop_gap.tcl $(TOP_TCL) $(TOP_SDC)))
 # Sign-off and the hand-off read the tile's typical view too, which no stage
 # before this one needs.
 $(TOP_DIR)/7_vt.odb: $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(call stamp,top_vt) | $(TILE_VIEWS)/txm_tile_tt.lib

@@ -23,8 +23,12 @@ suppress_message STA 1111
 open_top_stage $top_dir/$input.odb {slow fast}
 set ::clock_tree_built 1
 set block [ord::get_db_block]
-set hold_margin 5
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_$primary_tag]
+# The first round's hold margin covers the hold that its own route takes
+# back: the route of the first round of Top 06 changed the coupling of nets
+# that it did not touch, and its repair's +5.0 ps came out at -2.7 ps; the
+# second round's, with the whole-tile retry, at -11.8 ps. The second round,
+# which runs only where something is left, repairs to a small margin.
+set hold_margin [expr {$round == 1 ? 12 : 2}]
 
 proc unwired_nets {} {
   set nets {}
@@ -55,6 +59,11 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # register clock's paths out. Sign-off times them as usual.
 set_false_path -hold -from [get_clocks reg_clk]
 set_false_path -hold -to [get_clocks reg_clk]
+# Its setup reads a phantom miss for the same reason (-95 ps in the tree
+# stage's first two-corner session), which the setup repair below would
+# chase. Sign-off and the stage reports time them, a corner a session.
+set_false_path -setup -from [get_clocks reg_clk]
+set_false_path -setup -to [get_clocks reg_clk]
 # scan_en and scan_mode are constant in every mode that sign-off times, so
 # their own paths to the flops' SE pins and the clock mux get no delay cells.
 set_false_path -hold -from [get_ports {scan_en scan_mode}]
@@ -112,6 +121,19 @@ if {$round == 1} {
   puts "ECO: clock groups [join [lmap {group arrival} $arrivals {format "%s %.1f" $group $arrival}] {, }]"
   lassign [balance_moves $arrivals $pad_delay] target moves
   puts "ECO: target [format %.1f $target] ps, delay buffers to move $moves"
+
+  # The register clock's tap, measured before any edit: its arrival at SS,
+  # and at FF how far the mux's clk input runs ahead of the divided clock.
+  lassign [register_clock_pins] divider_pin clock_pin
+  set divider_name [[$divider_pin getInst] getName]/[[$divider_pin getMTerm] getName]
+  set mux_clock u_reg_clock_mux.u_mux/A1
+  set mux_divided u_reg_clock_mux.u_mux/B1
+  set divider_before [balance_arrival $divider_name slow]
+  set lag_fast [expr {[data_arrival $mux_divided fast] - [balance_arrival $mux_clock fast]}]
+  set chain [balance_chain west]
+  set pad_fast [expr {([balance_arrival [[lindex $chain end] getName]/A fast] \
+    - [balance_arrival [[lindex $chain 0] getName]/A fast]) / ([llength $chain] - 1)}]
+
   unset_dont_touch [get_nets clknet_*]
   set balance_nets {}
   set added 0
@@ -129,29 +151,42 @@ if {$round == 1} {
     }
   }
   set_dont_touch [get_nets clknet_*]
+  # A new net in the divided clock's source path stops OpenSTA's required
+  # times on an assertion (seen in this stage): the timing graph is built
+  # again, which drops the parasitics, and the extraction is read again. The
+  # new delay buffers' short nets have none.
+  sta::network_changed_non_sdc
+  foreach corner {slow fast} {
+    read_spef -corner $corner $top_dir/$input.spef
+  }
 
   # REGISTER CLOCK
-  # The tap of the divider and the mux lies on the west group's chain in
-  # front of the buffers just added, so the register clock's flops keep
-  # their place against the west group (the logic strip and the SRAMs, which
-  # its hold paths reach) by as many delay buffers as the west group gained
-  # (none where it gave some up). Then the mux's clk input alone takes the
-  # buffers that bring it level with the divided clock at the mux at FF,
-  # where hold is judged, so that the register clock's flops land in shift
-  # mode where they land in func. Both are measured before the edit.
-  lassign [register_clock_pins] divider_pin clock_pin
-  set mux_clock u_reg_clock_mux.u_mux/A1
-  set mux_divided u_reg_clock_mux.u_mux/B1
-  set lag_fast [expr {[data_arrival $mux_divided fast] - [balance_arrival $mux_clock fast]}]
-  set chain [balance_chain west]
-  set pad_fast [expr {([balance_arrival [[lindex $chain end] getName]/A fast] \
-    - [balance_arrival [[lindex $chain 0] getName]/A fast]) / ([llength $chain] - 1)}]
-  set west_pads [expr {max(0, [dict get $moves west])}]
+  # cts.tcl hangs the divider and the mux's clk input on the tree net whose
+  # arrival lands the register clock's flops at the core mean: a net of the
+  # west chain in Top 05, the X tiles' subtree root once the tiles counted
+  # their insertion inside the top. The group edits above move that tap or
+  # leave it behind. The register clock's flops keep their place against the
+  # west group (the logic strip and the SRAMs, which its hold paths reach):
+  # the divider and the mux's clk input take as many delay buffers as the
+  # west group moved more than the tap. The register clock's own arrival is
+  # not read here, since with both corners loaded its latency mixes them.
+  # Then the mux's clk input alone takes the buffers that bring it level
+  # with the divided clock at the mux at FF, where hold is judged, so that
+  # the register clock's flops land in shift mode where they land in func.
+  set after [balance_arrivals $sinks $tile_insertion slow]
+  set west_moved [expr {[dict get $after west] - [dict get $arrivals west]}]
+  set tap_moved [expr {[balance_arrival $divider_name slow] - $divider_before}]
+  set regs_pads [expr {int(round(($west_moved - $tap_moved) / $pad_delay))}]
   set shift_pads [expr {max(0, int(round($lag_fast / $pad_fast)))}]
-  puts [format "ECO: register clock follows the west group by %d delay buffers; the mux's clk input lags the divided clock by %.1f ps at FF, %d delay buffers of %.1f ps" \
-    $west_pads $lag_fast $shift_pads $pad_fast]
+  puts [format "ECO: the west group moved %.1f ps and the register clock's tap %.1f ps at SS: %d delay buffers in front of the divider and the mux" \
+    $west_moved $tap_moved $regs_pads]
+  puts [format "ECO: the mux's clk input lags the divided clock by %.1f ps at FF, %d delay buffers of %.1f ps" \
+    $lag_fast $shift_pads $pad_fast]
+  if {$regs_pads < 0} {
+    puts "ECO: the register clock stays [expr {-$regs_pads}] delay buffers late against the west group; no earlier tap is sought"
+  }
   unset_dont_touch [get_nets clknet_*]
-  for {set index 0} {$index < $west_pads} {incr index} {
+  for {set index 0} {$index < $regs_pads} {incr index} {
     foreach net [balance_pad_pins [list $divider_pin $clock_pin] $pad_master clkbuf_pad_regs_eco_$index] {
       lappend balance_nets [$net getName]
     }
@@ -162,10 +197,6 @@ if {$round == 1} {
     }
   }
   set_dont_touch [get_nets clknet_*]
-  # A new net in the divided clock's source path stops OpenSTA's required
-  # times on an assertion (seen in this stage): the timing graph is built
-  # again, which drops the parasitics, and the extraction is read again. The
-  # new delay buffers' short nets have none, as in the group balance above.
   sta::network_changed_non_sdc
   foreach corner {slow fast} {
     read_spef -corner $corner $top_dir/$input.spef
@@ -302,11 +333,124 @@ if {[dict size $slew_pins]} {
 }
 puts "ECO: [dict size $slew_pins] clock nets with register pins over 60 ps of slew at SS"
 
+# DRIVERS OF LONG WIRES
+# repair_design judges a net by its own wire estimate, not by the
+# extraction, and left 26 drivers of Top 05's routed top with loads over the
+# slew limit at SS: inverters and buffers of one or two drive strengths on
+# wires of 95 to 160 um, and the tie cells, one of which fed 46 pins across
+# 446 um. Inverters and buffers take a stronger cell of the same function
+# here, on the extracted slews, and every tie cell's loads get tie cells of
+# their own beside them.
+set slew_limit 300
+set drivers {}
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slew_limit} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+set stronger {INVx1 INVx4 INVx2 INVx5 INVx3 INVx6 BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8
+  BUFx12f BUFx16f BUFx16f BUFx24}
+set upsized 0
+foreach name [dict keys $drivers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [string match clkbuf_* $name]} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_\S+)$} $master -> kind tail]} continue
+  if {![dict exists $stronger $kind]} {
+    puts "ECO: $name ($master) drives loads over $slew_limit ps at SS and has no stronger cell here"
+    continue
+  }
+  set master [[ord::get_db] findMaster [dict get $stronger $kind]_$tail]
+  if {$master eq "NULL"} {
+    error "[dict get $stronger $kind]_$tail is missing"
+  }
+  $inst swapMaster $master
+  incr upsized
+}
+puts "ECO: [dict size $drivers] drivers with loads over $slew_limit ps at SS, $upsized of them take a stronger cell"
+foreach cell [list $tie_low_cell $tie_high_cell] {
+  set port [expr {$cell eq $tie_low_cell ? "L" : "H"}]
+  repair_tie_fanout -separation 1 $cell/$port
+}
+
 # REPAIR
-# Slew and load with the margins of the route stage, then hold.
+# Slew and load with the margins of the route stage, then hold with the
+# kit's delay cells, which are freed for the hold repair alone: freed before
+# repair_design, they served it as weak buffers on long wires.
 repair_design -slew_margin 20 -cap_margin 10
+# Setup with a margin of 20 ps, the quadrant loops timed as flat timing
+# reads them (loop_gap.tcl), so that the repair's sizing and buffering
+# mends them before hold is repaired and the Vt recovery spends the rest.
+source $flow_dir/top/loop_gap.tcl
+loop_gap_apply
+puts "ECO: quadrant loops into the last tiles, with the view's gap: [loop_slack]"
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+puts "ECO: after the setup repair: [loop_slack]"
+loop_gap_remove
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_$primary_tag]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_$primary_tag]
 puts "ECO: hold after [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+
+# DELAY CELLS BESIDE THEIR LOADS
+# The hold repair places a delay cell on the driver's side of the net. At a
+# tile's sample output that is inside the tile, and legalized a tile height
+# away the weak delay cell drove the whole wire to the output strip: 404 of
+# the 425 drivers with loads over the slew limit after the first round of
+# Top 06. Each new delay cell goes to the mean of its loads, so that the long
+# wire stays on the strong driver in front; a chain of them follows its last
+# cell, hence the passes.
+proc new_hold_cells {existing} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $existing [$inst getName]]} continue
+    if {[string match HB* [[$inst getMaster] getName]] || [string match hold* [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+set hold_cells [new_hold_cells $existing]
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $hold_cells {
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "" || $output eq "NULL"} continue
+    set count 0
+    set x 0.0
+    set y 0.0
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+      }
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+      incr count
+    }
+    foreach bterm [$output getBTerms] {
+      lassign [$bterm getFirstPinLocation] found pin_x pin_y
+      if {!$found} continue
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+      incr count
+    }
+    if {!$count} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x / $count - [$master getWidth] / 2)}] \
+      [expr {round($y / $count - [$master getHeight] / 2)}]
+  }
+}
+puts "ECO: [llength $hold_cells] delay cells of the hold repair moved beside their loads"
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -11,6 +11,10 @@ read_constraints $repo_dir/constraints/txm_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $top_dir/$input.spef
 set block [ord::get_db_block]
+# The quadrant loops keep their margin as flat timing reads them.
+source $flow_dir/top/loop_gap.tcl
+loop_gap_apply
+puts "Vt: quadrant loops into the last tiles, with the view's gap: [loop_slack]"
 
 # MARGINS
 # A swap may not take a path under 20 ps of setup, and a path already under
@@ -36,7 +40,9 @@ proc setup_floor_misses {floors} {
 
 # BEFORE
 set before [vt_counts]
+loop_gap_remove
 set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+loop_gap_apply
 set floors [dict create]
 foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 \
                 -endpoint_path_count 1] {
@@ -131,11 +137,14 @@ puts "Vt: $sped cells to SLVT on paths under zero"
 
 # AFTER
 set after [vt_counts]
-set worst_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
-puts "Vt: after $after, setup WNS $worst_after ps, [llength [vt_electrical_violators]] slew or load violators"
+puts "Vt: quadrant loops into the last tiles, with the view's gap: [loop_slack]"
 if {[llength [setup_floor_misses $floors]]} {
   error "a swap left a setup path under its floor"
 }
+# Setup as the constraints give it, without the loops' gap.
+loop_gap_remove
+set worst_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts "Vt: after $after, setup WNS $worst_after ps, [llength [vt_electrical_violators]] slew or load violators"
 
 write_db $top_dir/7_vt.odb
 write_def $top_dir/7_vt.def
