@@ -26,9 +26,10 @@ set block [ord::get_db_block]
 # The first round's hold margin covers the hold that its own route takes
 # back: the route of the first round of Top 06 changed the coupling of nets
 # that it did not touch, and its repair's +5.0 ps came out at -2.7 ps; the
-# second round's, with the whole-tile retry, at -11.8 ps. The second round,
-# which runs only where something is left, repairs to a small margin.
-set hold_margin [expr {$round == 1 ? 12 : 2}]
+# second round's, with the whole-tile retry, at -11.8 ps. The second round
+# repairs only what misses, so that it keeps its input when nothing does.
+set hold_margin [expr {$round == 1 ? 12 : 0}]
+set setup_margin [expr {$round == 1 ? 20 : 0}]
 
 proc unwired_nets {} {
   set nets {}
@@ -382,13 +383,14 @@ foreach cell [list $tie_low_cell $tie_high_cell] {
 # kit's delay cells, which are freed for the hold repair alone: freed before
 # repair_design, they served it as weak buffers on long wires.
 repair_design -slew_margin 20 -cap_margin 10
-# Setup with a margin of 20 ps, the quadrant loops timed as flat timing
-# reads them (loop_gap.tcl), so that the repair's sizing and buffering
-# mends them before hold is repaired and the Vt recovery spends the rest.
+# Setup with a margin (20 ps in the first round), the quadrant loops timed
+# as flat timing reads them (loop_gap.tcl), so that the repair's sizing and
+# buffering mends them before hold is repaired and the Vt recovery spends
+# the rest.
 source $flow_dir/top/loop_gap.tcl
 loop_gap_apply
 puts "ECO: quadrant loops into the last tiles, with the view's gap: [loop_slack]"
-repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 puts "ECO: after the setup repair: [loop_slack]"
 loop_gap_remove
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_$primary_tag]
