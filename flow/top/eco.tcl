@@ -30,6 +30,9 @@ set block [ord::get_db_block]
 # repairs only what misses, so that it keeps its input when nothing does.
 set hold_margin [expr {$round == 1 ? 12 : 0}]
 set setup_margin [expr {$round == 1 ? 20 : 0}]
+# Slew and load margins in per cent of the limits, as in the route stage.
+set slew_margin [expr {$round == 1 ? 20 : 0}]
+set cap_margin [expr {$round == 1 ? 10 : 0}]
 
 proc unwired_nets {} {
   set nets {}
@@ -342,7 +345,7 @@ puts "ECO: [dict size $slew_pins] clock nets with register pins over 60 ps of sl
 # 446 um. Inverters and buffers take a stronger cell of the same function
 # here, on the extracted slews, and every tie cell's loads get tie cells of
 # their own beside them.
-set slew_limit 300
+set slew_limit [expr {$round == 1 ? 300 : 320}]
 set drivers {}
 foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   set slew [get_property $pin slew_max]
@@ -382,7 +385,7 @@ foreach cell [list $tie_low_cell $tie_high_cell] {
 # Slew and load with the margins of the route stage, then hold with the
 # kit's delay cells, which are freed for the hold repair alone: freed before
 # repair_design, they served it as weak buffers on long wires.
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # Setup with a margin (20 ps in the first round), the quadrant loops timed
 # as flat timing reads them (loop_gap.tcl), so that the repair's sizing and
 # buffering mends them before hold is repaired and the Vt recovery spends
