@@ -376,9 +376,13 @@ foreach name [dict keys $drivers] {
   incr upsized
 }
 puts "ECO: [dict size $drivers] drivers with loads over $slew_limit ps at SS, $upsized of them take a stronger cell"
-foreach cell [list $tie_low_cell $tie_high_cell] {
-  set port [expr {$cell eq $tie_low_cell ? "L" : "H"}]
-  repair_tie_fanout -separation 1 $cell/$port
+# The tie cells are split in the first round only, since the split makes
+# new ones each time.
+if {$round == 1} {
+  foreach cell [list $tie_low_cell $tie_high_cell] {
+    set port [expr {$cell eq $tie_low_cell ? "L" : "H"}]
+    repair_tie_fanout -separation 1 $cell/$port
+  }
 }
 
 # REPAIR
