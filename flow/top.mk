@@ -127,17 +127,29 @@ $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $
 	$(TOP_ENV) STAGE=$* MODE=shift $(TOP_OPENROAD) -log $(TOP_DIR)/logs/$*_shift.log flow/top/report.tcl
 
 # ECO ON THE ROUTED TOP
-# Two rounds, a session each. The first balances the clock groups and the
-# register clock on the extraction, then repairs slew and hold with delay
-# cells and routes the changed nets incrementally (6_eco_1). The second reads
-# the first one's extraction, repairs again and reroutes what changed and the
-# nets of any routing marker, or keeps its input when nothing is left (6_eco).
+# Sessions of one corner first (eco_clock.tcl): at SS the clock groups, the
+# register clock's tap, X tile 7's skew and clock pin slew, then at FF the
+# shift mode's register clock, each repairing hold between clk and the
+# register clock at its corner. Then two rounds with both corners loaded
+# (eco.tcl), a session each: the first repairs slew, setup and hold with
+# delay cells and routes every change incrementally (6_eco_1); the second
+# reads the first one's extraction, repairs what still misses and reroutes
+# it and the nets of any routing marker, or keeps its input (6_eco).
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/6_eco.odb
 
-$(eval $(call stamp_rule,top_eco,flow/top/eco.tcl flow/top/balance.tcl flow/top/loop_gap.tcl $(TOP_TCL) $(TOP_SDC)))
-$(TOP_DIR)/6_eco_1.odb: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(call stamp,top_eco)
-	$(TOP_ENV) INPUT=6_final OUTPUT=6_eco_1 ECO_ROUND=1 $(TOP_TIMED) $(TOP_OPENROAD) \
+$(eval $(call stamp_rule,top_eco,flow/top/eco.tcl flow/top/eco_clock.tcl flow/top/balance.tcl flow/top/loop_gap.tcl \
+  $(TOP_TCL) $(TOP_SDC)))
+$(TOP_DIR)/6_eco_a.odb: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(call stamp,top_eco)
+	$(TOP_ENV) INPUT=6_final OUTPUT=6_eco_a CORNER=slow SPEF=6_final.spef $(TOP_TIMED) $(TOP_OPENROAD) \
+	  -log $(TOP_DIR)/logs/6_eco_a.log flow/top/eco_clock.tcl
+
+$(TOP_DIR)/6_eco_b.odb: $(TOP_DIR)/6_eco_a.odb $(call stamp,top_eco)
+	$(TOP_ENV) INPUT=6_eco_a OUTPUT=6_eco_b CORNER=fast SPEF=6_final.spef $(TOP_TIMED) $(TOP_OPENROAD) \
+	  -log $(TOP_DIR)/logs/6_eco_b.log flow/top/eco_clock.tcl
+
+$(TOP_DIR)/6_eco_1.odb: $(TOP_DIR)/6_eco_b.odb $(call stamp,top_eco)
+	$(TOP_ENV) INPUT=6_eco_b OUTPUT=6_eco_1 ECO_ROUND=1 SPEF=6_final.spef $(TOP_TIMED) $(TOP_OPENROAD) \
 	  -log $(TOP_DIR)/logs/6_eco_1.log flow/top/eco.tcl
 
 $(TOP_DIR)/6_eco_1.spef $(TOP_DIR)/6_eco_1.def $(TOP_DIR)/6_eco_1.v: $(TOP_DIR)/6_eco_1.odb

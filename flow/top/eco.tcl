@@ -3,23 +3,18 @@ set input $::env(INPUT)
 set output $::env(OUTPUT)
 set round $::env(ECO_ROUND)
 
-# SLEW AND HOLD ON THE ROUTED TOP
+# SLEW, SETUP AND HOLD ON THE ROUTED TOP
 # The routed wires leave pins over the slew limit on the long sample nets
 # and hold misses from the tiles into the output strip at FF. Both corners
-# are loaded, so that slew is repaired at SS and hold at either corner.
-#
-# Two rounds, each a session of its own (6_eco_1 from 6_final, then 6_eco).
-# The first balances the clock groups and the register clock, repairs and
-# routes. Its route changes the coupling of nets that it did not touch: in
-# Top 05 a sample net whose neighbours gained delay cells lost 12 fF and the
-# path 13 ps of hold, and the delay cells, legalized away from their pins,
-# left 787 pins over the slew limit. The second round reads the first one's
-# extraction, repairs slew and hold again and reroutes what changed and any
-# net of a routing marker; with nothing to do it copies its input. With
-# both loaded, the register clock's latency mixes them and hold repair may
-# add cells that a session of one corner would not. That costs area only.
-# Setup is read back at SS by the stage's reports, a corner a session.
+# are loaded, so that slew and setup are repaired at SS and hold at either
+# corner. In the first round (6_eco_1) the input is the routed top with the
+# clock edits and crossing repairs of eco_clock.tcl (6_eco_a, 6_eco_b), read
+# with the routed top's extraction; this session routes their nets with its
+# own. The second round (6_eco) reads the first one's extraction, repairs
+# only what misses and reroutes it and the nets of any routing marker, or
+# keeps its input when nothing is left.
 suppress_message STA 1111
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$input.spef"}]
 open_top_stage $top_dir/$input.odb {slow fast}
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -52,22 +47,21 @@ proc unwired_nets {} {
 read_constraints $repo_dir/constraints/txm_func.sdc
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $top_dir/$input.spef
+  read_spef -corner $corner $top_dir/$spef
 }
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
-# With both corners in one session the register clock's latency mixes them,
-# which showed hold misses of up to -98 ps on its registers in the first ECO
-# run of Top 05 that no session of one corner has. Its hold was repaired
-# before routing, a corner a session, so this session's repair leaves the
-# register clock's paths out. Sign-off times them as usual.
-set_false_path -hold -from [get_clocks reg_clk]
-set_false_path -hold -to [get_clocks reg_clk]
-# Its setup reads a phantom miss for the same reason (-95 ps in the tree
-# stage's first two-corner session), which the setup repair below would
-# chase. Sign-off and the stage reports time them, a corner a session.
-set_false_path -setup -from [get_clocks reg_clk]
-set_false_path -setup -to [get_clocks reg_clk]
+# With both corners in one session the register clock's latency mixes them
+# on the paths between it and clk: -151.5 ps of hold at FF where a session
+# of one corner reads +11.4 ps (Top 07's routed top), and a phantom -95 ps
+# setup miss in the tree stage's first two-corner session. Paths within the
+# register clock read alike in both. eco_clock.tcl repairs the crossings'
+# hold a corner a session, so this session leaves them out of hold and
+# setup. Sign-off and the stage reports time them, a corner a session.
+foreach {from to} {clk reg_clk reg_clk clk} {
+  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  set_false_path -setup -from [get_clocks $from] -to [get_clocks $to]
+}
 # scan_en and scan_mode are constant in every mode that sign-off times, so
 # their own paths to the flops' SE pins and the clock mux get no delay cells.
 set_false_path -hold -from [get_ports {scan_en scan_mode}]
@@ -107,236 +101,34 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_touch [get_nets clknet_*]
 global_route -start_incremental
 
+# The nets that eco_clock.tcl listed lose their wires and are marked for the
+# incremental global route, which follows pin changes in this session only.
 set balance_nets {}
+set listed {}
+if {[file exists $top_dir/${input}_nets.txt]} {
+  set handle [open $top_dir/${input}_nets.txt]
+  set listed [split [string trim [read $handle]] \n]
+  close $handle
+}
+foreach name $listed {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms]} {
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend balance_nets $name
+}
+puts "ECO: [llength $listed] nets listed by the clock edits and crossing repairs"
+set expected_unwired {}
+foreach name $unwired {
+  if {$name ni $listed} {
+    lappend expected_unwired $name
+  }
+}
 source $flow_dir/top/balance.tcl
-if {$round == 1} {
-  # CLOCK BALANCE ON ROUTED WIRES
-  # The tree was balanced on placement estimates. Routed, Top 04 clocked the
-  # output strip 30 ps later and the logic strip 10 to 20 ps earlier than
-  # estimated, because the trunk across the tiles and the strip's branches
-  # came out slower than the estimate's M5 and M6 and the logic strip's
-  # faster. Global route had read the strip 5 ps early, so only the extraction
-  # can judge it. Delay buffers in front of each group are taken out or added
-  # on the extracted arrivals at SS, before the repair reads hold.
-  set pad_delay 15.5
-  set pad_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_tag]
-  set sinks [balance_sinks]
-  set arrivals [balance_arrivals $sinks $tile_insertion slow]
-  puts "ECO: clock groups [join [lmap {group arrival} $arrivals {format "%s %.1f" $group $arrival}] {, }]"
-  lassign [balance_moves $arrivals $pad_delay] target moves
-  puts "ECO: target [format %.1f $target] ps, delay buffers to move $moves"
-
-  # The register clock's tap, measured before any edit: its arrival at SS,
-  # and at FF how far the mux's clk input runs ahead of the divided clock.
-  lassign [register_clock_pins] divider_pin clock_pin
-  set divider_name [[$divider_pin getInst] getName]/[[$divider_pin getMTerm] getName]
-  set mux_clock u_reg_clock_mux.u_mux/A1
-  set mux_divided u_reg_clock_mux.u_mux/B1
-  set divider_before [balance_arrival $divider_name slow]
-  set lag_fast [expr {[data_arrival $mux_divided fast] - [balance_arrival $mux_clock fast]}]
-  set chain [balance_chain west]
-  set pad_fast [expr {([balance_arrival [[lindex $chain end] getName]/A fast] \
-    - [balance_arrival [[lindex $chain 0] getName]/A fast]) / ([llength $chain] - 1)}]
-
-  unset_dont_touch [get_nets clknet_*]
-  set balance_nets {}
-  set added 0
-  dict for {group count} $moves {
-    for {set index 0} {$index < -$count} {incr index} {
-      foreach net [balance_remove_pad $group] {
-        lappend balance_nets [$net getName]
-      }
-    }
-    for {set index 0} {$index < $count} {incr index} {
-      foreach net [balance_add_pad $group $pad_master clkbuf_pad_${group}_eco_$added] {
-        lappend balance_nets [$net getName]
-      }
-      incr added
-    }
-  }
-  set_dont_touch [get_nets clknet_*]
-  # A new net in the divided clock's source path stops OpenSTA's required
-  # times on an assertion (seen in this stage): the timing graph is built
-  # again, which drops the parasitics, and the extraction is read again. The
-  # new delay buffers' short nets have none.
-  sta::network_changed_non_sdc
-  foreach corner {slow fast} {
-    read_spef -corner $corner $top_dir/$input.spef
-  }
-
-  # REGISTER CLOCK
-  # cts.tcl hangs the divider and the mux's clk input on the tree net whose
-  # arrival lands the register clock's flops at the core mean: a net of the
-  # west chain in Top 05, the X tiles' subtree root once the tiles counted
-  # their insertion inside the top. The group edits above move that tap or
-  # leave it behind. The register clock's flops keep their place against the
-  # west group (the logic strip and the SRAMs, which its hold paths reach):
-  # the divider and the mux's clk input take as many delay buffers as the
-  # west group moved more than the tap. The register clock's own arrival is
-  # not read here, since with both corners loaded its latency mixes them.
-  # Then the mux's clk input alone takes the buffers that bring it level
-  # with the divided clock at the mux at FF, where hold is judged, so that
-  # the register clock's flops land in shift mode where they land in func.
-  set after [balance_arrivals $sinks $tile_insertion slow]
-  set west_moved [expr {[dict get $after west] - [dict get $arrivals west]}]
-  set tap_moved [expr {[balance_arrival $divider_name slow] - $divider_before}]
-  set regs_pads [expr {int(round(($west_moved - $tap_moved) / $pad_delay))}]
-  set shift_pads [expr {max(0, int(round($lag_fast / $pad_fast)))}]
-  puts [format "ECO: the west group moved %.1f ps and the register clock's tap %.1f ps at SS: %d delay buffers in front of the divider and the mux" \
-    $west_moved $tap_moved $regs_pads]
-  puts [format "ECO: the mux's clk input lags the divided clock by %.1f ps at FF, %d delay buffers of %.1f ps" \
-    $lag_fast $shift_pads $pad_fast]
-  if {$regs_pads < 0} {
-    puts "ECO: the register clock stays [expr {-$regs_pads}] delay buffers late against the west group; no earlier tap is sought"
-  }
-  unset_dont_touch [get_nets clknet_*]
-  for {set index 0} {$index < $regs_pads} {incr index} {
-    foreach net [balance_pad_pins [list $divider_pin $clock_pin] $pad_master clkbuf_pad_regs_eco_$index] {
-      lappend balance_nets [$net getName]
-    }
-  }
-  for {set index 0} {$index < $shift_pads} {incr index} {
-    foreach net [balance_pad_pins [list $clock_pin] $pad_master clkbuf_pad_shift_eco_$index] {
-      lappend balance_nets [$net getName]
-    }
-  }
-  set_dont_touch [get_nets clknet_*]
-  sta::network_changed_non_sdc
-  foreach corner {slow fast} {
-    read_spef -corner $corner $top_dir/$input.spef
-  }
-  set arrivals [balance_arrivals $sinks $tile_insertion slow]
-  puts "ECO: clock groups after [join [lmap {group arrival} $arrivals {format "%s %.1f" $group $arrival}] {, }]"
-  puts [format "ECO: at FF the mux's clk input %.1f ps, the divided clock %.1f ps" \
-    [balance_arrival $mux_clock fast] [data_arrival $mux_divided fast]]
-}
-
-# USEFUL SKEW ON THE X QUADRANT LOOP
-# cts.tcl puts one delay buffer in front of the leaf that clocks X tile 7.
-# Flat timing of Top 05 read the loop from X tile 0 through the accumulator
-# to X tile 7's offset register at -28.2 ps at SS, with X tile 7's inputs at
-# 39 ps of hold at FF and its outputs at 283 ps of setup at SS. Each round
-# brings that leaf's chain to three delay buffers, so that only the first
-# round that runs this step adds them.
-set pad_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_tag]
-set x7_clock [[sta::sta_to_db_inst [lindex [tiles x] 7]] findITerm clk]
-set x7_leaf ""
-foreach iterm [[$x7_clock getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set x7_leaf [$iterm getInst]
-  }
-}
-if {$x7_leaf eq "" || [[$x7_clock getNet] getITermCount] != 2} {
-  error "X tile 7's clock net has no leaf buffer of its own"
-}
-proc skew_chain_length {leaf} {
-  set count 0
-  set inst $leaf
-  while 1 {
-    set driver ""
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match clkbuf_skew_x_* [$driver getName]]} break
-    incr count
-    set inst $driver
-  }
-  return $count
-}
-set x7_before [skew_chain_length $x7_leaf]
-unset_dont_touch [get_nets clknet_*]
-for {set index $x7_before} {$index < 3} {incr index} {
-  foreach net [balance_pad_pins [list [$x7_leaf findITerm A]] $pad_master clkbuf_skew_x_eco_$index] {
-    lappend balance_nets [$net getName]
-  }
-}
-set_dont_touch [get_nets clknet_*]
-puts "ECO: X tile 7's leaf [$x7_leaf getName] had $x7_before delay buffers in front, now [skew_chain_length $x7_leaf]"
-
-# CLOCK PIN SLEW
-# Sign-off holds register clock pins to 60 ps of slew at TT. Top 05 left
-# seven reset copies in the channels over it (worst 100.5 ps, 112.7 ps at
-# SS), at the far end of long leaf wires; the latest of them also set the
-# clock insertion. The register clock pins over 60 ps at SS, where slews are
-# larger, get a buffer of the pads' type on their leaf net, midway between
-# the leaf buffer and the pins, one for the pins of each net.
-proc clock_slew_pins {limit} {
-  sta::worst_slack_cmd max
-  set found {}
-  foreach pin [sta::all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > $limit} {
-      set iterm [sta::sta_to_db_pin $pin]
-      dict lappend found [[$iterm getNet] getName] $iterm
-    }
-  }
-  return $found
-}
-
-# Pins of one net in clusters: a pin joins the first cluster whose first pin
-# lies within 20 um of it.
-proc pin_clusters {iterms} {
-  set reach [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set clusters {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    set placed 0
-    for {set index 0} {$index < [llength $clusters]} {incr index} {
-      lassign [[lindex $clusters $index 0] getAvgXY] found first_x first_y
-      if {abs($x - $first_x) + abs($y - $first_y) <= $reach} {
-        lset clusters $index [concat [lindex $clusters $index] [list $iterm]]
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} {
-      lappend clusters [list $iterm]
-    }
-  }
-  return $clusters
-}
-set slew_pins [clock_slew_pins 60]
-if {[dict size $slew_pins]} {
-  unset_dont_touch [get_nets clknet_*]
-  set index 0
-  dict for {name pins} $slew_pins {
-    set net [$block findNet $name]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      error "clock net $name has no driver"
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    foreach iterms [pin_clusters $pins] {
-      set x 0.0
-      set y 0.0
-      foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set x [expr {$x + double($pin_x) / [llength $iterms]}]
-        set y [expr {$y + double($pin_y) / [llength $iterms]}]
-      }
-      set buffer_name clkbuf_slew_eco_${round}_$index
-      set midway [list [expr {round(($driver_x + $x) / 2)}] [expr {round(($driver_y + $y) / 2)}]]
-      foreach new [balance_pad_pins $iterms $pad_master $buffer_name $midway] {
-        lappend balance_nets [$new getName]
-      }
-      puts "ECO: $buffer_name on $name drives [join [lmap iterm $iterms {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] {, }]"
-      incr index
-    }
-  }
-  set_dont_touch [get_nets clknet_*]
-  sta::network_changed_non_sdc
-  foreach corner {slow fast} {
-    read_spef -corner $corner $top_dir/$input.spef
-  }
-}
-puts "ECO: [dict size $slew_pins] clock nets with register pins over 60 ps of slew at SS"
-
 # DRIVERS OF LONG WIRES
 # repair_design judges a net by its own wire estimate, not by the
 # extraction, and left 26 drivers of Top 05's routed top with loads over the
@@ -538,7 +330,7 @@ global_route -end_incremental -congestion_report_file $top_dir/reports/${output}
 # DETAILED ROUTE
 set open_nets {}
 foreach name [unwired_nets] {
-  if {$name ni $unwired} {
+  if {$name ni $expected_unwired} {
     lappend open_nets $name
   }
 }
@@ -602,8 +394,10 @@ for {set attempt 1} {[llength $open_nets]} {incr attempt} {
   }
   global_route -end_incremental -congestion_report_file $top_dir/reports/${output}_congestion_$attempt.rpt
 }
-if {[llength [unwired_nets]] != [llength $unwired]} {
-  error "nets are left without wires"
+foreach name [unwired_nets] {
+  if {$name ni $expected_unwired} {
+    error "$name is left without wires"
+  }
 }
 
 # FILL
