@@ -312,17 +312,17 @@ proc new_hold_cells {existing} {
 set hold_cells [new_hold_cells $existing]
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $hold_cells {
-    set output ""
+    set load_net ""
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {
-        set output [$iterm getNet]
+        set load_net [$iterm getNet]
       }
     }
-    if {$output eq "" || $output eq "NULL"} continue
+    if {$load_net eq "" || $load_net eq "NULL"} continue
     set count 0
     set x 0.0
     set y 0.0
-    foreach iterm [$output getITerms] {
+    foreach iterm [$load_net getITerms] {
       if {[$iterm getInst] eq $inst} continue
       lassign [$iterm getAvgXY] found pin_x pin_y
       if {!$found} {
@@ -332,7 +332,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
       set y [expr {$y + $pin_y}]
       incr count
     }
-    foreach bterm [$output getBTerms] {
+    foreach bterm [$load_net getBTerms] {
       lassign [$bterm getFirstPinLocation] found pin_x pin_y
       if {!$found} continue
       set x [expr {$x + $pin_x}]
