@@ -268,8 +268,8 @@ if {$corner eq "slow"} {
     $lag_fast $shift_pads $pad_fast]
   unset_dont_touch [get_nets clknet_*]
   for {set index 0} {$index < $shift_pads} {incr index} {
-    foreach net [balance_pad_pins [list [[ord::get_db_block] findInst u_reg_clock_mux.u_mux] findITerm A1] \
-                   $pad_master clkbuf_pad_shift_eco_$index] {
+    set mux_pin [[$block findInst u_reg_clock_mux.u_mux] findITerm A1]
+    foreach net [balance_pad_pins [list $mux_pin] $pad_master clkbuf_pad_shift_eco_$index] {
       lappend balance_nets [$net getName]
     }
   }
