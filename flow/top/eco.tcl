@@ -110,6 +110,7 @@ if {[file exists $top_dir/${input}_nets.txt]} {
   set listed [split [string trim [read $handle]] \n]
   close $handle
 }
+unset_dont_touch [get_nets clknet_*]
 foreach name $listed {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
@@ -121,6 +122,7 @@ foreach name $listed {
   }
   lappend balance_nets $name
 }
+set_dont_touch [get_nets clknet_*]
 puts "ECO: [llength $listed] nets listed by the clock edits and crossing repairs"
 set expected_unwired {}
 foreach name $unwired {
