@@ -101,8 +101,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_touch [get_nets clknet_*]
 global_route -start_incremental
 
-# The nets that eco_clock.tcl listed lose their wires and are marked for the
-# incremental global route, which follows pin changes in this session only.
+# The nets that eco_clock.tcl listed are made again in this session, with
+# the same pins and name and no wires, so that the incremental global route
+# takes them up: a net made by an earlier session and only reconnected here
+# was left without wires by the route (Top 07, clknet_pad_west_eco_0).
 set balance_nets {}
 set listed {}
 if {[file exists $top_dir/${input}_nets.txt]} {
@@ -114,12 +116,23 @@ unset_dont_touch [get_nets clknet_*]
 foreach name $listed {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
-  set iterms [$net getITerms]
-  if {[llength $iterms]} {
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  set fresh [odb::dbNet_create $block ${name}_eco_remade]
+  $fresh setSigType [$net getSigType]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
   lappend balance_nets $name
 }
 set_dont_touch [get_nets clknet_*]
