@@ -136,7 +136,14 @@ foreach name $listed {
   lappend balance_nets $name
 }
 set_dont_touch [get_nets clknet_*]
-puts "ECO: [llength $listed] nets listed by the clock edits and crossing repairs"
+# A net made again has lost its parasitics, the clock nets among them: the
+# extraction is read again, which gives the old nets their wires back.
+if {[llength $listed]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $top_dir/$spef
+  }
+}
+puts "ECO: [llength $listed] nets listed by the clock edits and crossing repairs, hold now [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 set expected_unwired {}
 foreach name $unwired {
   if {$name ni $listed} {
