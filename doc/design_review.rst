@@ -227,7 +227,7 @@ Findings
        mux's clk input as the west group gained, then as many in front of the
        mux's clk input alone as bring it level with the divided clock at the
        mux at FF.
-     - stage hold reports of both modes at FF (Top 06a: -2.7 ps from -19.0 and -70.0 ps); the register clock's flops then miss hold by 5.4 ps at SS in flat timing, open
+     - stage hold reports of both modes at FF (Top 06a: -2.7 ps from -19.0 and -70.0 ps); in Top 07 the tap lay on the X tiles' trunk and the edit became a measured one (row 28); sign-off hold at FF met in both modes (Top 07); SS open under row 30
    * - 21
      - The ECO's own route changes the coupling of nets that it does not
        touch: a sample net whose neighbours gained delay cells lost 12 fF
@@ -241,7 +241,9 @@ Findings
        and the nets of any routing marker that the first left.
      - Top 06: the second round cut slew and load violators from 776 to 209
        but lost hold again (-11.8 ps at FF) and left 357 routing markers in
-       the column channel; open
+       the column channel. Top 07: the first round repairs to 12 ps and the
+       second only what misses (12 delay cells, 0 markers); hold at FF met in
+       both modes at sign-off; closed at FF
    * - 22
      - Seven reset copies in the channels hang at the far ends of two long
        leaf wires: 100.5 ps of clock slew at TT (limit 60 ps), and the latest
@@ -249,8 +251,8 @@ Findings
      - medium
      - The ECO puts a buffer midway on the leaf wire in front of each cluster
        of register clock pins over 60 ps of slew at SS.
-     - Top 06 placed the buffers; no sign-off of it was run (its route left
-       357 markers); open
+     - Top 06 placed the buffers; Top 07's sign-off clocks check passes
+       (latest core register 576.2 ps at SS); closed
    * - 23
      - Flat timing reads the quadrant loop from X tile 0 to X tile 7's offset
        register at -28.2 ps at SS, with one delay buffer of useful skew in
@@ -258,7 +260,8 @@ Findings
        283 ps of setup at SS.
      - medium
      - The ECO brings X tile 7's chain of delay buffers to three.
-     - Top 06 placed the buffers; no flat timing of it was run; open
+     - Top 07: flat timing reads the loop to X7 at +66.2 ps at SS (with row
+       26); closed
    * - 24
      - The ECO balances each tile group by its clock pins plus the tile's
        insertion of 210.4 ps, the tile's own report at its sign-off clock
@@ -267,6 +270,86 @@ Findings
        and Top 06a): the tile's insertion there is about 180 ps, and every
        tile is balanced about 30 ps early.
      - medium
-     - Not fixed yet: the constant sets the tree stage's balance as well, so
-       the fix needs a full top run.
+     - The tree stage and the ECO count 181.0 ps, the tiles' registers
+       against their clock pins in release 1.0 (179.7 to 181.2 ps in all
+       sixteen tiles).
+     - Top 07 (whole top run): the tree stage balanced the groups within
+       10.4 ps at SS with 40 delay buffers (43 before) and 3,704 hold
+       buffers (4,395 before); closed
+   * - 25
+     - The ECO's hold repair puts a delay cell on the driver's side of a net:
+       inside the tile for a tile output, legalized a tile height away, where
+       the weak cell drove the whole sample wire. 404 of the 425 drivers with
+       loads over the slew limit after Top 06a's first round were such cells
+       (HB4xp67, up to 128 um). The ECO also freed the delay cells before
+       ``repair_design``, which used them as buffers.
+     - high
+     - The delay cells are freed for the hold repair alone, and every new
+       delay cell moves to the mean of its loads before legalization.
+     - Top 07: sign-off electrical passes at SS (release 1.0: 812 pins over);
+       closed
+   * - 26
+     - ``repair_design`` judges a net by its own wire estimate and left 26
+       drivers of the routed top with loads over the slew limit at SS:
+       inverters and buffers of one or two drive strengths on 95 to 160 um
+       wires, and the tie cells (one tie-low cell fed 46 pins across 446 um).
+     - medium
+     - The ECO gives a driver whose loads exceed 300 ps at SS on the
+       extraction a stronger cell of the same function and splits the tie
+       cells per load.
+     - Top 07: 35 of 40 drivers upsized in the first round; the Vt stage
+       reads 0 slew or load violators; sign-off electrical passes; closed
+   * - 27
+     - The tile's timing view reads the quadrant loops into the last two
+       tiles of each column 38 to 47 ps better than flat timing (release 1.0:
+       X7 +5.0 ps in the view, -35.5 ps flat). The Vt stage spends setup down
+       to 20 ps in the view, and in Top 06a a buffer that the ECO's
+       ``repair_design`` put on the loop's long wire took X7's loop to -77.9
+       ps in the view. Why the view and flat timing differ on these inputs is
+       not traced.
+     - high
+     - The ECO's setup repair (20 ps margin) and the Vt stage time the four
+       tiles' inputs with 40 ps more setup uncertainty at their clock pins
+       (``flow/top/loop_gap.tcl``); sign-off and the SDC are unchanged.
+     - Top 07: flat loop to X7 +66.2 ps, X6 +43.7 ps at SS; closed
+   * - 28
+     - With both corners loaded the register clock's latency mixes them on
+       the paths between it and clk only: -151.5 ps of hold at FF where a
+       session of one corner reads +11.4 ps (Top 07's routed top); paths
+       within the register clock read alike. The ECO had left every register
+       clock path out of its repair. With the tiles' insertion corrected, the
+       tree stage hung the register clock's tap on the X tiles' subtree root,
+       58 um from the divider, and the ECO's edit assumed the west chain.
+     - high
+     - Clock edits and the crossings' hold repair run in sessions of one
+       corner (``flow/top/eco_clock.tcl``, SS then FF); the register clock
+       takes as many delay buffers as the west group moved beyond its tap,
+       measured; the two-corner rounds repair paths within the register
+       clock.
+     - Top 07: crossings repaired at SS (10 delay cells) and FF (1); after
+       the route, see row 30; open at SS
+   * - 29
+     - The register clock is defined at the clock mux's output, so the
+       divider's inverter in front of the mux times as data, and Top 07's Vt
+       stage moved it to RVT: the register clock came later at every corner,
+       and setup from ``enable_reg`` to ``sym_data_y[59]_reg`` went from +6.3
+       to -4.2 ps at SS.
+     - high
+     - The Vt stage keeps the flavor of every cell in front of a generated
+       clock's source.
+     - Top 07 with the Vt stage run again: setup WNS +8.1 ps at SS; closed
+   * - 30
+     - The divider's clock pin, 58 um from its tap on the X tiles' trunk
+       (``clknet_x_tiles_``), was over 60 ps of slew, and its buffer changed
+       the trunk's pins, so the ECO routed the whole trunk again, without the
+       route stage's resistance-aware layers: 34 ps more on the wire to
+       ``clkbuf_x_tiles_0`` at SS (92.6 to 126.7 ps). X tiles 0 to 3 and the
+       register clock came late after the crossings had been repaired: clock
+       spread 101.7 ps at SS, flat hold -9.0 ps at FF into X tile 2, hold
+       from clk to the register clock missed at SS.
+     - high
+     - Not fixed: the tree stage should give the register clock a tap buffer
+       of its own beside the divider, so that no ECO edit changes a trunk
+       net, and the ECO's route should keep clock nets on the route stage's
+       layers. Both need a whole top run.
      - open
