@@ -185,7 +185,10 @@ $(TOP_DIR)/reports/%_hold_func.rpt $(TOP_DIR)/reports/%_hold_shift.rpt: $(TOP_DI
 TILE_GDS := $(basename $(TILE_FINAL)).gds
 top-gds: $(TOP_DIR)/6_final.gds
 
-$(TOP_DIR)/%.gds: $(TOP_DIR)/%.def $(TILE_GDS) $(call stamp,tile_gds)
+# The database is named too: the DEF comes from the database's recipe, and
+# make does not look at its date again after that recipe ran, so a GDS
+# written before a stage ran again was kept (Top 07, Vt stage run twice).
+$(TOP_DIR)/%.gds: $(TOP_DIR)/%.def $(TOP_DIR)/%.odb $(TILE_GDS) $(call stamp,tile_gds)
 	/usr/bin/time -f '%e s, %M kB' -o $(TOP_DIR)/logs/$*_gds.time \
 	  klayout -zz -r scripts/gds_stream.py -rd def_file=$< -rd design=txm -rd gds_file=$@ \
 	  -rd block_gds=$(TILE_GDS) -rd black_boxes=fakeram7_256x256 > $(TOP_DIR)/logs/$*_gds.log 2>&1

@@ -195,3 +195,25 @@ stage that measures them.
      - 357 router markers (M3, column channel)
      - not read
      - Top 06
+   * - P7
+     - top, whole run with the tile's insertion inside the top, ECO in sessions of one corner, Vt 1
+     - 8b8b528 to ``6_final``, 17721f5 for the ECO and Vt
+     - ``7_vt``, whole ``signoff run``, flat timing, clock report, scan shift
+     - -4.2 (sign-off; flat -4.2, loop to X7 +66.2)
+     - -11.9
+     - -9.2 SS (clk to register clock); FF met
+     - 0
+     - 0 router markers; DRC passes
+     - 3,947
+     - Top 07
+   * - P7b
+     - top, P7 with the Vt stage run again
+     - db99f6b
+     - ``7_vt``, sign-off slack, flat timing, clock report, whole ``signoff run``
+     - +8.1 (flat -0.4)
+     - 0
+     - +2.2 FF (sign-off); flat -9.0 FF
+     - 0
+     - 0 router markers
+     - 3,947
+     - Top 07
