@@ -85,7 +85,7 @@ tile-gds: $(TILE_DIR)/6_final.gds
 
 # The time file is named apart, since 6_final.time belongs to the fill stage.
 $(eval $(call stamp_rule,tile_gds,scripts/gds_stream.py))
-$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def $(call stamp,tile_gds)
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.odb $(call stamp,tile_gds)
 	/usr/bin/time -f '%e s, %M kB' -o $(TILE_DIR)/logs/6_final_gds.time \
 	  klayout -zz -r scripts/gds_stream.py -rd def_file=$< -rd design=txm_tile -rd gds_file=$@ \
 	  > $(TILE_DIR)/logs/6_final_gds.log 2>&1
@@ -104,7 +104,7 @@ $(TILE_DIR)/7_eco.def $(TILE_DIR)/7_eco.spef: $(TILE_DIR)/7_eco.odb
 $(TILE_DIR)/reports/7_eco_%.rpt: $(TILE_DIR)/7_eco.odb $(call stamp,tile_corner_report)
 	TILE_DIR=$(TILE_DIR) STAGE=7_eco MODE=$* $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/7_eco_$*.log flow/tile/corner_report.tcl
 
-$(TILE_DIR)/7_eco.gds: $(TILE_DIR)/7_eco.def $(call stamp,tile_gds)
+$(TILE_DIR)/7_eco.gds: $(TILE_DIR)/7_eco.def $(TILE_DIR)/7_eco.odb $(call stamp,tile_gds)
 	/usr/bin/time -f '%e s, %M kB' -o $(TILE_DIR)/logs/7_eco_gds.time \
 	  klayout -zz -r scripts/gds_stream.py -rd def_file=$< -rd design=txm_tile -rd gds_file=$@ \
 	  > $(TILE_DIR)/logs/7_eco_gds.log 2>&1
@@ -123,7 +123,7 @@ $(TILE_DIR)/8_vt.def $(TILE_DIR)/8_vt.v $(TILE_DIR)/8_vt.spef: $(TILE_DIR)/8_vt.
 $(TILE_DIR)/reports/8_vt_%.rpt: $(TILE_DIR)/8_vt.odb $(call stamp,tile_corner_report)
 	TILE_DIR=$(TILE_DIR) STAGE=8_vt MODE=$* $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/8_vt_$*.log flow/tile/corner_report.tcl
 
-$(TILE_DIR)/8_vt.gds: $(TILE_DIR)/8_vt.def $(call stamp,tile_gds)
+$(TILE_DIR)/8_vt.gds: $(TILE_DIR)/8_vt.def $(TILE_DIR)/8_vt.odb $(call stamp,tile_gds)
 	/usr/bin/time -f '%e s, %M kB' -o $(TILE_DIR)/logs/8_vt_gds.time \
 	  klayout -zz -r scripts/gds_stream.py -rd def_file=$< -rd design=txm_tile -rd gds_file=$@ \
 	  > $(TILE_DIR)/logs/8_vt_gds.log 2>&1
