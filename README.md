@@ -32,15 +32,22 @@ fail too. The figures below are
 from the release build unless a row says otherwise; bench figures are from
 19465f9.
 
-After the release, commit 96486e7 reworked the top's ECO stage (two rounds,
-the register clock's tap, X tile 7's useful skew, the reset copies' clock
-slew). Its first round on Top 05's routed top (run Top 06a, see
-`runs/top-06-eco.rst`) brought hold at FF to -2.7 ps in both modes and the
-clock spread to 93.7 ps at SS; its second round (Top 06) fixed most slew
-misses but left 357 routing markers in the channel between the columns and
-hold at -11.8 ps, so the ECO stage at the current commit is not better than
-its first round. No sign-off of either was run, and no figure of the table
-comes from them.
+After the release, commit 96486e7 reworked the top's ECO stage; its runs Top
+06a and Top 06 (`runs/top-06-eco.rst`) were not better than the release.
+**Top 07** (`runs/top-07-closure.rst`) is a whole top run from the floorplan
+on with the flow of commits 8b8b528 (stages to `6_final`), 17721f5 (ECO) and
+db99f6b (Vt stage), on the tile of record: the tree and the ECO count the
+tile's insertion inside the top (181.0 ps, not the tile's own 210.4 ps), the
+ECO edits the clock and repairs the register clock's crossings in sessions of
+one corner, moves its delay cells beside their loads, gives weak drivers of
+long wires stronger cells, and times the quadrant loops with the gap between
+the tile's view and flat timing. Its figures are in the second table. The
+whole `signoff run` of its final database passed 28 checks and failed only
+`levels`, since this build's copy of the tile had no sign-off run of its own
+(the copied report judged release 1.0's tile GDS); that record is in
+`runs/top-07-closure.rst`. No release has
+been cut from it, so the first table and the hand-off views remain release
+1.0's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -70,6 +77,22 @@ comes from them.
 | Top whole sign-off run | SIGNOFF PASS | 25 passed; failed: slack, clocks, electrical, record, routing (a pending row for a marker this build does not have) | release 1.0 |
 | Scan chains of the top | eight chains through every flop | 7 x 4,721 and 4,720 flops on `7_vt`, shift clean | release 1.0 |
 
+Top 07, database `7_vt` after the Vt stage of db99f6b:
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Top routed setup, sign-off | met at SS | +8.1 ps | Top 07 Vt 2, whole `signoff run` |
+| Top routed hold, sign-off | met at every corner | +2.2 ps (FF) | Top 07 Vt 2, whole `signoff run` |
+| Top equivalence, RTL comparison, grid, IR drop, LVS, DRC | pass | pass | Top 07 Vt 2, whole `signoff run` |
+| Top slew and capacitance, sign-off | 320 ps | pass | Top 07 Vt 2, whole `signoff run` |
+| Top clock pin slew, sign-off | 60 ps at TT | pass | Top 07 Vt 2, whole `signoff run` |
+| Top whole sign-off run | SIGNOFF PASS | 28 passed; failed: levels (no tile sign-off run in this build) | Top 07 Vt 2 |
+| Flat timing, func | met | setup -0.4 ps (SS, register file), hold -9.0 ps (FF, top into X tile 2); loop to X7 +66.2 ps | Top 07 Vt 2 |
+| Flat timing, shift | met | SS pass; hold -9.0 ps at FF | Top 07 Vt 2 |
+| Clock insertion and skew across the hierarchy | 600 ps, 100 ps, port registers 25 ps | 576.2 ps; spread 101.7 ps (SS); 20 port registers beyond 25 ps | Top 07 Vt 2 |
+| Top Vt mix | SLVT at most 28%, RVT at least 30% | pass, RVT 38.4% of the top's logic | Top 07 Vt 1 (Vt 2 has the same counts) |
+| Scan chains of the top | eight chains, shift clean | pass | Top 07 Vt 1 |
+
 Closed: the specification and interface, the review table, the reference model,
 the RTL at full size (frozen at 0837e1a; the tile chains were linked in the RTL
 afterwards, see the specification), both benches with coverage and mutants,
@@ -78,10 +101,11 @@ PASS, the top's flow to GDS with its ECO stage, the project's checks of the
 hierarchy (flat timing with the nets across tile pins joined, clock insertion
 and skew, scan trace and shift), the hand-off views and the Vt report, and
 release 1.0 from one clean build.
-Open: the top's hold at FF in both modes, slew at the ECO's delay cells, the
-reset copies' clock slew, the spread with the register clock, the flat loop
-to X7, and an ECO stage whose second round routes clean (Top 06 left 357
-markers). What
+Open: the project's own flat timing (hold -9.0 ps at FF into X tile 2,
+setup -0.4 ps at SS in the register file) and clock report (spread 101.7 ps,
+port registers) on Top 07, both traced to the ECO rerouting the X tiles'
+clock trunk after the register clock's tap edit (review row 30), and a
+release cut from a closed top. What
 stands open in sign-off is listed in `signoff/pending`.
 
 ## Documents
