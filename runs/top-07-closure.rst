@@ -134,6 +134,7 @@ Figure                                              Release 1.0            Top 0
 Sign-off slack: setup at SS                         +0.8 ps                -4.2 ps (3 endpoints)  +8.1 ps
 Sign-off slack: hold, worst corner                  -64.0 ps (FF shift)    -9.2 ps (SS, 5 ends)   +2.2 ps
 Sign-off electrical (slew, load at SS)              812 pins over          pass                   pass
+Whole ``signoff run`` of the top                    25 passed, FAIL        23 passed, FAIL        SIGNOFF PASS (29)
 Sign-off clocks (clock pin slew at TT)              7 pins over 60 ps      pass                   pass
 Flat timing, func SS: loop to X7 / X6               -35.5 / +7.6 ps        +66.2 / +43.7 ps       +66.2 / +43.7 ps
 Flat timing, func SS: worst setup / hold            -35.5 / +8.8 ps        -4.2 / -9.2 ps         -0.4 / +3.0 ps
@@ -171,8 +172,24 @@ The build folder's tile is a copy of the tile of record, and the tile report
 in it was release 1.0's, which judged that build's tile GDS. The run's power
 figure (53.5 mW) therefore counts the tiles from their Liberty views alone and
 is not reported here, and the run's figures were not copied into
-``runs/signoff.csv``. The tile's own run in this build follows, then the
-top's again.
+``runs/signoff.csv``.
+
+Then, in the same build folder: ``signoff run signoff/txm_tile.toml --record``
+on the tile of record gave SIGNOFF PASS (26 passed; figures equal to Tile
+07's), and the top's whole run again on the same Vt 2 database::
+
+    PASS  slack        36 of 36 items passed, 513 s
+    PASS  electrical   13 of 13 items passed, 512 s
+    PASS  clocks       13 of 13 items passed, 721 s
+    PASS  power        3 of 3 items passed, 515 s
+    PASS  ir           2 of 2 items passed, 1096 s
+    PASS  drc          3 of 3 items passed, 1862 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... power_mw=224.37 ... setup_slack_ns=0.008055 hold_slack_ns=0.002172
+    SIGNOFF PASS txm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+
+Its figures are in ``runs/signoff.csv``. The project's own checks (flat
+timing, clock report) still fail on this database, below.
 
 What the misses come from
 -------------------------

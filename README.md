@@ -19,7 +19,7 @@ into an empty folder built both levels from the RTL to GDS, ran `signoff run
 --release` on each and the project's checks, and wrote the hand-off views and
 the Vt report, in 4 h 10 min on this machine (record `runs/release-1.0.rst`).
 
-The design is **not signed off**. The tile passes a whole `signoff run`
+Release 1.0 is **not signed off**. Its tile passes a whole `signoff run`
 (SIGNOFF PASS, 27 checks); the release rebuilt the database of record Tile 07
 bit for bit. The top passes 25 checks (equivalence, the RTL comparison, the
 supply grid, IR drop, LVS, DRC and setup among them) and fails on hold (the
@@ -28,9 +28,9 @@ at FF), on slew at the ECO's delay cells, on the clock slew of seven reset
 copies; its routing and record checks failed as well, on a pending row for a
 marker that this build does not have and on figures recorded from Top 05, both
 since renewed from the release. The project's flat timing and clock report
-fail too. The figures below are
-from the release build unless a row says otherwise; bench figures are from
-19465f9.
+fail too. The first table's
+figures are from the release build unless a row says otherwise; bench figures
+are from 19465f9.
 
 After the release, commit 96486e7 reworked the top's ECO stage; its runs Top
 06a and Top 06 (`runs/top-06-eco.rst`) were not better than the release.
@@ -41,11 +41,11 @@ tile's insertion inside the top (181.0 ps, not the tile's own 210.4 ps), the
 ECO edits the clock and repairs the register clock's crossings in sessions of
 one corner, moves its delay cells beside their loads, gives weak drivers of
 long wires stronger cells, and times the quadrant loops with the gap between
-the tile's view and flat timing. Its figures are in the second table. The
-whole `signoff run` of its final database passed 28 checks and failed only
-`levels`, since this build's copy of the tile had no sign-off run of its own
-(the copied report judged release 1.0's tile GDS); that record is in
-`runs/top-07-closure.rst`. No release has
+the tile's view and flat timing. Its figures are in the second table. **On
+Top 07's final database, `signoff run` gives SIGNOFF PASS at `txm` (29
+passed) and at `txm_tile` (26 passed), in the same build folder**; the
+project's own flat timing and clock report still fail on it (below). No
+release has
 been cut from it, so the first table and the hand-off views remain release
 1.0's.
 
@@ -86,7 +86,8 @@ Top 07, database `7_vt` after the Vt stage of db99f6b:
 | Top equivalence, RTL comparison, grid, IR drop, LVS, DRC | pass | pass | Top 07 Vt 2, whole `signoff run` |
 | Top slew and capacitance, sign-off | 320 ps | pass | Top 07 Vt 2, whole `signoff run` |
 | Top clock pin slew, sign-off | 60 ps at TT | pass | Top 07 Vt 2, whole `signoff run` |
-| Top whole sign-off run | SIGNOFF PASS | 28 passed; failed: levels (no tile sign-off run in this build) | Top 07 Vt 2 |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (29 passed), power 224.4 mW | Top 07 Vt 2, after the tile's own run in the same build |
+| Tile whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (26 passed), figures equal to Tile 07's | Top 07's build folder |
 | Flat timing, func | met | setup -0.4 ps (SS, register file), hold -9.0 ps (FF, top into X tile 2); loop to X7 +66.2 ps | Top 07 Vt 2 |
 | Flat timing, shift | met | SS pass; hold -9.0 ps at FF | Top 07 Vt 2 |
 | Clock insertion and skew across the hierarchy | 600 ps, 100 ps, port registers 25 ps | 576.2 ps; spread 101.7 ps (SS); 20 port registers beyond 25 ps | Top 07 Vt 2 |
