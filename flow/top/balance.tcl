@@ -171,8 +171,9 @@ proc balance_moves {arrivals pad_delay} {
 
 # REGISTER CLOCK
 # The divider register and the clock mux's clk input hang on one tap net,
-# which cts.tcl chose so that the register clock's flops land at the core
-# registers' mean through the divider. The groups' delay buffers leave the
+# the output of cts.tcl's tap buffer, whose input net it chose so that the
+# register clock's flops land at the core registers' mean through the
+# divider. The groups' delay buffers leave the
 # tap behind, and in shift mode the mux passes clk without the divider's
 # clock-to-output and inverter, which put the register clock's flops about
 # 50 ps (FF) ahead of the core in shift mode in Top 05. Both are mended with

@@ -389,14 +389,24 @@ estimate_parasitics -placement
 
 # REGISTER CLOCK TAP
 # The register clock registers trail the divider by its clock-to-output, the
-# inverter, the mux and their own tree. The divider and the mux take the net
-# whose arrival brings those registers to the core mean, among the nets of
-# the tree and its root within 60 um of the divider.
+# inverter, the mux and their own tree. The divider and the mux hang on a tap
+# buffer of their own between the divider and the mux, and the buffer's input
+# takes the net of the tree within 60 um of the divider that, through the
+# buffer and its wire, brings those registers nearest to the core mean.
+# In Top 07 the divider and the mux hung on the X tiles' subtree root net
+# itself, 58 um away: the ECO's slew buffer for the divider changed that
+# trunk's pins, so the ECO routed the whole trunk again and X tiles 0 to 3
+# came 34 ps late. With the tap buffer, ECO edits for the register clock
+# change only the tap buffer's own short net.
 set divider_arrival [arrival_at [get_full_name $divider]/CLK]
 set register_lag [expr {[mean_clock_arrival reg_clk] - $divider_arrival}]
 set target [expr {$core_mean - $register_lag}]
 lassign [iterm_location $divider_iterm] divider_x divider_y
-set best {}
+lassign [iterm_location $mux_iterm] mux_x mux_y
+# Candidates: the clk nets within 60 um whose driver's arrival lies up to
+# 60 ps ahead of the divider's wanted arrival. The tap buffer tries each, with
+# its wire, and keeps the one that brings the divider nearest to it.
+set candidates {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
   lassign [iterm_location [$inst findITerm Y]] x y
@@ -404,22 +414,39 @@ foreach inst [$block getInsts] {
   if {$distance > 60} continue
   # Buffers of the register clock tree carry no arrival of clk.
   if {[catch {arrival_at [$inst getName]/Y} arrival]} continue
-  if {$arrival > $target} continue
-  if {![llength $best] || $arrival > [lindex $best 1]} {
-    set best [list [output_net $inst] $arrival $distance]
-  }
+  if {$arrival > $target || $arrival < $target - 60} continue
+  lappend candidates [list [output_net $inst] $arrival $distance]
 }
-if {![llength $best]} {
-  error "no clock net within 60 um of the divider arrives by $target ps"
+if {![llength $candidates]} {
+  error "no clock net within 60 um of the divider arrives between [expr {$target - 60}] and $target ps"
 }
-lassign $best net arrival distance
+set tap [buffer_at clkbuf_reg_tap $leaf_buffer [expr {($divider_x + $mux_x) / 2}] \
+  [expr {($divider_y + $mux_y) / 2}] [lindex $candidates 0 0]]
 foreach iterm $early_clocks {
   $iterm disconnect
-  $iterm connect $net
+  $iterm connect [output_net $tap]
 }
+set best {}
+foreach candidate $candidates {
+  lassign $candidate net arrival distance
+  [input_iterm $tap] disconnect
+  [input_iterm $tap] connect $net
+  estimate_parasitics -placement
+  set reached [arrival_at [get_full_name $divider]/CLK]
+  puts [format "Clock: tap buffer on %s (%.1f ps, %.1f um away) brings the divider to %.1f ps" \
+    [$net getName] $arrival $distance $reached]
+  if {![llength $best] || abs($reached - $target) < abs([lindex $best 1] - $target)} {
+    set best [list $net $reached]
+  }
+}
+lassign $best net reached
+[input_iterm $tap] disconnect
+[input_iterm $tap] connect $net
 estimate_parasitics -placement
-puts [format "Clock: register clock lags the divider by %.1f ps, tap wanted at %.1f ps, %s at %.1f ps, %.1f um away" \
-  $register_lag $target [$net getName] $arrival $distance]
+puts [format "Clock: register clock lags the divider by %.1f ps, divider wanted at %.1f ps, tap buffer on %s brings it to %.1f ps" \
+  $register_lag $target [$net getName] [arrival_at [get_full_name $divider]/CLK]]
+puts [format "Clock: register clock mean %.1f ps against the core mean %.1f ps" \
+  [mean_clock_arrival reg_clk] $core_mean]
 
 # LEGALIZATION
 detailed_placement

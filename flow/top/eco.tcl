@@ -96,11 +96,6 @@ set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_dont_touch [get_nets clknet_*]
-global_route -start_incremental
-
 # The nets that eco_clock.tcl listed are made again in this session, with
 # the same pins and name and no wires, so that the incremental global route
 # takes them up: a net made by an earlier session and only reconnected here
@@ -112,10 +107,9 @@ if {[file exists $top_dir/${input}_nets.txt]} {
   set listed [split [string trim [read $handle]] \n]
   close $handle
 }
-unset_dont_touch [get_nets clknet_*]
-foreach name $listed {
+proc remake_net {name} {
+  set block [ord::get_db_block]
   set net [$block findNet $name]
-  if {$net eq "NULL"} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -133,6 +127,61 @@ foreach name $listed {
   }
   odb::dbNet_destroy $net
   $fresh rename $name
+}
+# Half the perimeter of a net's pin box, in um.
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# LONG CLOCK NETS ON THE UPPER LAYERS
+# The route stage's resistance-aware global route puts the tree's long nets
+# on M6 and M7 (Top 07: the X tiles' subtree root net 305 um on M7). The
+# incremental global route assigns no layers by resistance: made again by
+# Top 07's ECO, that net came out 301 um on M5, and X tiles 0 to 3 took their
+# clock 34 ps later at SS. The same net made again and routed incrementally
+# on Top 07's 6_eco_b with the clock layers limited to M6 and M7 came out
+# 301 um on M7. Listed clock nets whose pins span more than 40 um are routed
+# first, on their own, on M6 and M7; every other net follows on the route
+# stage's layers.
+set long_clock {}
+foreach name $listed {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  if {[pin_span $net] > 40.0} {
+    lappend long_clock $name
+  }
+}
+puts "ECO: [llength $long_clock] listed clock nets span more than 40 um: $long_clock"
+set_global_routing_layer_adjustment M2-M7 0.25
+unset_dont_touch [get_nets clknet_*]
+if {[llength $long_clock]} {
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  global_route -start_incremental
+  foreach name $long_clock {
+    remake_net $name
+    lappend balance_nets $name
+  }
+  global_route -end_incremental -congestion_report_file $top_dir/reports/${output}_congestion_clock.rpt
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+foreach name $listed {
+  if {[$block findNet $name] eq "NULL" || $name in $long_clock} continue
+  remake_net $name
   lappend balance_nets $name
 }
 set_dont_touch [get_nets clknet_*]

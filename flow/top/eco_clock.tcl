@@ -89,11 +89,11 @@ if {$corner eq "slow"} {
   reread_extraction
 
   # REGISTER CLOCK
-  # cts.tcl hangs the divider and the mux's clk input on the tree net whose
-  # arrival lands the register clock's flops at the core mean: a net of the
-  # west chain in Top 05, the X tiles' subtree root once the tiles counted
-  # their insertion inside the top. The group edits above move that tap or
-  # leave it behind. The register clock's flops keep their place against the
+  # cts.tcl hangs the divider and the mux's clk input on a tap buffer of
+  # their own (clkbuf_reg_tap), whose input takes the tree net that lands the
+  # register clock's flops nearest the core mean: a net of the west chain or
+  # of the X tiles' chain. The group edits above move that tap or leave it
+  # behind. The register clock's flops keep their place against the
   # west group (the logic strip and the SRAMs, which its hold paths reach):
   # the divider and the mux's clk input take as many delay buffers as the
   # west group moved more than the tap.
@@ -168,8 +168,9 @@ if {$corner eq "slow"} {
   # are larger, get a buffer of the pads' type on their leaf net, midway
   # between the leaf buffer and the pins, one for each cluster of pins
   # within 20 um. In Top 07 the divider's clock pin was one of them, 58 um
-  # from its tap: its buffer takes the mux's clk input side of the tap as
-  # well, so that both inputs of the mux move alike.
+  # from its tap on the X tiles' subtree root net (cts.tcl now puts a tap
+  # buffer beside it): should it be one again, its buffer takes the mux's clk
+  # input side of the tap as well, so that both inputs of the mux move alike.
   proc clock_slew_pins {limit} {
     sta::worst_slack_cmd max
     set found {}
