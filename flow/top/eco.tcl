@@ -148,28 +148,30 @@ proc pin_span {net} {
 }
 
 # LONG CLOCK NETS ON THE UPPER LAYERS
-# The route stage's resistance-aware global route puts the tree's long nets
-# on M6 and M7 (Top 07: the X tiles' subtree root net 305 um on M7). The
-# incremental global route assigns no layers by resistance: made again by
-# Top 07's ECO, that net came out 301 um on M5, and X tiles 0 to 3 took their
-# clock 34 ps later at SS. The same net made again and routed incrementally
-# on Top 07's 6_eco_b with the clock layers limited to M6 and M7 came out
-# 301 um on M7. Listed clock nets whose pins span more than 40 um are routed
-# first, on their own, on M6 and M7; every other net follows on the route
-# stage's layers.
+# The route stage's resistance-aware global route put the tree's long nets,
+# leaf nets among them, on M6 and M7 (Top 07's 6_final: the X tiles' subtree
+# root net 305 um on M7, the channel leaf net clknet_channel_111 147 um on
+# M7). The incremental global route assigns no layers by resistance, and the
+# clock layer range leaves out nets that drive registers: made again by Top
+# 07's ECO, the first net came out 301 um on M5 (X tiles 0 to 3 took their
+# clock 34 ps later at SS) and the second 96 um on M3, behind the reset
+# copies that ended as the latest core registers. Listed clock nets whose
+# pins span more than 20 um are therefore routed first, on their own, with
+# every layer range at M6 and M7; on Top 07's 6_eco_b that put both nets
+# back on M6 and M7. Every other net follows on the route stage's layers.
 set long_clock {}
 foreach name $listed {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  if {[pin_span $net] > 40.0} {
+  if {[pin_span $net] > 20.0} {
     lappend long_clock $name
   }
 }
-puts "ECO: [llength $long_clock] listed clock nets span more than 40 um: $long_clock"
+puts "ECO: [llength $long_clock] listed clock nets span more than 20 um: $long_clock"
 set_global_routing_layer_adjustment M2-M7 0.25
 unset_dont_touch [get_nets clknet_*]
 if {[llength $long_clock]} {
-  set_routing_layers -signal M2-M7 -clock M6-M7
+  set_routing_layers -signal M6-M7 -clock M6-M7
   global_route -start_incremental
   foreach name $long_clock {
     remake_net $name
