@@ -55,6 +55,67 @@ set divider_name [[$divider_pin getInst] getName]/[[$divider_pin getMTerm] getNa
 set mux_clock u_reg_clock_mux.u_mux/A1
 set mux_divided u_reg_clock_mux.u_mux/B1
 
+# PORT REGISTERS
+# The first registers behind the stream inputs and reg_phase, and those that
+# drive s_axis_tready and the samples, as the clock report finds them: their
+# clock pins.
+proc port_register_clocks {} {
+  set cells {}
+  foreach pin [concat \
+    [get_fanout -from [get_ports {s_axis_tdata* s_axis_tvalid reg_phase}] -endpoints_only -flat] \
+    [get_fanin -to [get_ports {s_axis_tready dac_data* dac_valid}] -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    dict set cells [$inst getName] $inst
+  }
+  set clocks {}
+  dict for {name inst} $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked] || [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend clocks $iterm
+      }
+    }
+  }
+  if {![llength $clocks]} {
+    error "no port registers found"
+  }
+  return $clocks
+}
+proc pin_arrival {iterm} {
+  return [balance_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] slow]
+}
+proc leaf_mean {net} {
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set total [expr {$total + [pin_arrival $iterm]}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+# Mean arrival of the port registers in each of the two strips' groups, the
+# group read from the leaf net's name.
+proc port_strip_means {port_clocks} {
+  set sums [dict create west 0.0 east 0.0]
+  set counts [dict create west 0 east 0]
+  foreach iterm $port_clocks {
+    if {![regexp {^clknet_(west|east)_} [[$iterm getNet] getName] -> group]} continue
+    dict set sums $group [expr {[dict get $sums $group] + [pin_arrival $iterm]}]
+    dict incr counts $group
+  }
+  set means {}
+  foreach group {west east} {
+    if {![dict get $counts $group]} {
+      error "no port register on a $group leaf"
+    }
+    dict set means $group [expr {[dict get $sums $group] / [dict get $counts $group]}]
+  }
+  return $means
+}
+
 if {$corner eq "slow"} {
   # CLOCK BALANCE ON ROUTED WIRES
   # The tree was balanced on placement estimates. Routed, Top 04 clocked the
@@ -69,6 +130,39 @@ if {$corner eq "slow"} {
   puts "ECO: clock groups [join [lmap {group arrival} $arrivals {format "%s %.1f" $group $arrival}] {, }]"
   lassign [balance_moves $arrivals $pad_delay] target moves
   puts "ECO: target [format %.1f $target] ps, delay buffers to move $moves"
+  # The port registers lie in both strips, the stream inputs' in the west
+  # group and the samples' in the east group, so the window that the plan
+  # aims at (25 ps around their mean) holds only when both strips land
+  # together: in Top 07's ECO the west group took one delay buffer more than
+  # the east (west 495.8 to 511.0 ps, east 500.0 ps) and the stream input
+  # registers ended up to 28 ps behind the port registers' mean. Of the
+  # moves that keep each strip within one delay buffer of the target, the
+  # strips take those that bring their port registers' means nearest.
+  set port_clocks [port_register_clocks]
+  set strip_means [port_strip_means $port_clocks]
+  set best {}
+  foreach west_step {0 -1 1} {
+    foreach east_step {0 -1 1} {
+      set west_move [expr {[dict get $moves west] + $west_step}]
+      set east_move [expr {[dict get $moves east] + $east_step}]
+      if {$west_move < 1 - [llength [balance_chain west]] || $east_move < 1 - [llength [balance_chain east]]} continue
+      set west_off [expr {[dict get $arrivals west] + $west_move * $pad_delay - $target}]
+      set east_off [expr {[dict get $arrivals east] + $east_move * $pad_delay - $target}]
+      if {abs($west_off) > $pad_delay || abs($east_off) > $pad_delay} continue
+      set gap [expr {abs([dict get $strip_means west] + $west_move * $pad_delay \
+        - [dict get $strip_means east] - $east_move * $pad_delay)}]
+      set cost [expr {$gap + 0.1 * (abs($west_off) + abs($east_off))}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $west_move $east_move $gap]
+      }
+    }
+  }
+  lassign $best cost west_move east_move gap
+  puts [format "ECO: port registers' means west %.1f east %.1f ps; the strips take %d and %d delay buffers (were %d and %d), %.1f ps apart" \
+    [dict get $strip_means west] [dict get $strip_means east] $west_move $east_move \
+    [dict get $moves west] [dict get $moves east] $gap]
+  dict set moves west $west_move
+  dict set moves east $east_move
   set divider_before [balance_arrival $divider_name slow]
   unset_dont_touch [get_nets clknet_*]
   set added 0
@@ -253,6 +347,72 @@ if {$corner eq "slow"} {
   set_dont_touch [get_nets clknet_*]
   puts "ECO: [dict size $slew_pins] clock nets with register pins over 60 ps of slew at SS"
   reread_extraction
+
+  # PORT REGISTERS
+  # The plan aims the registers on port paths (the first registers behind the
+  # stream inputs and reg_phase, and those that drive s_axis_tready and the
+  # samples) at 25 ps around their mean; sign-off allows 50 ps. On Top 07's
+  # routed top one of them, dac_valid_reg, sat 29.6 ps behind that mean at
+  # SS at the end of its leaf. A port register more than 20 ps from the mean
+  # moves to the leaf net of its group, within 30 um, whose registers' mean
+  # arrival lies nearest the port registers' mean, where that is at least
+  # 5 ps nearer than its own leaf's.
+  set port_times [lmap iterm $port_clocks {pin_arrival $iterm}]
+  set port_mean [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]
+  set leaf_nets {}
+  foreach net [$block getNets] {
+    if {[regexp {^clknet_(west|east|channel)_[01]*$} [$net getName]]} {
+      lappend leaf_nets $net
+    }
+  }
+  set reach [expr {30 * [$block getDbUnitsPerMicron]}]
+  set moved_ports 0
+  unset_dont_touch [get_nets clknet_*]
+  foreach iterm $port_clocks time $port_times {
+    if {abs($time - $port_mean) <= 20.0} continue
+    set own [$iterm getNet]
+    set own_mean [leaf_mean $own]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_gap [expr {abs($own_mean - $port_mean) - 5.0}]
+    foreach net $leaf_nets {
+      if {$net eq $own} continue
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver $pin
+        }
+      }
+      if {$driver eq ""} continue
+      lassign [$driver getAvgXY] found driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
+      set mean [leaf_mean $net]
+      if {$mean eq ""} continue
+      if {abs($mean - $port_mean) < $best_gap} {
+        set best $net
+        set best_gap [expr {abs($mean - $port_mean)}]
+      }
+    }
+    set name [[$iterm getInst] getName]
+    if {$best eq ""} {
+      puts [format "ECO: port register %s at %.1f ps, %.1f ps from the mean, has no nearer leaf within 30 um" \
+        $name $time [expr {$time - $port_mean}]]
+      continue
+    }
+    puts [format "ECO: port register %s at %.1f ps moves from %s (registers' mean %.1f ps) to %s (%.1f ps)" \
+      $name $time [$own getName] $own_mean [$best getName] [leaf_mean $best]]
+    $iterm disconnect
+    $iterm connect $best
+    lappend balance_nets [$own getName] [$best getName]
+    incr moved_ports
+  }
+  set_dont_touch [get_nets clknet_*]
+  puts [format "ECO: port registers' mean %.1f ps at SS, %d of %d more than 20 ps from it, %d moved" \
+    $port_mean [llength [lmap time $port_times {expr {abs($time - $port_mean) > 20.0 ? 1 : [continue]}}]] \
+    [llength $port_clocks] $moved_ports]
+  if {$moved_ports} {
+    reread_extraction
+  }
 } else {
   # SHIFT MODE'S REGISTER CLOCK
   # In shift mode the mux passes clk without the divider's clock-to-output
