@@ -400,6 +400,33 @@ foreach name [lsort -unique [concat $balance_nets $markers]] {
 puts "ECO: $rewired nets of resized cells, the clock's delay buffers and routing markers lose their wires"
 global_route -end_incremental -congestion_report_file $top_dir/reports/${output}_congestion.rpt
 
+# LONG SIGNAL NETS ON THE UPPER LAYERS
+# The incremental route put long nets that it routed again on M2 and M3,
+# where the route stage's resistance-aware route had kept them above: in Top
+# 07's first round, the 104 nets over 60 um that it routed again carried
+# 2,415 um on M2 and M3 against 2,154 um before (net6740: 0.8 of 180 um
+# before, all of its 188 um after; samples[654]: 0.3 um before, 149 um
+# after), and its new long nets 960 of 2,166 um. The signal nets over 60 um
+# that this round routes are routed again, on their own, on M4 to M7.
+set long_signal {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL" || [$net isDoNotTouch]} continue
+  if {[$net getITermCount] + [$net getBTermCount] < 2 || [$net getName] in $expected_unwired} continue
+  if {[pin_span $net] > 60.0} {
+    lappend long_signal [$net getName]
+  }
+}
+puts "ECO: [llength $long_signal] signal nets to route span more than 60 um, routed again on M4 to M7"
+if {[llength $long_signal]} {
+  set_routing_layers -signal M4-M7 -clock M4-M7
+  global_route -start_incremental
+  foreach name $long_signal {
+    remake_net $name
+  }
+  global_route -end_incremental -congestion_report_file $top_dir/reports/${output}_congestion_long.rpt
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
 # DETAILED ROUTE
 set open_nets {}
 foreach name [unwired_nets] {
