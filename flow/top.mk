@@ -127,7 +127,8 @@ $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $
 	$(TOP_ENV) STAGE=$* MODE=shift $(TOP_OPENROAD) -log $(TOP_DIR)/logs/$*_shift.log flow/top/report.tcl
 
 # ECO ON THE ROUTED TOP
-# Sessions of one corner first (eco_clock.tcl): at SS the clock groups, the
+# A session at FF reads the strips' port registers (eco_strips.tcl). Then
+# sessions of one corner (eco_clock.tcl): at SS the clock groups, the
 # register clock's tap, X tile 7's skew and clock pin slew, then at FF the
 # shift mode's register clock, each repairing hold between clk and the
 # register clock at its corner. Then two rounds with both corners loaded
@@ -138,11 +139,15 @@ $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/6_eco.odb
 
-$(eval $(call stamp_rule,top_eco,flow/top/eco.tcl flow/top/eco_clock.tcl flow/top/balance.tcl flow/top/loop_gap.tcl \
-  $(TOP_TCL) $(TOP_SDC)))
-$(TOP_DIR)/6_eco_a.odb: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(call stamp,top_eco)
-	$(TOP_ENV) INPUT=6_final OUTPUT=6_eco_a CORNER=slow SPEF=6_final.spef $(TOP_TIMED) $(TOP_OPENROAD) \
-	  -log $(TOP_DIR)/logs/6_eco_a.log flow/top/eco_clock.tcl
+$(eval $(call stamp_rule,top_eco,flow/top/eco.tcl flow/top/eco_clock.tcl flow/top/eco_strips.tcl flow/top/balance.tcl \
+  flow/top/loop_gap.tcl $(TOP_TCL) $(TOP_SDC)))
+$(TOP_DIR)/6_final_strips_fast.txt: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(call stamp,top_eco)
+	$(TOP_ENV) INPUT=6_final OUTPUT=6_final_strips_fast.txt $(TOP_OPENROAD) \
+	  -log $(TOP_DIR)/logs/6_final_strips_fast.log flow/top/eco_strips.tcl
+
+$(TOP_DIR)/6_eco_a.odb: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final_strips_fast.txt $(call stamp,top_eco)
+	$(TOP_ENV) INPUT=6_final OUTPUT=6_eco_a CORNER=slow SPEF=6_final.spef STRIPS=6_final_strips_fast.txt \
+	  $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/6_eco_a.log flow/top/eco_clock.tcl
 
 $(TOP_DIR)/6_eco_b.odb: $(TOP_DIR)/6_eco_a.odb $(call stamp,top_eco)
 	$(TOP_ENV) INPUT=6_eco_a OUTPUT=6_eco_b CORNER=fast SPEF=6_final.spef $(TOP_TIMED) $(TOP_OPENROAD) \

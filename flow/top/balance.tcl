@@ -254,3 +254,75 @@ proc data_arrival {pin corner} {
   }
   return [expr {[dict get $latest $corner] * 1e12}]
 }
+
+# PORT REGISTERS
+# The first registers behind the stream inputs and reg_phase, and those that
+# drive s_axis_tready and the samples, as the clock report finds them: their
+# clock pins.
+proc port_register_clocks {} {
+  set cells {}
+  foreach pin [concat \
+    [get_fanout -from [get_ports {s_axis_tdata* s_axis_tvalid reg_phase}] -endpoints_only -flat] \
+    [get_fanin -to [get_ports {s_axis_tready dac_data* dac_valid}] -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    dict set cells [$inst getName] $inst
+  }
+  set clocks {}
+  dict for {name inst} $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked] || [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend clocks $iterm
+      }
+    }
+  }
+  if {![llength $clocks]} {
+    error "no port registers found"
+  }
+  return $clocks
+}
+proc pin_arrival {iterm {corner slow}} {
+  return [balance_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $corner]
+}
+proc leaf_mean {net} {
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set total [expr {$total + [pin_arrival $iterm]}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+# Mean arrival of the port registers in each of the two strips' groups, the
+# group read from the leaf net's name.
+proc port_strip_means {port_clocks {corner slow}} {
+  set sums [dict create west 0.0 east 0.0]
+  set counts [dict create west 0 east 0]
+  foreach iterm $port_clocks {
+    if {![regexp {^clknet_(west|east)_} [[$iterm getNet] getName] -> group]} continue
+    dict set sums $group [expr {[dict get $sums $group] + [pin_arrival $iterm $corner]}]
+    dict incr counts $group
+  }
+  set means {}
+  foreach group {west east} {
+    if {![dict get $counts $group]} {
+      error "no port register on a $group leaf"
+    }
+    dict set means $group [expr {[dict get $sums $group] / [dict get $counts $group]}]
+  }
+  return $means
+}
+
+# The delay of one of the groups' delay buffers at a corner, read along the
+# west group's chain.
+proc pad_delay_at {corner} {
+  set chain [balance_chain west]
+  if {[llength $chain] < 2} {
+    error "the west chain has no delay buffer to read its delay"
+  }
+  return [expr {([balance_arrival [[lindex $chain end] getName]/A $corner] \
+    - [balance_arrival [[lindex $chain 0] getName]/A $corner]) / ([llength $chain] - 1)}]
+}

@@ -55,67 +55,6 @@ set divider_name [[$divider_pin getInst] getName]/[[$divider_pin getMTerm] getNa
 set mux_clock u_reg_clock_mux.u_mux/A1
 set mux_divided u_reg_clock_mux.u_mux/B1
 
-# PORT REGISTERS
-# The first registers behind the stream inputs and reg_phase, and those that
-# drive s_axis_tready and the samples, as the clock report finds them: their
-# clock pins.
-proc port_register_clocks {} {
-  set cells {}
-  foreach pin [concat \
-    [get_fanout -from [get_ports {s_axis_tdata* s_axis_tvalid reg_phase}] -endpoints_only -flat] \
-    [get_fanin -to [get_ports {s_axis_tready dac_data* dac_valid}] -startpoints_only -flat]] {
-    if {[get_property $pin is_port]} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
-    dict set cells [$inst getName] $inst
-  }
-  set clocks {}
-  dict for {name inst} $cells {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isClocked] || [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend clocks $iterm
-      }
-    }
-  }
-  if {![llength $clocks]} {
-    error "no port registers found"
-  }
-  return $clocks
-}
-proc pin_arrival {iterm} {
-  return [balance_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] slow]
-}
-proc leaf_mean {net} {
-  set total 0.0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    set total [expr {$total + [pin_arrival $iterm]}]
-    incr count
-  }
-  return [expr {$count ? $total / $count : ""}]
-}
-# Mean arrival of the port registers in each of the two strips' groups, the
-# group read from the leaf net's name.
-proc port_strip_means {port_clocks} {
-  set sums [dict create west 0.0 east 0.0]
-  set counts [dict create west 0 east 0]
-  foreach iterm $port_clocks {
-    if {![regexp {^clknet_(west|east)_} [[$iterm getNet] getName] -> group]} continue
-    dict set sums $group [expr {[dict get $sums $group] + [pin_arrival $iterm]}]
-    dict incr counts $group
-  }
-  set means {}
-  foreach group {west east} {
-    if {![dict get $counts $group]} {
-      error "no port register on a $group leaf"
-    }
-    dict set means $group [expr {[dict get $sums $group] / [dict get $counts $group]}]
-  }
-  return $means
-}
-
 if {$corner eq "slow"} {
   # CLOCK BALANCE ON ROUTED WIRES
   # The tree was balanced on placement estimates. Routed, Top 04 clocked the
@@ -133,13 +72,25 @@ if {$corner eq "slow"} {
   # The port registers lie in both strips, the stream inputs' in the west
   # group and the samples' in the east group, so the window that the plan
   # aims at (25 ps around their mean) holds only when both strips land
-  # together: in Top 07's ECO the west group took one delay buffer more than
-  # the east (west 495.8 to 511.0 ps, east 500.0 ps) and the stream input
-  # registers ended up to 28 ps behind the port registers' mean. Of the
-  # moves that keep each strip within one delay buffer of the target, the
-  # strips take those that bring their port registers' means nearest.
+  # together, at SS and at FF. In Top 07's ECO the west group took one delay
+  # buffer more than the east (west 495.8 to 511.0 ps, east 500.0 ps) and the
+  # stream input registers ended up to 28 ps behind the port registers' mean
+  # at SS; on Top 08's routed top the strips lay 6.5 ps apart at SS and 23.7
+  # ps at FF. Of the moves that keep each strip within one delay buffer of the
+  # target, the strips take those that bring their port registers' means
+  # nearest at the worse of the two corners, the fast one as eco_strips.tcl
+  # read it (STRIPS).
   set port_clocks [port_register_clocks]
   set strip_means [port_strip_means $port_clocks]
+  set handle [open $top_dir/$::env(STRIPS)]
+  set fast_line [string trim [read $handle]]
+  close $handle
+  if {![regexp {^west (\S+) east (\S+) pad (\S+)$} $fast_line -> west_fast east_fast pad_fast]} {
+    error "$::env(STRIPS) does not read 'west PS east PS pad PS': $fast_line"
+  }
+  proc strip_gap {west east west_move east_move pad} {
+    return [expr {$east + $east_move * $pad - $west - $west_move * $pad}]
+  }
   set best {}
   foreach west_step {0 -1 1} {
     foreach east_step {0 -1 1} {
@@ -149,21 +100,20 @@ if {$corner eq "slow"} {
       set west_off [expr {[dict get $arrivals west] + $west_move * $pad_delay - $target}]
       set east_off [expr {[dict get $arrivals east] + $east_move * $pad_delay - $target}]
       if {abs($west_off) > $pad_delay || abs($east_off) > $pad_delay} continue
-      set gap [expr {abs([dict get $strip_means west] + $west_move * $pad_delay \
-        - [dict get $strip_means east] - $east_move * $pad_delay)}]
-      set cost [expr {$gap + 0.1 * (abs($west_off) + abs($east_off))}]
+      set gap_slow [strip_gap [dict get $strip_means west] [dict get $strip_means east] $west_move $east_move $pad_delay]
+      set gap_fast [strip_gap $west_fast $east_fast $west_move $east_move $pad_fast]
+      set cost [expr {max(abs($gap_slow), abs($gap_fast)) + 0.1 * (abs($west_off) + abs($east_off))}]
       if {![llength $best] || $cost < [lindex $best 0]} {
-        set best [list $cost $west_move $east_move $gap]
+        set best [list $cost $west_move $east_move $gap_slow $gap_fast]
       }
     }
   }
-  lassign $best cost west_move east_move gap
-  puts [format "ECO: port registers' means west %.1f east %.1f ps; the strips take %d and %d delay buffers (were %d and %d), %.1f ps apart" \
-    [dict get $strip_means west] [dict get $strip_means east] $west_move $east_move \
-    [dict get $moves west] [dict get $moves east] $gap]
+  lassign $best cost west_move east_move gap_slow gap_fast
+  puts [format "ECO: port registers' means west %.1f east %.1f ps at SS, %.1f and %.1f at FF; the strips take %d and %d delay buffers (were %d and %d), east minus west %.1f ps at SS and %.1f at FF" \
+    [dict get $strip_means west] [dict get $strip_means east] $west_fast $east_fast $west_move $east_move \
+    [dict get $moves west] [dict get $moves east] $gap_slow $gap_fast]
   dict set moves west $west_move
   dict set moves east $east_move
-  set divider_before [balance_arrival $divider_name slow]
   unset_dont_touch [get_nets clknet_*]
   set added 0
   dict for {group count} $moves {
@@ -185,20 +135,18 @@ if {$corner eq "slow"} {
   # REGISTER CLOCK
   # cts.tcl hangs the divider and the mux's clk input on a tap buffer of
   # their own (clkbuf_reg_tap), whose input takes the tree net that lands the
-  # register clock's flops nearest the core mean: a net of the west chain or
-  # of the X tiles' chain. The group edits above move that tap or leave it
-  # behind. The register clock's flops keep their place against the
-  # west group (the logic strip and the SRAMs, which its hold paths reach):
-  # the divider and the mux's clk input take as many delay buffers as the
-  # west group moved more than the tap.
-  set after [balance_arrivals $sinks $tile_insertion slow]
-  set west_moved [expr {[dict get $after west] - [dict get $arrivals west]}]
-  set tap_moved [expr {[balance_arrival $divider_name slow] - $divider_before}]
-  set regs_pads [expr {int(round(($west_moved - $tap_moved) / $pad_delay))}]
-  puts [format "ECO: the west group moved %.1f ps and the register clock's tap %.1f ps at SS: %d delay buffers in front of the divider and the mux" \
-    $west_moved $tap_moved $regs_pads]
+  # register clock's flops nearest the core mean on placement estimates.
+  # Routed, they moved against the core: Top 08's came 26.7 ps ahead of the
+  # core registers' mean at SS where the tree stage had put them 1.1 ps
+  # behind. The divider and the mux's clk input take the delay buffers that
+  # bring the register clock's mean nearest the balance target, read after
+  # the group edits above.
+  set register_mean [mean_clock_arrival reg_clk]
+  set regs_pads [expr {int(round(($target - $register_mean) / $pad_delay))}]
+  puts [format "ECO: the register clock's mean %.1f ps at SS against the target %.1f ps: %d delay buffers in front of the divider and the mux" \
+    $register_mean $target $regs_pads]
   if {$regs_pads < 0} {
-    puts "ECO: the register clock stays [expr {-$regs_pads}] delay buffers late against the west group; no earlier tap is sought"
+    puts "ECO: the register clock stays [expr {-$regs_pads}] delay buffers late against the target; no earlier tap is sought"
   }
   unset_dont_touch [get_nets clknet_*]
   for {set index 0} {$index < $regs_pads} {incr index} {
@@ -421,9 +369,7 @@ if {$corner eq "slow"} {
   # The mux's clk input alone takes the delay buffers that bring it level
   # with the divided clock at the mux at FF, where hold is judged.
   set lag_fast [expr {[data_arrival $mux_divided fast] - [balance_arrival $mux_clock fast]}]
-  set chain [balance_chain west]
-  set pad_fast [expr {([balance_arrival [[lindex $chain end] getName]/A fast] \
-    - [balance_arrival [[lindex $chain 0] getName]/A fast]) / ([llength $chain] - 1)}]
+  set pad_fast [pad_delay_at fast]
   set shift_pads [expr {max(0, int(round($lag_fast / $pad_fast)))}]
   puts [format "ECO: the mux's clk input lags the divided clock by %.1f ps at FF, %d delay buffers of %.1f ps" \
     $lag_fast $shift_pads $pad_fast]
