@@ -167,12 +167,17 @@ it. The root buffer stands beside the clock pin, and a repeater in the column
 channel at mid-height feeds the output strip, the channels and the Y column.
 
 The groups are balanced at SS by delay buffers ahead of their subtrees, counting
-the tile's mean insertion (210.4 ps) for the tile columns, until all means lie
-within 12 ps. The SRAM clock pins join the nearest leaf of the logic strip, so
-they arrive with the core registers. The divider register and the scan clock
-mux take the net of the core tree whose arrival brings the register clock's
-flops to the core mean, about 190 ps from the pin, and the tree builder builds
-the register clock's own tree below the mux. Tile 7 of the X column gets one
+the tile's mean insertion inside the top (181.0 ps, read in all sixteen tiles of
+release 1.0; the tile's own report gives 210.4 ps at the weaker drive that its
+constraints assume) for the tile columns, until all means lie within 12 ps. The
+SRAM clock pins join the nearest leaf of the logic strip, so they arrive with
+the core registers. The divider register and the scan clock mux hang on a tap
+buffer of their own between them, whose input takes the net of the core tree
+(within 60 um) that, through the buffer and its wire, brings the register
+clock's flops nearest the core mean, about 160 ps from the pin; the tree
+builder builds the register clock's own tree below the mux. With the tap
+buffer, an edit of the register clock in the ECO changes only that buffer's
+short net, never a net of the core tree (Top 07, design review row 30). Tile 7 of the X column gets one
 more delay buffer (about 15 ps) and tile 7 of the Y column two, as useful skew
 for the quadrant loop, whose worst path runs from tile 0 to tile 7.
 
@@ -193,6 +198,20 @@ each chain, where only short nets lose their extraction, before it repairs
 slew and hold. Registers and tree buffers are locked while hold repair
 legalizes its delay cells, because in Top 04 reset copies moved up to 20 um
 off their leaves and set the latest arrivals (587 ps).
+
+The ECO also weighs the fast corner: the two strips' cells and wires differ
+(the output strip's clock crosses the column channel on long wires, the logic
+strip's passes more delay buffers), so their port registers lay 6.5 ps apart at
+SS and 23.7 ps at FF on Top 08's routed top. A session at FF reads both strips'
+port registers first, and the balance at SS takes the strip moves, within one
+delay buffer of the target, that bring them nearest at the worse corner. The
+register clock takes the delay buffers that bring its own mean to the balance
+target, and a port register still more than 20 ps from the port mean moves to a
+nearer leaf of its group. The incremental global route of the ECO has no
+resistance-aware layer assignment, and in Top 07 it put the X tiles' subtree
+root net (305 um) and a channel leaf net on M5 and M3, where the route stage had
+kept them on M7: clock nets over 20 um that the ECO routes go on M6 and M7, and
+signal nets over 60 um on M4 to M7.
 
 IR drop
 -------

@@ -135,7 +135,8 @@ $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $
 # (eco.tcl), a session each: the first repairs slew, setup and hold with
 # delay cells and routes every change incrementally (6_eco_1); the second
 # reads the first one's extraction, repairs what still misses and reroutes
-# it and the nets of any routing marker, or keeps its input (6_eco).
+# it and the nets of any routing marker, or keeps its input (6_eco_2); the
+# third does the same on the second's result (6_eco).
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/6_eco.odb
 
@@ -159,8 +160,17 @@ $(TOP_DIR)/6_eco_1.odb: $(TOP_DIR)/6_eco_b.odb $(call stamp,top_eco)
 
 $(TOP_DIR)/6_eco_1.spef $(TOP_DIR)/6_eco_1.def $(TOP_DIR)/6_eco_1.v: $(TOP_DIR)/6_eco_1.odb
 
-$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco_1.odb $(TOP_DIR)/6_eco_1.spef $(call stamp,top_eco)
-	$(TOP_ENV) INPUT=6_eco_1 OUTPUT=6_eco ECO_ROUND=2 $(TOP_TIMED) $(TOP_OPENROAD) \
+$(TOP_DIR)/6_eco_2.odb: $(TOP_DIR)/6_eco_1.odb $(TOP_DIR)/6_eco_1.spef $(call stamp,top_eco)
+	$(TOP_ENV) INPUT=6_eco_1 OUTPUT=6_eco_2 ECO_ROUND=2 $(TOP_TIMED) $(TOP_OPENROAD) \
+	  -log $(TOP_DIR)/logs/6_eco_2.log flow/top/eco.tcl
+
+$(TOP_DIR)/6_eco_2.spef $(TOP_DIR)/6_eco_2.def $(TOP_DIR)/6_eco_2.v: $(TOP_DIR)/6_eco_2.odb
+
+# A third round as the second: the second round's own route took 7 ps of
+# hold back on a sample register of Top 08 (dac_data[909]_reg, -6.1 ps at
+# FF after a repair that read +0.9 ps).
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco_2.odb $(TOP_DIR)/6_eco_2.spef $(call stamp,top_eco)
+	$(TOP_ENV) INPUT=6_eco_2 OUTPUT=6_eco ECO_ROUND=3 $(TOP_TIMED) $(TOP_OPENROAD) \
 	  -log $(TOP_DIR)/logs/6_eco.log flow/top/eco.tcl
 
 $(TOP_DIR)/6_eco.spef $(TOP_DIR)/6_eco.def $(TOP_DIR)/6_eco.v: $(TOP_DIR)/6_eco.odb
