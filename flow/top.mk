@@ -136,7 +136,8 @@ $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $
 # delay cells and routes every change incrementally (6_eco_1); the second
 # reads the first one's extraction, repairs what still misses and reroutes
 # it and the nets of any routing marker, or keeps its input (6_eco_2); the
-# third does the same on the second's result (6_eco).
+# third does the same on the second's result (6_eco_3). A last session at FF
+# puts delay cells in front of what still misses hold and routes them (6_eco).
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/6_eco.odb
 
@@ -169,9 +170,19 @@ $(TOP_DIR)/6_eco_2.spef $(TOP_DIR)/6_eco_2.def $(TOP_DIR)/6_eco_2.v: $(TOP_DIR)/
 # A third round as the second: the second round's own route took 7 ps of
 # hold back on a sample register of Top 08 (dac_data[909]_reg, -6.1 ps at
 # FF after a repair that read +0.9 ps).
-$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco_2.odb $(TOP_DIR)/6_eco_2.spef $(call stamp,top_eco)
-	$(TOP_ENV) INPUT=6_eco_2 OUTPUT=6_eco ECO_ROUND=3 $(TOP_TIMED) $(TOP_OPENROAD) \
-	  -log $(TOP_DIR)/logs/6_eco.log flow/top/eco.tcl
+$(TOP_DIR)/6_eco_3.odb: $(TOP_DIR)/6_eco_2.odb $(TOP_DIR)/6_eco_2.spef $(call stamp,top_eco)
+	$(TOP_ENV) INPUT=6_eco_2 OUTPUT=6_eco_3 ECO_ROUND=3 $(TOP_TIMED) $(TOP_OPENROAD) \
+	  -log $(TOP_DIR)/logs/6_eco_3.log flow/top/eco.tcl
+
+$(TOP_DIR)/6_eco_3.spef $(TOP_DIR)/6_eco_3.def $(TOP_DIR)/6_eco_3.v: $(TOP_DIR)/6_eco_3.odb
+
+# Delay cells in front of the register inputs that still miss hold at FF on
+# the last round's extraction (eco_hold.tcl): Top 08's third round read that
+# register on an estimate after a resize it undid, and kept its input.
+$(eval $(call stamp_rule,top_eco_hold,flow/top/eco_hold.tcl $(TOP_TCL) $(TOP_SDC)))
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco_3.odb $(TOP_DIR)/6_eco_3.spef $(call stamp,top_eco_hold)
+	$(TOP_ENV) INPUT=6_eco_3 OUTPUT=6_eco $(TOP_TIMED) $(TOP_OPENROAD) \
+	  -log $(TOP_DIR)/logs/6_eco.log flow/top/eco_hold.tcl
 
 $(TOP_DIR)/6_eco.spef $(TOP_DIR)/6_eco.def $(TOP_DIR)/6_eco.v: $(TOP_DIR)/6_eco.odb
 
