@@ -348,8 +348,83 @@ Findings
        spread 101.7 ps at SS, flat hold -9.0 ps at FF into X tile 2, hold
        from clk to the register clock missed at SS.
      - high
-     - Not fixed: the tree stage should give the register clock a tap buffer
-       of its own beside the divider, so that no ECO edit changes a trunk
-       net, and the ECO's route should keep clock nets on the route stage's
-       layers. Both need a whole top run.
+     - The tree stage hangs the divider and the mux's clk input on a tap
+       buffer of their own between them (``clkbuf_reg_tap``), its input on
+       the tree net that, tried with its wire, brings the divider nearest its
+       wanted arrival; register clock edits of the ECO change only the tap
+       buffer's short net. The ECO routes its long clock nets on M6 and M7
+       (row 31).
+     - Top 08: tap buffer on ``clknet_pad_west_11``, register clock mean
+       498.7 ps against the core's 497.6 ps after the tree; no ECO edit
+       touched a trunk; clock report on its final database: spread 84.2 ps
+       at SS and 91.5 ps at FF (Top 07: 101.7 ps at SS), flat hold at FF
+       +2.0 ps (Top 07: -9.0 ps); closed
+   * - 31
+     - The ECO's incremental global route has no resistance-aware layer
+       assignment, and the clock layer range leaves out nets that drive
+       registers: nets that the ECO routed again left the upper layers where
+       the route stage had put them. In Top 07, ``clknet_x_tiles_`` went from
+       305 um on M7 to 301 um on M5, the channel leaf net
+       ``clknet_channel_111`` (reset copies) from 147 um on M7 to 96 um on
+       M3, and the 104 signal nets over 60 um that the first round routed
+       again from 2,154 to 2,415 um on M2 and M3 (``net6740``: 0.8 to 188
+       um); its second round read X tile 7's loop at -51.1 ps.
+     - high
+     - The ECO routes the listed clock nets that span more than 20 um first,
+       on their own, with every layer range at M6 and M7, and routes again
+       on M4 to M7 the signal nets over 60 um that a round routes.
+     - Top 07's ``6_eco_b`` routed in a test session: all ten such clock nets
+       on M6 and M7. Top 08: 11 clock nets and 238 signal nets so routed in
+       the first round; the second round read X tile 7's loop at +107.4 ps
+       in the view (Top 07: -51.1); flat loop to X7 +110.1 ps at SS; closed
+   * - 32
+     - The port registers lie in two strips whose clocks differ in make-up:
+       the output strip's crosses the column channel on long wires, the logic
+       strip's passes more delay buffers, and wires gain less than cells from
+       SS to FF. On Top 08's routed top the strips' port registers lay 6.5 ps
+       apart at SS and 23.7 ps at FF (FF clock report: 128 port registers
+       beyond 25 ps of their mean). The register clock, balanced to the core
+       mean on placement estimates, came 26.7 ps ahead of it after the
+       route, and the ECO added only what the west group moved (spread with
+       the register clock 105.0 ps at FF).
+     - medium
+     - A session at FF (``flow/top/eco_strips.tcl``) reads both strips' port
+       registers; the SS balance takes the strip moves, within one delay
+       buffer of the target, that bring them nearest at the worse corner; a
+       port register still over 20 ps from the port mean moves to a nearer
+       leaf of its group; the register clock takes the delay buffers that
+       bring its own mean to the balance target.
+     - Top 08: strips -9.1 ps apart at SS and 13.8 ps at FF as chosen, 23
+       port registers moved, 2 delay buffers on the register clock; clock
+       report at FF passes (spread 91.5 ps, port registers 30.5 ps); at SS two
+       stream input registers stay 25.5 ps from the port mean (aim 25 ps);
+       open at SS
+   * - 33
+     - The ECO's rounds repair hold on the extraction of the round before,
+       and their own route takes some back: Top 08's second round read
+       ``dac_data[909]_reg`` at +0.9 ps after its repair and -6.1 ps at FF on
+       its own extraction. The third round's repair tried a resize on that
+       register's input net, undid it and read the path on the net's
+       estimated parasitics (+0.03 ps), so it counted nothing changed and
+       kept its input; sign-off hold failed on that one endpoint.
+     - high
+     - A last session at FF (``flow/top/eco_hold.tcl``) reads the last
+       round's extraction and puts delay cells in front of every register
+       input under zero hold, with no repair command in between, then routes
+       them.
+     - Top 08: one delay cell, hold at FF +1.6 ps after its route and in the
+       stage reports of both modes; sign-off slack passes; closed
+   * - 34
+     - Flat timing reads input-port budgets against a register of the
+       flattened hierarchy (a Y tile register, 563.9 ps late arrival at SS),
+       the top's own timing against a top register near the core mean. On
+       Top 08 the scan_in[0] path into X tile 0's first scan flop misses by
+       29.0 ps flat at SS in func mode, through the top's input buffer, two
+       repair buffers (174 ps to the tile pin) and four of the tile's hold
+       buffers; the top's sign-off meets it. The register file's write
+       address misses by 5.9 ps flat (register clock), not traced.
+     - medium
+     - Not fixed: the ECO's setup repair should time the tiles' scan inputs
+       with the gap between the view and flat timing, as it times the
+       quadrant loops.
      - open

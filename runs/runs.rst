@@ -217,3 +217,25 @@ stage that measures them.
      - 0 router markers
      - 3,947
      - Top 07
+   * - P8a
+     - top, whole run from the tree with the register clock's tap buffer, the ECO's long nets on the upper layers and its strips at both corners, three rounds, Vt
+     - 5bb8591 to the route, 534d743 for the ECO, 6bd27e5 for the third round
+     - ``7_vt`` on ``6_eco_3``, clock report, flat timing, ``signoff run`` (stopped at 900 s)
+     - +15.4 (flat -29.3, scan_in[0])
+     - not read
+     - -6.1 FF func and shift (one endpoint, ``dac_data[909]_reg``)
+     - 0
+     - 0 router markers
+     - not read
+     - Top 08
+   * - P8
+     - top, P8a with the last hold session at FF and the Vt stage again
+     - 7ae2f42
+     - ``7_vt`` on ``6_eco``, whole ``signoff run``, flat timing, clock report, scan shift, Vt mix
+     - +7.5 (sign-off); flat -29.0 (scan_in[0])
+     - 0 (sign-off)
+     - +1.6 FF (stage); flat +2.0 FF
+     - 0
+     - 0 router markers; DRC passes; SIGNOFF PASS
+     - 3,981
+     - Top 08

@@ -34,20 +34,21 @@ are from 19465f9.
 
 After the release, commit 96486e7 reworked the top's ECO stage; its runs Top
 06a and Top 06 (`runs/top-06-eco.rst`) were not better than the release.
-**Top 07** (`runs/top-07-closure.rst`) is a whole top run from the floorplan
-on with the flow of commits 8b8b528 (stages to `6_final`), 17721f5 (ECO) and
-db99f6b (Vt stage), on the tile of record: the tree and the ECO count the
-tile's insertion inside the top (181.0 ps, not the tile's own 210.4 ps), the
-ECO edits the clock and repairs the register clock's crossings in sessions of
-one corner, moves its delay cells beside their loads, gives weak drivers of
-long wires stronger cells, and times the quadrant loops with the gap between
-the tile's view and flat timing. Its figures are in the second table. **On
-Top 07's final database, `signoff run` gives SIGNOFF PASS at `txm` (29
-passed) and at `txm_tile` (26 passed), in the same build folder**; the
-project's own flat timing and clock report still fail on it (below). No
-release has
-been cut from it, so the first table and the hand-off views remain release
-1.0's.
+**Top 07** (`runs/top-07-closure.rst`, flow of 8b8b528 to db99f6b) gave SIGNOFF
+PASS at `txm` (29 passed) and at `txm_tile` (26 passed) in one build folder,
+with the project's flat timing (hold -9.0 ps at FF) and clock report (spread
+101.7 ps) failing, both from the ECO routing the X tiles' clock trunk again.
+
+**Top 08** (`runs/top-08-closure.rst`) is a whole top run from the clock tree
+on, on Top 07's placement and the tile of record, with the flow of commits
+5bb8591 (tree: the register clock's divider and mux on a tap buffer of their
+own), 534d743 (ECO: long clock nets routed on M6 and M7 and long signal nets on
+M4 to M7, since the incremental route has no resistance-aware layers; the two
+strips' port registers balanced at SS and FF; the register clock brought to
+the balance target) and 7ae2f42 (a third round and a last hold session at FF).
+Its figures are in the second table. **On Top 08's final database, `signoff run` gives SIGNOFF PASS at `txm` (29 passed) and at `txm_tile` (26 passed), in the same build folder**, and the project's flat timing passes at FF and in shift mode, the clock report passes at FF, the scan shift and the Vt mix pass; flat timing at SS in func mode and the clock report's port window at SS still fail (below). No release has been cut
+from Top 07 or Top 08, so the first table and the hand-off views remain
+release 1.0's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -77,22 +78,21 @@ been cut from it, so the first table and the hand-off views remain release
 | Top whole sign-off run | SIGNOFF PASS | 25 passed; failed: slack, clocks, electrical, record, routing (a pending row for a marker this build does not have) | release 1.0 |
 | Scan chains of the top | eight chains through every flop | 7 x 4,721 and 4,720 flops on `7_vt`, shift clean | release 1.0 |
 
-Top 07, database `7_vt` after the Vt stage of db99f6b:
+Top 08, database `7_vt` on `6_eco` (flow of 7ae2f42):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Top routed setup, sign-off | met at SS | +8.1 ps | Top 07 Vt 2, whole `signoff run` |
-| Top routed hold, sign-off | met at every corner | +2.2 ps (FF) | Top 07 Vt 2, whole `signoff run` |
-| Top equivalence, RTL comparison, grid, IR drop, LVS, DRC | pass | pass | Top 07 Vt 2, whole `signoff run` |
-| Top slew and capacitance, sign-off | 320 ps | pass | Top 07 Vt 2, whole `signoff run` |
-| Top clock pin slew, sign-off | 60 ps at TT | pass | Top 07 Vt 2, whole `signoff run` |
-| Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (29 passed), power 224.4 mW | Top 07 Vt 2, after the tile's own run in the same build |
-| Tile whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (26 passed), figures equal to Tile 07's | Top 07's build folder |
-| Flat timing, func | met | setup -0.4 ps (SS, register file), hold -9.0 ps (FF, top into X tile 2); loop to X7 +66.2 ps | Top 07 Vt 2 |
-| Flat timing, shift | met | SS pass; hold -9.0 ps at FF | Top 07 Vt 2 |
-| Clock insertion and skew across the hierarchy | 600 ps, 100 ps, port registers 25 ps | 576.2 ps; spread 101.7 ps (SS); 20 port registers beyond 25 ps | Top 07 Vt 2 |
-| Top Vt mix | SLVT at most 28%, RVT at least 30% | pass, RVT 38.4% of the top's logic | Top 07 Vt 1 (Vt 2 has the same counts) |
-| Scan chains of the top | eight chains, shift clean | pass | Top 07 Vt 1 |
+| Top routed setup, sign-off | met at SS | +7.5 ps | Top 08, whole `signoff run` |
+| Top routed hold, sign-off | met at every corner | +0.3 ps (SS, clk to the register clock), +1.6 ps (FF) | Top 08, whole `signoff run` |
+| Top equivalence, RTL comparison, grid, IR drop, LVS, DRC | pass | pass (DRC on 305 of 1,525 windows, as the command draws them) | Top 08, whole `signoff run` |
+| Top slew and capacitance, clock pin slew, sign-off | 320 ps, 60 ps at TT | pass | Top 08, whole `signoff run` |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (29 passed), power 224.4 mW | Top 08, after the tile's own run in the same build |
+| Tile whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (26 passed), figures equal to Tile 07's | Top 08's build folder |
+| Flat timing, func | met | SS: setup -29.0 ps (scan_in[0] into X tile 0, an input budget read flat against a tile register) and -5.9 ps (register file, register clock); FF: pass (hold +2.0 ps); loops to X7 +110.1 ps, Y7 +126.5 ps | Top 08 |
+| Flat timing, shift | met | pass at SS and FF | Top 08 |
+| Clock insertion and skew across the hierarchy | 600 ps, 100 ps, port registers 25 ps | SS: 574.9 ps, spread 84.2 ps, 2 port registers 25.5 ps from their mean; FF: spread 91.5 ps, pass | Top 08 |
+| Top Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.3%, RVT 37.9% | Top 08 |
+| Scan chains of the top | eight chains, shift clean | pass: 7 x 4,721 and 4,720 flops, 9,506 shift cycles | Top 08 |
 
 Closed: the specification and interface, the review table, the reference model,
 the RTL at full size (frozen at 0837e1a; the tile chains were linked in the RTL
@@ -102,12 +102,13 @@ PASS, the top's flow to GDS with its ECO stage, the project's checks of the
 hierarchy (flat timing with the nets across tile pins joined, clock insertion
 and skew, scan trace and shift), the hand-off views and the Vt report, and
 release 1.0 from one clean build.
-Open: the project's own flat timing (hold -9.0 ps at FF into X tile 2,
-setup -0.4 ps at SS in the register file) and clock report (spread 101.7 ps,
-port registers) on Top 07, both traced to the ECO rerouting the X tiles'
-clock trunk after the register clock's tap edit (review row 30), and a
-release cut from a closed top. What
-stands open in sign-off is listed in `signoff/pending`.
+Open, on Top 08: the project's flat timing at SS in func mode (setup -29.0 ps
+from the scan_in[0] port into X tile 0's first scan flop, an input budget that
+flat timing reads against a tile register and the top's sign-off meets; -5.9
+ps into the register file's write address, not traced; review row 34), the
+clock report's port window at SS (two stream input registers 25.5 ps from the
+port mean against the plan's 25 ps; review row 32), and a release cut from a
+closed top. What stands open in sign-off is listed in `signoff/pending`.
 
 ## Documents
 
@@ -134,7 +135,7 @@ signed off.
 | `make ci` | the test command: benches, coverage and mutants at both levels, the four-state run, the tile through global placement with the floorplan check, and the early constraint checks of both levels |
 | `make tile-vt` | tile from RTL to the routed, Vt-recovered `8_vt` database and its GDS (`build/txm_tile`) |
 | `make top-route` | top from RTL to `6_final` with the tile's views from `8_vt` (`build/txm`) |
-| `make top-eco top-vt` | the ECO on the routed top in two rounds (`6_eco_1`: clock groups, register clock, useful skew and clock pin slew on the extraction, slew and hold repair, incremental route; `6_eco`: slew and hold again on the first round's extraction, and the nets of routing markers), then its Vt recovery and GDS (`7_vt`) |
+| `make top-eco top-vt` | the ECO on the routed top: sessions of one corner for the clock (`6_eco_a` at SS: clock groups with both strips' port registers weighed at FF, register clock, useful skew, clock pin slew, port registers; `6_eco_b` at FF: shift mode's register clock; each repairs hold between clk and the register clock), three rounds of slew, setup and hold repair with incremental routes (`6_eco_1`, `6_eco_2`, `6_eco_3`; long clock nets on M6 and M7, long signal nets on M4 to M7), and delay cells for what still misses hold at FF (`6_eco`); then its Vt recovery and GDS (`7_vt`) |
 | `make flat-timing clock-report top-scan-shift` | flat timing, clock insertion and skew, and the scan shift of the hierarchy |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, resolved SDC of both modes and the Vt table (`build/handoff`) |
 | `make vt-report` | Vt mix, TT leakage and slack of tile, top and the whole block before and after Vt recovery (`runs/vt-report.rst`) |
