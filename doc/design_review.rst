@@ -227,7 +227,7 @@ Findings
        mux's clk input as the west group gained, then as many in front of the
        mux's clk input alone as bring it level with the divided clock at the
        mux at FF.
-     - stage hold reports of both modes at FF (Top 06a: -2.7 ps from -19.0 and -70.0 ps); in Top 07 the tap lay on the X tiles' trunk and the edit became a measured one (row 28); sign-off hold at FF met in both modes (Top 07); SS open under row 30
+     - stage hold reports of both modes at FF (Top 06a: -2.7 ps from -19.0 and -70.0 ps); in Top 07 the tap lay on the X tiles' trunk and the edit became a measured one (row 28); sign-off hold at FF met in both modes (Top 07); Top 08: sign-off hold met at SS (+0.3 ps, a crossing) and FF (+1.6 ps); closed
    * - 21
      - The ECO's own route changes the coupling of nets that it does not
        touch: a sample net whose neighbours gained delay cells lost 12 fF
@@ -327,7 +327,8 @@ Findings
        measured; the two-corner rounds repair paths within the register
        clock.
      - Top 07: crossings repaired at SS (10 delay cells) and FF (1); after
-       the route, see row 30; open at SS
+       the route, see row 30. Top 08: crossings repaired at SS (31) and FF
+       (1); sign-off hold met at SS (+0.3 ps) and FF (+1.6 ps); closed
    * - 29
      - The register clock is defined at the clock mux's output, so the
        divider's inverter in front of the mux times as data, and Top 07's Vt
