@@ -139,7 +139,7 @@ signed off.
 | `make flat-timing clock-report top-scan-shift` | flat timing, clock insertion and skew, and the scan shift of the hierarchy |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, resolved SDC of both modes and the Vt table (`build/handoff`) |
 | `make vt-report` | Vt mix, TT leakage and slack of tile, top and the whole block before and after Vt recovery (`runs/vt-report.rst`) |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --release` on each, the project's checks, the hand-off views and the Vt report (about 4 h; threads pinned at 6 for the tile and 8 for the top) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --release` on each, the project's checks, the hand-off views and the Vt report (4 h 10 min for release 1.0; the ECO has since gained a third round and a last hold session, each about 45 min in Top 08, not timed as a whole build; threads pinned at 6 for the tile and 8 for the top) |
 | `make tile-check top-check` | floorplan and scan targets on the placed databases |
 | `make fourstate` | four-state run of the top's control outputs after each reset |
 | `make scan-shift` | shift simulation through the placed tile's scan chain |
