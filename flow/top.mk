@@ -136,8 +136,9 @@ $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $
 # delay cells and routes every change incrementally (6_eco_1); the second
 # reads the first one's extraction, repairs what still misses and reroutes
 # it and the nets of any routing marker, or keeps its input (6_eco_2); the
-# third does the same on the second's result (6_eco_3). A last session at FF
-# puts delay cells in front of what still misses hold and routes them (6_eco).
+# third does the same on the second's result (6_eco_3). A session at SS
+# mends the port paths (6_eco_4), and a last session at FF puts delay cells
+# in front of what still misses hold and routes them (6_eco).
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/6_eco.odb
 
@@ -176,12 +177,23 @@ $(TOP_DIR)/6_eco_3.odb: $(TOP_DIR)/6_eco_2.odb $(TOP_DIR)/6_eco_2.spef $(call st
 
 $(TOP_DIR)/6_eco_3.spef $(TOP_DIR)/6_eco_3.def $(TOP_DIR)/6_eco_3.v: $(TOP_DIR)/6_eco_3.odb
 
+# The port paths at SS (eco_ports.tcl): the flavor of a late port
+# register leaf's driver, and setup on the inputs of clk as flat timing
+# reads them (Top 08: -29.0 ps flat from scan_in[0]).
+$(eval $(call stamp_rule,top_eco_ports,flow/top/eco_ports.tcl flow/top/input_gap.tcl flow/top/loop_gap.tcl \
+  flow/top/balance.tcl flow/vt_swap.tcl $(TOP_TCL) $(TOP_SDC)))
+$(TOP_DIR)/6_eco_4.odb: $(TOP_DIR)/6_eco_3.odb $(TOP_DIR)/6_eco_3.spef $(call stamp,top_eco_ports)
+	$(TOP_ENV) INPUT=6_eco_3 OUTPUT=6_eco_4 $(TOP_TIMED) $(TOP_OPENROAD) \
+	  -log $(TOP_DIR)/logs/6_eco_4.log flow/top/eco_ports.tcl
+
+$(TOP_DIR)/6_eco_4.spef $(TOP_DIR)/6_eco_4.def $(TOP_DIR)/6_eco_4.v: $(TOP_DIR)/6_eco_4.odb
+
 # Delay cells in front of the register inputs that still miss hold at FF on
-# the last round's extraction (eco_hold.tcl): Top 08's third round read that
+# the last extraction (eco_hold.tcl): Top 08's third round read that
 # register on an estimate after a resize it undid, and kept its input.
 $(eval $(call stamp_rule,top_eco_hold,flow/top/eco_hold.tcl $(TOP_TCL) $(TOP_SDC)))
-$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco_3.odb $(TOP_DIR)/6_eco_3.spef $(call stamp,top_eco_hold)
-	$(TOP_ENV) INPUT=6_eco_3 OUTPUT=6_eco $(TOP_TIMED) $(TOP_OPENROAD) \
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco_4.odb $(TOP_DIR)/6_eco_4.spef $(call stamp,top_eco_hold)
+	$(TOP_ENV) INPUT=6_eco_4 OUTPUT=6_eco $(TOP_TIMED) $(TOP_OPENROAD) \
 	  -log $(TOP_DIR)/logs/6_eco.log flow/top/eco_hold.tcl
 
 $(TOP_DIR)/6_eco.spef $(TOP_DIR)/6_eco.def $(TOP_DIR)/6_eco.v: $(TOP_DIR)/6_eco.odb
@@ -192,7 +204,8 @@ $(TOP_DIR)/6_eco.spef $(TOP_DIR)/6_eco.def $(TOP_DIR)/6_eco.v: $(TOP_DIR)/6_eco.
 .PHONY: top-vt
 top-vt: $(TOP_DIR)/7_vt.gds $(TOP_DIR)/reports/7_vt_hold_func.rpt $(TOP_DIR)/reports/7_vt_hold_shift.rpt
 
-$(eval $(call stamp_rule,top_vt,flow/top/vt.tcl flow/vt_swap.tcl flow/top/loop_gap.tcl $(TOP_TCL) $(TOP_SDC)))
+$(eval $(call stamp_rule,top_vt,flow/top/vt.tcl flow/vt_swap.tcl flow/top/loop_gap.tcl flow/top/input_gap.tcl \
+  $(TOP_TCL) $(TOP_SDC)))
 # Sign-off and the hand-off read the tile's typical view too, which no stage
 # before this one needs.
 $(TOP_DIR)/7_vt.odb: $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(call stamp,top_vt) | $(TILE_VIEWS)/txm_tile_tt.lib
