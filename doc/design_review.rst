@@ -394,12 +394,18 @@ Findings
        buffer of the target, that bring them nearest at the worse corner; a
        port register still over 20 ps from the port mean moves to a nearer
        leaf of its group; the register clock takes the delay buffers that
-       bring its own mean to the balance target.
+       bring its own mean to the balance target. After the ECO's rounds, a
+       leaf with a port register over 22 ps from the port mean gives its
+       driver the flavor of the same footprint that brings its port
+       registers nearest the mean (``flow/top/eco_ports.tcl``): in Top 08 the
+       north end of the logic strip (leaf ``clknet_west_111111``, mean 538.3
+       ps) had no other leaf driver within 68 um of its latest register.
      - Top 08: strips -9.1 ps apart at SS and 13.8 ps at FF as chosen, 23
        port registers moved, 2 delay buffers on the register clock; clock
        report at FF passes (spread 91.5 ps, port registers 30.5 ps); at SS two
-       stream input registers stay 25.5 ps from the port mean (aim 25 ps);
-       open at SS
+       stream input registers stay 25.5 ps from the port mean (aim 25 ps).
+       Top 09: that leaf's driver in SLVT, farthest port register 21.5 ps
+       from the mean at SS and at FF; clock report passes at both; closed
    * - 33
      - The ECO's rounds repair hold on the extraction of the round before,
        and their own route takes some back: Top 08's second round read
@@ -418,14 +424,18 @@ Findings
    * - 34
      - Flat timing reads input-port budgets against a register of the
        flattened hierarchy (a Y tile register, 563.9 ps late arrival at SS),
-       the top's own timing against a top register near the core mean. On
-       Top 08 the scan_in[0] path into X tile 0's first scan flop misses by
-       29.0 ps flat at SS in func mode, through the top's input buffer, two
-       repair buffers (174 ps to the tile pin) and four of the tile's hold
-       buffers; the top's sign-off meets it. The register file's write
-       address misses by 5.9 ps flat (register clock), not traced.
+       the top's own timing against a top register (``south_in_x[10]_reg``,
+       536.7 ps): every input of clk is 27.2 ps shorter flat. A path into a
+       tile's input also reads worse flat than through the tile's view, as
+       the quadrant loops do (row 27). On Top 08 the scan_in[0] path into X
+       tile 0's first scan flop read +34.6 ps in the top and -29.0 ps flat at
+       SS in func mode, and ``core_rst_n`` into the register file's write
+       address +21.3 ps in the top, -5.9 ps flat.
      - medium
-     - Not fixed: the ECO's setup repair should time the tiles' scan inputs
-       with the gap between the view and flat timing, as it times the
-       quadrant loops.
-     - open
+     - A session at SS after the ECO's rounds (``flow/top/eco_ports.tcl``)
+       repairs setup with the inputs of clk 30 ps later and every tile's
+       inputs with the loops' 40 ps (``flow/top/input_gap.tcl``); the Vt
+       stage keeps both gaps while it swaps. Sign-off and the constraints
+       keep their own budgets.
+     - Top 09: 11 cells resized; flat func SS +8.4 ps (scan_in[0] into X
+       tile 0 +10.1 ps, the register clock group +8.4 ps); closed

@@ -86,6 +86,15 @@ hierarchy (``make flat-timing``) reads both netlists and both extractions,
 with the nets that cross a tile pin joined into one, and is the reference for
 the paths between the tiles and the top.
 
+The port budgets count from the mean clock arrival of the registers. Read
+with the tiles as views, that mean is the top's own registers'; read flat,
+the tiles' registers (nine in ten of all) bring the reference 27.2 ps later
+at SS (Top 08), so every input of ``clk`` has that much less time there, and
+paths into a tile's inputs read up to about 40 ps worse flat than through
+the view. The flow repairs setup on the inputs under the flat reading (Top
+09: flat setup at SS +8.4 ps on the register file's inputs, +10.1 ps from
+``scan_in[0]``).
+
 Hand-off views
 --------------
 

@@ -239,3 +239,14 @@ stage that measures them.
      - 0 router markers; DRC passes; SIGNOFF PASS
      - 3,981
      - Top 08
+   * - P9
+     - top, P8's third round with a session at SS on the port paths, the last hold session and the Vt stage again
+     - 2521cba
+     - ``7_vt`` on ``6_eco``, whole ``signoff run``, flat timing, clock report, scan shift, Vt mix
+     - +15.5 (sign-off); flat +8.4
+     - 0 (sign-off)
+     - +0.3 SS, +1.6 FF (sign-off); flat +0.3 SS, +2.0 FF
+     - 0
+     - 0 router markers; DRC passes; SIGNOFF PASS
+     - 3,981
+     - Top 09

@@ -46,9 +46,21 @@ own), 534d743 (ECO: long clock nets routed on M6 and M7 and long signal nets on
 M4 to M7, since the incremental route has no resistance-aware layers; the two
 strips' port registers balanced at SS and FF; the register clock brought to
 the balance target) and 7ae2f42 (a third round and a last hold session at FF).
-Its figures are in the second table. **On Top 08's final database, `signoff run` gives SIGNOFF PASS at `txm` (29 passed) and at `txm_tile` (26 passed), in the same build folder**, and the project's flat timing passes at FF and in shift mode, the clock report passes at FF, the scan shift and the Vt mix pass; flat timing at SS in func mode and the clock report's port window at SS still fail (below). No release has been cut
-from Top 07 or Top 08, so the first table and the hand-off views remain
-release 1.0's.
+It gave SIGNOFF PASS at both levels, and left the project's flat timing at SS
+(-29.0 ps from `scan_in[0]`) and the clock report's port window at SS (25.5
+ps against 25) open.
+
+**Top 09** (`runs/top-09-ports.rst`, flow of 2521cba) adds one ECO session at
+SS on Top 08's third round (`6_eco_4`, `flow/top/eco_ports.tcl`): the late
+port register leaf's driver takes the SLVT flavor of its footprint, and
+setup is repaired with the inputs of `clk` and the tiles' inputs timed as
+flat timing reads them; then the last hold session and the Vt stage run
+again. **On Top 09's final database, `signoff run` gives SIGNOFF PASS at `txm`
+(29 passed) and at `txm_tile` (27 passed) in the same build folder, and the
+project's flat timing (both modes, SS and FF), clock report (SS and FF),
+scan shift of the eight chains and Vt mix pass.** Its figures are in the
+second table. No release has been cut from Top 07, 08 or 09, so the first
+table and the released hand-off views remain release 1.0's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -78,21 +90,22 @@ release 1.0's.
 | Top whole sign-off run | SIGNOFF PASS | 25 passed; failed: slack, clocks, electrical, record, routing (a pending row for a marker this build does not have) | release 1.0 |
 | Scan chains of the top | eight chains through every flop | 7 x 4,721 and 4,720 flops on `7_vt`, shift clean | release 1.0 |
 
-Top 08, database `7_vt` on `6_eco` (flow of 7ae2f42):
+Top 09, database `7_vt` on `6_eco` (flow of 2521cba; figures from commit
+2521cba's run, record `runs/top-09-ports.rst`):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Top routed setup, sign-off | met at SS | +7.5 ps | Top 08, whole `signoff run` |
-| Top routed hold, sign-off | met at every corner | +0.3 ps (SS, clk to the register clock), +1.6 ps (FF) | Top 08, whole `signoff run` |
-| Top equivalence, RTL comparison, grid, IR drop, LVS, DRC | pass | pass (DRC on 305 of 1,525 windows, as the command draws them) | Top 08, whole `signoff run` |
-| Top slew and capacitance, clock pin slew, sign-off | 320 ps, 60 ps at TT | pass | Top 08, whole `signoff run` |
-| Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (29 passed), power 224.4 mW | Top 08, after the tile's own run in the same build |
-| Tile whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (26 passed), figures equal to Tile 07's | Top 08's build folder |
-| Flat timing, func | met | SS: setup -29.0 ps (scan_in[0] into X tile 0, an input budget read flat against a tile register) and -5.9 ps (register file, register clock); FF: pass (hold +2.0 ps); loops to X7 +110.1 ps, Y7 +126.5 ps | Top 08 |
-| Flat timing, shift | met | pass at SS and FF | Top 08 |
-| Clock insertion and skew across the hierarchy | 600 ps, 100 ps, port registers 25 ps | SS: 574.9 ps, spread 84.2 ps, 2 port registers 25.5 ps from their mean; FF: spread 91.5 ps, pass | Top 08 |
-| Top Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.3%, RVT 37.9% | Top 08 |
-| Scan chains of the top | eight chains, shift clean | pass: 7 x 4,721 and 4,720 flops, 9,506 shift cycles | Top 08 |
+| Top routed setup, sign-off | met at SS | +15.5 ps | Top 09, whole `signoff run` |
+| Top routed hold, sign-off | met at every corner | +0.3 ps (SS, clk to the register clock), +1.6 ps (FF) | Top 09, whole `signoff run` |
+| Top equivalence, RTL comparison, grid, IR drop, LVS, DRC | pass | pass (DRC on the windows the command draws) | Top 09, whole `signoff run` |
+| Top slew and capacitance, clock pin slew, sign-off | 320 ps, 60 ps at TT | pass | Top 09, whole `signoff run` |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (29 passed), power 224.4 mW, cell area 3,981 um2 | Top 09, after the tile's own run in the same build |
+| Tile whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (27 passed), figures equal to Tile 07's | Top 09's build folder |
+| Flat timing, func | met | SS: setup +8.4 ps (register file inputs), +10.1 ps from `scan_in[0]` into X tile 0, hold +0.3 ps; FF: hold +2.0 ps; loops to X7 +100.7 ps, Y7 +126.5 ps | Top 09 |
+| Flat timing, shift | met | pass at SS and FF | Top 09 |
+| Clock insertion and skew across the hierarchy | 600 ps, 100 ps, port registers 25 ps | SS: 574.9 ps, spread 84.2 ps, port registers 21.5 ps from their mean; FF: spread 91.4 ps, port registers 21.5 ps | Top 09 |
+| Top Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.3%, RVT 37.8% | Top 09 |
+| Scan chains of the top | eight chains, shift clean | pass: 7 x 4,721 and 4,720 flops, 9,506 shift cycles | Top 09 |
 
 Closed: the specification and interface, the review table, the reference model,
 the RTL at full size (frozen at 0837e1a; the tile chains were linked in the RTL
@@ -101,14 +114,13 @@ the four-state check, the tile's flow to GDS with its Vt recovery and SIGNOFF
 PASS, the top's flow to GDS with its ECO stage, the project's checks of the
 hierarchy (flat timing with the nets across tile pins joined, clock insertion
 and skew, scan trace and shift), the hand-off views and the Vt report, and
-release 1.0 from one clean build.
-Open, on Top 08: the project's flat timing at SS in func mode (setup -29.0 ps
-from the scan_in[0] port into X tile 0's first scan flop, an input budget that
-flat timing reads against a tile register and the top's sign-off meets; -5.9
-ps into the register file's write address, not traced; review row 34), the
-clock report's port window at SS (two stream input registers 25.5 ps from the
-port mean against the plan's 25 ps; review row 32), and a release cut from a
-closed top. What stands open in sign-off is listed in `signoff/pending`.
+release 1.0 from one clean build. The top's closure on Top 09: SIGNOFF PASS
+at both levels in one build folder, with flat timing, the clock report, the
+scan shift and the Vt mix passing on the same databases.
+Open: a release cut from a closed top. Release 1.0 is the last whole build
+from a clean clone, and it is not signed off; the flow of 2521cba, with the
+ECO's third round, port-path session and last hold session, has not been run
+as one build from a clean clone. `signoff/pending` holds no row.
 
 ## Documents
 
@@ -135,11 +147,11 @@ signed off.
 | `make ci` | the test command: benches, coverage and mutants at both levels, the four-state run, the tile through global placement with the floorplan check, and the early constraint checks of both levels |
 | `make tile-vt` | tile from RTL to the routed, Vt-recovered `8_vt` database and its GDS (`build/txm_tile`) |
 | `make top-route` | top from RTL to `6_final` with the tile's views from `8_vt` (`build/txm`) |
-| `make top-eco top-vt` | the ECO on the routed top: sessions of one corner for the clock (`6_eco_a` at SS: clock groups with both strips' port registers weighed at FF, register clock, useful skew, clock pin slew, port registers; `6_eco_b` at FF: shift mode's register clock; each repairs hold between clk and the register clock), three rounds of slew, setup and hold repair with incremental routes (`6_eco_1`, `6_eco_2`, `6_eco_3`; long clock nets on M6 and M7, long signal nets on M4 to M7), and delay cells for what still misses hold at FF (`6_eco`); then its Vt recovery and GDS (`7_vt`) |
+| `make top-eco top-vt` | the ECO on the routed top: sessions of one corner for the clock (`6_eco_a` at SS: clock groups with both strips' port registers weighed at FF, register clock, useful skew, clock pin slew, port registers; `6_eco_b` at FF: shift mode's register clock; each repairs hold between clk and the register clock), three rounds of slew, setup and hold repair with incremental routes (`6_eco_1`, `6_eco_2`, `6_eco_3`; long clock nets on M6 and M7, long signal nets on M4 to M7), a session at SS on the port paths (`6_eco_4`: late port register leaves, setup on the inputs as flat timing reads them), and delay cells for what still misses hold at FF (`6_eco`); then its Vt recovery and GDS (`7_vt`) |
 | `make flat-timing clock-report top-scan-shift` | flat timing, clock insertion and skew, and the scan shift of the hierarchy |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, resolved SDC of both modes and the Vt table (`build/handoff`) |
 | `make vt-report` | Vt mix, TT leakage and slack of tile, top and the whole block before and after Vt recovery (`runs/vt-report.rst`) |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --release` on each, the project's checks, the hand-off views and the Vt report (4 h 10 min for release 1.0; the ECO has since gained a third round and a last hold session, each about 45 min in Top 08, not timed as a whole build; threads pinned at 6 for the tile and 8 for the top) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --release` on each, the project's checks, the hand-off views and the Vt report (4 h 10 min for release 1.0; the ECO has since gained a third round, a port-path session and a last hold session, each 40 to 45 min in Top 08 and 09, not timed as a whole build; threads pinned at 6 for the tile and 8 for the top) |
 | `make tile-check top-check` | floorplan and scan targets on the placed databases |
 | `make fourstate` | four-state run of the top's control outputs after each reset |
 | `make scan-shift` | shift simulation through the placed tile's scan chain |
