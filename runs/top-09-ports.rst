@@ -170,9 +170,11 @@ What is left
 
 On this database both levels give SIGNOFF PASS in one build folder, and
 flat timing (both modes, SS and FF), the clock report (SS and FF), the Vt
-mix and the scan shift of the eight top chains pass. Not run again here:
-the tile's own scan shift (the tile is Tile 07, unchanged) and the
-four-state run, which reads the RTL (``make ci``).
+mix and the scan shift of the eight top chains pass. In the same folder,
+``scripts/scan_shift.sh`` on the tile's ``8_vt`` gave ``SCANSHIFT PASS: 1
+chain(s) of 2034 flops, 4132 shift cycles`` and ``scripts/vt_mix.tcl`` on it
+``VTMIX PASS`` (SLVT 0.4%, RVT 83.9%). The four-state run reads the RTL and
+runs in ``make ci``.
 
 - The quadrant loop to X tile 7 reads +100.7 ps flat against Top 08's
   +110.1 ps: the Vt stage took it from 107.4 to 98.4 ps with the loops' gap
