@@ -250,3 +250,14 @@ stage that measures them.
      - 0 router markers; DRC passes; SIGNOFF PASS
      - 3,981
      - Top 09
+   * - C10
+     - tile and top, ``make signoff`` of a clean clone, stopped by hand in the ECO's second round
+     - 829ba6e
+     - tile: ``8_vt`` and ``signoff run --release`` (SIGNOFF PASS); top: ``6_eco_1``
+     - tile +1.4; top X7 loop -16.8 with the view's gap before the second round's repair
+     - not read
+     - top +4.6 (first round's extraction, both corners)
+     - 0
+     - route stage 1 marker, 0 after the first round
+     - not read
+     - Top 09 (clean build)

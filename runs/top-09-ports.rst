@@ -165,6 +165,45 @@ least 2.5 ps above the 40 ps used, which the repair's 5 ps margin covered.
 The layout picture of ``7_vt``: ``runs/img/top-09.png`` (written by
 ``scripts/layout_png.sh``).
 
+A clean build of the same flow (trial, stopped)
+-----------------------------------------------
+
+After the record above, commit 829ba6e was cloned into an empty folder and
+``make signoff`` started, to see whether one command rebuilds what Top 09
+shows. It was stopped by hand after 2 h 16 min, in the ECO's second round, to land
+within the session. What it showed:
+
+- ``tile-flow`` (1,391 s), ``tile-signoff`` (``signoff run --release``:
+  SIGNOFF PASS, 27 passed, 272 s), ``tile-vt-mix``, ``tile-scan-shift``
+  (72 s) pass; the tile's ``8_vt.odb`` equals Tile 07's byte for byte.
+- The top's synthesis netlist equals Top 07's byte for byte, and every
+  figure of its global placement log is the same; detailed placement came
+  out apart: total displacement 37,085.1 um against 37,082.4 um, 3,433
+  cells mirrored against 3,434. Top 07's floorplan had read the tile's LEF by
+  an absolute path of its own build folder, the only difference in the
+  floorplan logs. Run twice in the trial's context, the placement stage gave
+  the same database both times. The tree stage's figures equal Top 08's
+  (group means west 499.5, east 496.8, channel 498.6, X tiles 492.6, Y tiles
+  489.1 ps; 40 delay buffers; core mean 497.6 ps).
+- The route stage (2,995 s) ended with one marker, a metal spacing on M5 at
+  Y tile 0's pin ``samples[789]`` (Top 08: none); the ECO's second round
+  routes the nets of a marker again.
+- ECO sessions at SS and FF as in Top 08 (register clock 2 delay buffers,
+  X tile 7's leaf 3, one port register moved; crossings' hold at SS -21.0
+  to +6.4 ps, at FF -1.4 to +17.7 ps). First round: hold before -7.1 ps,
+  X tile 7's loop +57.7 ps with the view's gap, no setup repair needed,
+  675 delay cells, 1,644 nets routed, 0 markers after its detailed route
+  (the route stage's marker cleared). Second round, on the first one's
+  extraction: hold +4.6 ps, and X tile 7's loop -16.8 ps with the view's gap
+  (Top 08's second round: +107.4 ps); its setup repair resized 2 cells for
+  +0.6 ps, and the run was stopped in that round's route.
+
+So a clean build does not give Top 09's database byte for byte: the top
+diverges at detailed placement, and its closure depends on its own ECO. X
+tile 7's loop, which the first round's route left at -16.8 ps with the
+view's gap where Top 08's stood at +107.4 ps, is the margin to watch there.
+That is what a release from a clean clone has to show.
+
 What is left
 ------------
 

@@ -120,7 +120,12 @@ scan shift and the Vt mix passing on the same databases.
 Open: a release cut from a closed top. Release 1.0 is the last whole build
 from a clean clone, and it is not signed off; the flow of 2521cba, with the
 ECO's third round, port-path session and last hold session, has not been run
-as one build from a clean clone. `signoff/pending` holds no row.
+as one build from a clean clone to its end. A clean build of 829ba6e, stopped
+in the ECO (`runs/top-09-ports.rst`), rebuilt the tile byte for byte, while
+its top came out apart from Top 07's at detailed placement (37,085.1 against
+37,082.4 um of displacement) and its route left one marker, so Top 09's
+database is not what one command rebuilds today; whether that build closes
+is for the next release to show. `signoff/pending` holds no row.
 
 ## Documents
 
