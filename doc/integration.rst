@@ -13,20 +13,19 @@ Clocks
   block and the DAC interface to one clock latency, so the block's insertion
   delay (at most 600 ps from the pin to a core flop) is part of the chip's
   budget.
-- Clock latency from the ``clk`` pin, from the release 1.0 build, which is not
-  signed off:
+- Clock latency from the ``clk`` pin, from the release 1.1 build:
 
   ========  ===============================  ==============================
   Corner    Mean at the top's registers      Range over the hierarchy
   ========  ===============================  ==============================
-  SS        551 ps (register clock 495 ps)   474 to 594 ps
-  TT        427 ps (register clock 354 ps)   not measured
-  FF        357 ps (register clock 276 ps)   not measured
+  SS        524 ps (register clock 517 ps)    492.7 to 575.5 ps
+  TT        405 ps (register clock 375 ps)    not measured
+  FF        337 ps (register clock 294 ps)    278.6 to 361.9 ps
   ========  ===============================  ==============================
 
-  The means are sign-off's, the range the project's clock report over every
-  register of the top and the tiles (in the release build it stopped after
-  the SS corner, which failed on its spread). Timing through the SRAMs rests on their
+  The means are sign-off's (its timing reports' register clock pins at
+  each corner), the range the project's clock report over every register of
+  the top and the tiles, with the register clock's. Timing through the SRAMs rests on their
   typical-only model and is an estimate.
 - The block makes its own register clock by dividing ``clk`` by two. The chip
   drives ``reg_phase`` from the divider of its own AXI4-Lite master: high in the
@@ -113,18 +112,21 @@ File                          Contents
 ============================  ======================================================================================================
 
 The SRAMs come from the kit's ``fakeram7_256x256`` LEF and Liberty, which the
-chip reads as well. The views of this hand-off come from the release 1.0 build (commit 761ec2f,
-``runs/release-1.0.rst``), whose tile is that of record Tile 07. The top is not
-signed off (see the README).
+chip reads as well. The views of this hand-off come from the release 1.1 build (commit 3a915aa,
+``runs/release-1.1.rst``), whose tile is that of record Tile 07. Both levels
+are signed off there (see the README).
 
 Not checked
 -----------
 
-- The top's sign-off of release 1.0 leaves hold (-12.8 ps at FF in func mode,
-  -64.0 ps in shift mode), slew on 812 pins and the clock slew of seven reset
-  copies open, as ``signoff/pending`` lists. The chip must not take the views as
-  closed.
-- The top's IR drop (1.53% of the 2% share in release 1.0) is static, with ideal
-  supplies at the M9 straps. No dynamic drop was run.
+- The hand-off Liberty (``write_timing_model``) carries no timing arc on the
+  ports of the register clock (the AXI4-Lite port and ``reg_rst_n``), and
+  one clock-to-output arc per output, its late path, so a hold check at the
+  DAC interface or the stream read through it is optimistic by the early
+  path's difference (design review row 39). Until the views carry both, the
+  chip times those ports from the resolved SDC and the block's netlist and
+  extraction, which the hand-off holds.
+- The top's IR drop (1.53% of the 2% share in release 1.1) is static, with ideal supplies at the M9
+  straps. No dynamic drop was run.
 - The SRAMs are black boxes with a typical view only. Their timing is derated
   by 10% each way and their inside is not checked.

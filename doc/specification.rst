@@ -416,3 +416,9 @@ builds both levels from this RTL to GDS, runs the sign-off of each and writes
 the hand-off views. The tile is signed off; the top is not, and what it misses
 is listed in the README and the sign-off's pending list of that commit.
 
+
+Release 1.1 is commit 3a915aa: one ``make signoff`` of it from a fresh clone
+builds both levels from this RTL to GDS, and the sign-off of each gives
+SIGNOFF PASS; the project's checks of the hierarchy pass on its databases.
+The hand-off views and the integration notes' clock latencies come from that
+build. Release 1.0 is the earlier release.

@@ -261,3 +261,14 @@ stage that measures them.
      - route stage 1 marker, 0 after the first round
      - not read
      - Top 09 (clean build)
+   * - R2
+     - release 1.1: tile and top from a fresh clone, ``make signoff``
+     - 3a915aa
+     - both levels to GDS, ``signoff run --release`` on each (the top's run again alone), checks, hand-off
+     - tile +1.4, top +27.8 (flat +21.5; loops X6 +28.9, X7 +31.7)
+     - 0
+     - tile +4.7 FF; top +0.3 (FF +2.3) (flat +0.3 SS, +2.3 FF)
+     - 0
+     - top: 0 markers, DRC passes; SIGNOFF PASS at both levels
+     - 3,997
+     - Release 1.1

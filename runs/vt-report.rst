@@ -10,26 +10,26 @@ Inputs
 =======================  ============================================  ============  ====================
 Input                    File                                          sha256        Written
 =======================  ============================================  ============  ====================
-tile before, database    build/txm_tile/7_eco.odb                      8ffb78cc1c20  2026-12-25 23:47 UTC
-tile before, extraction  build/txm_tile/7_eco.spef                     e1df7ef0d94b  2026-12-25 23:46 UTC
-tile after, database     build/txm_tile/8_vt.odb                       fbc23e99500d  2026-12-25 23:53 UTC
-tile after, extraction   build/txm_tile/8_vt.spef                      e270032e8029  2026-12-25 23:53 UTC
-tile workload activity   build/signoff/txm_tile/activity/activity.tcl  2afef4be1ee3  2026-12-25 23:59 UTC
-tile constraints         constraints/txm_tile_common.sdc               e63f7eb6ae75  2026-12-25 23:26 UTC
-tile constraints         constraints/txm_tile_func.sdc                 baef1528ef8b  2026-12-25 23:26 UTC
-tile constraints         constraints/txm_tile_shift.sdc                aa72c688fac8  2026-12-25 23:26 UTC
-top before, database     build/txm/6_eco.odb                           79f08fa2e8f3  2026-12-26 02:56 UTC
-top before, extraction   build/txm/6_eco.spef                          f9e32e01d8c1  2026-12-26 02:56 UTC
-top after, database      build/txm/7_vt.odb                            a4ebbbea8a3e  2026-12-26 02:58 UTC
-top after, extraction    build/txm/7_vt.spef                           f9e32e01d8c1  2026-12-26 02:58 UTC
-top workload activity    build/signoff/txm/activity/activity.tcl       ca3452a28adf  2026-12-26 03:03 UTC
-top constraints          constraints/txm_common.sdc                    e679881f29a0  2026-12-25 23:26 UTC
-top constraints          constraints/txm_func.sdc                      a2f172365971  2026-12-25 23:26 UTC
-top constraints          constraints/txm_shift.sdc                     704dd8eb168a  2026-12-25 23:26 UTC
-tile view for the top    build/txm_tile/views/txm_tile.lef             906c938374d5  2026-12-26 00:04 UTC
-tile view for the top    build/txm_tile/views/txm_tile_ss.lib          e128944cbb51  2026-12-26 00:04 UTC
-tile view for the top    build/txm_tile/views/txm_tile_tt.lib          57dc0377ea70  2026-12-26 02:56 UTC
-tile view for the top    build/txm_tile/views/txm_tile_ff.lib          0e759bd39353  2026-12-26 00:08 UTC
+tile before, database    build/txm_tile/7_eco.odb                      8ffb78cc1c20  2026-12-27 03:08 UTC
+tile before, extraction  build/txm_tile/7_eco.spef                     e3a696b9f42e  2026-12-27 03:08 UTC
+tile after, database     build/txm_tile/8_vt.odb                       fbc23e99500d  2026-12-27 03:13 UTC
+tile after, extraction   build/txm_tile/8_vt.spef                      56cbf0d13c06  2026-12-27 03:13 UTC
+tile workload activity   build/signoff/txm_tile/activity/activity.tcl  2afef4be1ee3  2026-12-27 03:17 UTC
+tile constraints         constraints/txm_tile_common.sdc               e63f7eb6ae75  2026-12-27 02:52 UTC
+tile constraints         constraints/txm_tile_func.sdc                 baef1528ef8b  2026-12-27 02:52 UTC
+tile constraints         constraints/txm_tile_shift.sdc                aa72c688fac8  2026-12-27 02:52 UTC
+top before, database     build/txm/6_eco.odb                           cf97d4972af6  2026-12-27 06:40 UTC
+top before, extraction   build/txm/6_eco.spef                          076c94eb125a  2026-12-27 06:40 UTC
+top after, database      build/txm/7_vt.odb                            7e2c111b73e3  2026-12-27 06:46 UTC
+top after, extraction    build/txm/7_vt.spef                           076c94eb125a  2026-12-27 06:46 UTC
+top workload activity    build/signoff/txm/activity/activity.tcl       c96feec32d06  2026-12-27 07:13 UTC
+top constraints          constraints/txm_common.sdc                    e679881f29a0  2026-12-27 02:52 UTC
+top constraints          constraints/txm_func.sdc                      a2f172365971  2026-12-27 02:52 UTC
+top constraints          constraints/txm_shift.sdc                     704dd8eb168a  2026-12-27 02:52 UTC
+tile view for the top    build/txm_tile/views/txm_tile.lef             906c938374d5  2026-12-27 03:22 UTC
+tile view for the top    build/txm_tile/views/txm_tile_ss.lib          e128944cbb51  2026-12-27 03:22 UTC
+tile view for the top    build/txm_tile/views/txm_tile_tt.lib          57dc0377ea70  2026-12-27 06:42 UTC
+tile view for the top    build/txm_tile/views/txm_tile_ff.lib          0e759bd39353  2026-12-27 03:25 UTC
 =======================  ============================================  ============  ====================
 
 Every figure of a column comes from that column's database, each corner and
@@ -83,19 +83,19 @@ Top's own cells
 Figure                       Before          After
 ===========================  ==============  ==============
 Database                     6_eco           7_vt
-Cells                        27,425          27,425
-SLVT                         144 (0.5%)      173 (0.6%)
-LVT                          27,244 (99.3%)  17,617 (64.2%)
-RVT                          37 (0.1%)       9,635 (35.1%)
-Leakage at TT (uW)           37.68           29.07
-Setup WNS at SS, func (ps)   -71.5           +0.8
-Setup TNS at SS, func (ps)   -1,152.2        0
-Hold WNS at SS, func (ps)    +12.2           +12.2
-Hold WNS at FF, func (ps)    -17.5           -12.8
-Setup WNS at SS, shift (ps)  +4,518.3        +4,518.3
+Cells                        26,580          26,580
+SLVT                         203 (0.8%)      124 (0.5%)
+LVT                          26,340 (99.1%)  16,432 (61.8%)
+RVT                          37 (0.1%)       10,024 (37.7%)
+Leakage at TT (uW)           38.39           28.44
+Setup WNS at SS, func (ps)   +27.7           +27.8
+Setup TNS at SS, func (ps)   0               0
+Hold WNS at SS, func (ps)    +0.3            +0.3
+Hold WNS at FF, func (ps)    +2.5            +2.3
+Setup WNS at SS, shift (ps)  +4,545.7        +4,568.6
 Setup TNS at SS, shift (ps)  0               0
-Hold WNS at SS, shift (ps)   -68.4           -59.0
-Hold WNS at FF, shift (ps)   -68.5           -64.0
+Hold WNS at SS, shift (ps)   +11.6           +11.6
+Hold WNS at FF, shift (ps)   +2.5            +2.3
 ===========================  ==============  ==============
 
 Whole block
@@ -106,23 +106,23 @@ Figure                               Before           After
 ===================================  ===============  ===============
 Database                             7_eco + 6_eco    8_vt + 7_vt
 Tiles / SRAMs                        16 / 4           16 / 4
-Cells                                460,785          460,785
-SLVT                                 6,128 (1.3%)     1,773 (0.4%)
-LVT                                  454,268 (98.6%)  85,841 (18.6%)
-RVT                                  389 (0.1%)       373,171 (81.0%)
+Cells                                459,940          459,940
+SLVT                                 6,187 (1.3%)     1,724 (0.4%)
+LVT                                  453,364 (98.6%)  84,656 (18.4%)
+RVT                                  389 (0.1%)       373,560 (81.2%)
 Leakage at TT, 16 tiles (uW)         525.78           198.79
-Leakage at TT, top's own cells (uW)  37.68            29.07
+Leakage at TT, top's own cells (uW)  38.39            28.44
 Leakage at TT, 4 SRAMs (uW)          515.60           515.60
-Leakage at TT (uW)                   1,079.05         743.46
-Setup WNS at SS, func (ps)           -71.5            +0.8
-Setup TNS at SS, func (ps)           -1,204.1         0
-Hold WNS at SS, func (ps)            +11.7            +11.5
-Hold WNS at FF, func (ps)            -17.5            -12.8
-Setup WNS at SS, shift (ps)          +4,518.3         +4,518.3
+Leakage at TT (uW)                   1,079.77         742.83
+Setup WNS at SS, func (ps)           -3.2             +1.4
+Setup TNS at SS, func (ps)           -52.0            0
+Hold WNS at SS, func (ps)            +0.3             +0.3
+Hold WNS at FF, func (ps)            +2.5             +2.3
+Setup WNS at SS, shift (ps)          +4,545.7         +4,568.6
 Setup TNS at SS, shift (ps)          0                0
-Hold WNS at SS, shift (ps)           -68.4            -59.0
-Hold WNS at FF, shift (ps)           -68.5            -64.0
+Hold WNS at SS, shift (ps)           +11.6            +11.5
+Hold WNS at FF, shift (ps)           +2.5             +2.3
 ===================================  ===============  ===============
 
-The 20 sessions ran 4 at a time on 1 thread each and took 2.3 min in all, the
-longest (top_after_tt) 44 s.
+The 20 sessions ran 4 at a time on 1 thread each and took 3.6 min in all, the
+longest (top_after_tt) 66 s.
