@@ -20,6 +20,23 @@ foreach flavor [concat $vt_flavors $instance_flavors] {
 # Liberty corner names as the kit's files end: SS slow, TT typical, FF fast.
 set corner_libs {slow SS typical TT fast FF}
 
+# Objects once each, in the order of their names. A handle's text holds the
+# object's address, which shifts with the length of every path and variable
+# that a session reads, so a list of handles sorted as it stands comes out in
+# another order in another folder. Two builds of the top in two folders
+# parted at the placement fences' member order from such a sort.
+proc sorted_by_name {objects {name_of get_full_name}} {
+  set named {}
+  foreach object $objects {
+    dict set named [{*}$name_of $object] $object
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
+proc db_name {object} {
+  return [$object getName]
+}
+
 proc liberty_files {corner {flavors {}}} {
   global platform_dir vt_flavors instance_flavors corner_libs
   if {![llength $flavors]} {

@@ -207,8 +207,8 @@ proc vt_path_cells {pins} {
       }
     }
   }
-  foreach net [lsort -unique $nets] {
-    if {$net eq "NULL" || [$net isSpecial]} continue
+  foreach net [sorted_by_name [lsearch -all -inline -not -exact $nets NULL] db_name] {
+    if {[$net isSpecial]} continue
     foreach iterm [$net getITerms] {
       dict set found [[$iterm getInst] getName] 1
     }

@@ -202,7 +202,7 @@ for {set row 0} {$row < 8} {incr row} {
     }
   }
   set low [expr {$tile_y0 + $row * $row_pitch}]
-  add_fence output_$row [lsort -unique $cells] $strip_x $low $die_width [expr {$low + $tile_height}]
+  add_fence output_$row [sorted_by_name $cells] $strip_x $low $die_width [expr {$low + $tile_height}]
 }
 
 # Accumulators at mid-height beside the west edge of their column, where the
@@ -235,7 +235,7 @@ foreach column {x y} low [list [expr {$sram_low + 8}] [expr {$gap_high + 8}]] {
   }
   set registers [registers_driving $pins]
   set cells [concat $registers [logic_in_front $registers] [logic_behind $registers]]
-  add_fence framer_$column [lsort -unique $cells] $strip_middle $low $strip_high [expr {$low + 2 * $sram_height - 16}]
+  add_fence framer_$column [sorted_by_name $cells] $strip_middle $low $strip_high [expr {$low + 2 * $sram_height - 16}]
 }
 
 # CHECKS

@@ -93,7 +93,7 @@ proc registers_driving {pins} {
   if {![llength $cells]} {
     error "no register drives [get_full_name [lindex $pins 0]]"
   }
-  return [lsort -unique $cells]
+  return [sorted_by_name $cells]
 }
 
 proc logic_in_front {registers} {
