@@ -25,11 +25,8 @@ set_timing_derate -late -net_delay 1.05
 # The SRAM has a typical view only, so its delays carry 10% each way.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
-# The tile's view has one clock-to-output arc, its late path at nominal
-# delay. The early path to the sample pins is up to 12 ps (SS) shorter, which
-# an early derate of 9% on the tile's arcs covers. Flat timing reads the
-# tile's own cells, so there the tile has no view to derate.
-set_timing_derate -early -cell_delay 0.91 [get_lib_cells -quiet */txm_tile]
+# The tile's view carries each output's late and early path as two arcs at
+# nominal delay, so these derates apply to it as to any cell.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -60,6 +60,7 @@ $(TILE_VIEWS)/txm_tile_%.lib: $(TILE_FINAL) $(call stamp,top_views)
 	  $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/tile_views_$*.log scripts/tile_views.tcl
 
 $(TILE_VIEWS)/txm_tile.lef $(TILE_VIEWS)/txm_tile.v $(TILE_VIEWS)/txm_tile.spef: $(TILE_VIEWS)/txm_tile_ss.lib
+$(TILE_VIEWS)/txm_tile_%.insertion: $(TILE_VIEWS)/txm_tile_%.lib
 
 # FLOORPLAN AND POWER GRID
 $(eval $(call stamp_rule,top_floorplan,flow/top/floorplan.tcl flow/top/scan.tcl flow/tile/scan.tcl scripts/check_floorplan_top.tcl \
@@ -90,7 +91,8 @@ $(TOP_DIR)/reports/3_3_detail_place_%.rpt: $(TOP_DIR)/3_3_detail_place.odb $(cal
 top-cts: $(TOP_DIR)/4_cts.odb
 
 $(eval $(call stamp_rule,top_cts,flow/top/cts.tcl $(TOP_TCL) $(TOP_SDC)))
-$(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_3_detail_place.odb $(TILE_VIEWS)/txm_tile_ss.lib $(call stamp,top_cts)
+$(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_3_detail_place.odb $(TILE_VIEWS)/txm_tile_ss.lib $(TILE_VIEWS)/txm_tile_ss.insertion \
+    $(call stamp,top_cts)
 	$(TOP_ENV) $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/4_1_tree.log flow/top/cts.tcl
 
 $(eval $(call stamp_rule,top_repair,flow/top/repair.tcl $(TOP_TCL) $(TOP_SDC)))
@@ -143,7 +145,7 @@ $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $
 top-eco: $(TOP_DIR)/6_eco.odb
 
 $(eval $(call stamp_rule,top_eco,flow/top/eco.tcl flow/top/eco_clock.tcl flow/top/eco_strips.tcl flow/top/balance.tcl \
-  flow/top/loop_gap.tcl $(TOP_TCL) $(TOP_SDC)))
+  flow/top/boundary.tcl $(TOP_TCL) $(TOP_SDC)))
 $(TOP_DIR)/6_final_strips_fast.txt: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(call stamp,top_eco)
 	$(TOP_ENV) INPUT=6_final OUTPUT=6_final_strips_fast.txt $(TOP_OPENROAD) \
 	  -log $(TOP_DIR)/logs/6_final_strips_fast.log flow/top/eco_strips.tcl
@@ -178,9 +180,8 @@ $(TOP_DIR)/6_eco_3.odb: $(TOP_DIR)/6_eco_2.odb $(TOP_DIR)/6_eco_2.spef $(call st
 $(TOP_DIR)/6_eco_3.spef $(TOP_DIR)/6_eco_3.def $(TOP_DIR)/6_eco_3.v: $(TOP_DIR)/6_eco_3.odb
 
 # The port paths at SS (eco_ports.tcl): the flavor of a late port
-# register leaf's driver, and setup on the inputs of clk as flat timing
-# reads them (Top 08: -29.0 ps flat from scan_in[0]).
-$(eval $(call stamp_rule,top_eco_ports,flow/top/eco_ports.tcl flow/top/input_gap.tcl flow/top/loop_gap.tcl \
+# register leaf's driver, and setup with a margin of 5 ps.
+$(eval $(call stamp_rule,top_eco_ports,flow/top/eco_ports.tcl flow/top/boundary.tcl \
   flow/top/balance.tcl flow/vt_swap.tcl $(TOP_TCL) $(TOP_SDC)))
 $(TOP_DIR)/6_eco_4.odb: $(TOP_DIR)/6_eco_3.odb $(TOP_DIR)/6_eco_3.spef $(call stamp,top_eco_ports)
 	$(TOP_ENV) INPUT=6_eco_3 OUTPUT=6_eco_4 $(TOP_TIMED) $(TOP_OPENROAD) \
@@ -204,7 +205,7 @@ $(TOP_DIR)/6_eco.spef $(TOP_DIR)/6_eco.def $(TOP_DIR)/6_eco.v: $(TOP_DIR)/6_eco.
 .PHONY: top-vt
 top-vt: $(TOP_DIR)/7_vt.gds $(TOP_DIR)/reports/7_vt_hold_func.rpt $(TOP_DIR)/reports/7_vt_hold_shift.rpt
 
-$(eval $(call stamp_rule,top_vt,flow/top/vt.tcl flow/vt_swap.tcl flow/top/loop_gap.tcl flow/top/input_gap.tcl \
+$(eval $(call stamp_rule,top_vt,flow/top/vt.tcl flow/vt_swap.tcl flow/top/boundary.tcl \
   $(TOP_TCL) $(TOP_SDC)))
 # Sign-off and the hand-off read the tile's typical view too, which no stage
 # before this one needs.

@@ -72,8 +72,9 @@ proc balance_arrival {pin corner} {
 }
 
 # Mean arrival of each group at one corner, midway between early and
-# late, with the tile's own insertion added to its clock pin.
-proc balance_arrivals {sinks tile_insertion corner} {
+# late, with the tile's own insertion (its view's, at the pin's slew) added
+# to each tile clock pin.
+proc balance_arrivals {sinks corner} {
   sta::worst_slack_cmd max
   set arrivals {}
   dict for {group iterms} $sinks {
@@ -81,11 +82,11 @@ proc balance_arrivals {sinks tile_insertion corner} {
     foreach iterm $iterms {
       set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       set total [expr {$total + [balance_arrival $pin $corner]}]
+      if {[string match *_tiles $group]} {
+        set total [expr {$total + [tile_pin_insertion $pin]}]
+      }
     }
     set mean [expr {$total / [llength $iterms]}]
-    if {[string match *_tiles $group]} {
-      set mean [expr {$mean + $tile_insertion}]
-    }
     dict set arrivals $group $mean
   }
   return $arrivals

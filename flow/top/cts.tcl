@@ -274,7 +274,7 @@ proc arrival_at {pin} {
 # Register groups are read from one pass over every register's latency, and
 # tile groups at their clock pins with the tile's insertion added.
 proc group_arrivals {} {
-  global groups tile_insertion
+  global groups
   set group_of {}
   foreach group {west east channel} {
     foreach iterm [dict get $groups $group] {
@@ -300,9 +300,10 @@ proc group_arrivals {} {
   foreach group {x_tiles y_tiles} {
     set total 0.0
     foreach iterm [dict get $groups $group] {
-      set total [expr {$total + [arrival_at [$iterm getName]]}]
+      set pin [$iterm getName]
+      set total [expr {$total + [arrival_at $pin] + [tile_pin_insertion $pin]}]
     }
-    dict set arrivals $group [expr {$total / [llength [dict get $groups $group]] + $tile_insertion}]
+    dict set arrivals $group [expr {$total / [llength [dict get $groups $group]]}]
   }
   return $arrivals
 }

@@ -255,16 +255,13 @@ if {$round == 1} {
 # kit's delay cells, which are freed for the hold repair alone: freed before
 # repair_design, they served it as weak buffers on long wires.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-# Setup with a margin (20 ps in the first round), the quadrant loops timed
-# as flat timing reads them (loop_gap.tcl), so that the repair's sizing and
-# buffering mends them before hold is repaired and the Vt recovery spends
-# the rest.
-source $flow_dir/top/loop_gap.tcl
-loop_gap_apply
-puts "ECO: quadrant loops into the last tiles, with the view's gap: [loop_slack]"
+# Setup with a margin (20 ps in the first round), so that the repair's
+# sizing and buffering mends the quadrant loops before hold is repaired and
+# the Vt recovery spends the rest.
+source $flow_dir/top/boundary.tcl
+puts "ECO: quadrant loops into the last tiles: [loop_slack]"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 puts "ECO: after the setup repair: [loop_slack]"
-loop_gap_remove
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_$primary_tag]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_$primary_tag]

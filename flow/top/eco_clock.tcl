@@ -65,7 +65,7 @@ if {$corner eq "slow"} {
   # extraction can judge it. Delay buffers in front of each group are taken
   # out or added on the extracted arrivals at SS.
   set sinks [balance_sinks]
-  set arrivals [balance_arrivals $sinks $tile_insertion slow]
+  set arrivals [balance_arrivals $sinks slow]
   puts "ECO: clock groups [join [lmap {group arrival} $arrivals {format "%s %.1f" $group $arrival}] {, }]"
   lassign [balance_moves $arrivals $pad_delay] target moves
   puts "ECO: target [format %.1f $target] ps, delay buffers to move $moves"
@@ -156,7 +156,7 @@ if {$corner eq "slow"} {
   }
   set_dont_touch [get_nets clknet_*]
   reread_extraction
-  set arrivals [balance_arrivals $sinks $tile_insertion slow]
+  set arrivals [balance_arrivals $sinks slow]
   puts "ECO: clock groups after [join [lmap {group arrival} $arrivals {format "%s %.1f" $group $arrival}] {, }]"
 
   # USEFUL SKEW ON THE X QUADRANT LOOP

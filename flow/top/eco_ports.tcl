@@ -13,20 +13,20 @@ set output $::env(OUTPUT)
 #   The nearest other leaf's driver lay 68 um away, so the ECO's step that
 #   moves a port register to a nearer leaf (eco_clock.tcl, within 30 um)
 #   found none.
-# - flat timing at SS: the inputs of clk are timed there from a later
-#   reference than in the top's sessions, and paths into a tile's inputs
-#   read worse than through its view (input_gap.tcl): -29.0 ps from
-#   scan_in[0] into X tile 0's first scan flop, -5.9 ps from core_rst_n into
-#   the register file's write address.
+# - flat timing at SS: -29.0 ps from scan_in[0] into X tile 0's first scan
+#   flop and -5.9 ps from core_rst_n into the register file's write address,
+#   which the top's sessions read some 30 ps better. Both causes were found
+#   later and mended where they lie: the tile's view (scripts/tile_views.tcl)
+#   and the port budgets' reference in flat timing
+#   (scripts/flat_reference.tcl).
 # This stage gives the driver of a leaf with a port register more than 22
 # ps from the port registers' mean the flavor of the same footprint that
 # brings that leaf's port registers nearest the mean (no wire changes), and
-# repairs setup with both flat readings' gaps. It routes what the repair
-# changed, or keeps its input when nothing changes.
+# repairs setup with a margin of 5 ps. It routes what the repair changed,
+# or keeps its input when nothing changes.
 suppress_message STA 1111
 open_top_stage $top_dir/$input.odb {slow}
 set ::clock_tree_built 1
-source $flow_dir/top/input_gap.tcl
 read_constraints $repo_dir/constraints/txm_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $top_dir/$input.spef
@@ -120,13 +120,10 @@ foreach {iterm offset} $offsets {
 puts [format "ECO: port registers' mean %.1f ps at SS after, farthest %.1f ps from it, %d more than %.0f ps" \
   $port_mean $farthest $beyond $port_limit]
 
-# INPUT BUDGETS AS FLAT TIMING READS THEM
-# Setup is repaired with a margin of 5 ps on every path, the inputs of clk
-# with the flat reading's gap (input_gap.tcl) and every tile's inputs with
-# the loops' gap (loop_gap.tcl), so that the repair also keeps the loops'
-# margin. The repair runs inside an incremental global route, as in eco.tcl
-# (its buffering reads the router's pin grid). Hold is left to the session
-# at FF that follows.
+# SETUP ON THE PORT PATHS
+# Setup is repaired with a margin of 5 ps on every path. The repair runs
+# inside an incremental global route, as in eco.tcl (its buffering reads the
+# router's pin grid). Hold is left to the session at FF that follows.
 remove_fillers
 set existing {}
 foreach inst [$block getInsts] {
@@ -137,15 +134,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 read_spef $top_dir/$input.spef
-source $flow_dir/top/loop_gap.tcl
-puts "ECO: as the constraints give them, inputs of clk: [input_slack]; tiles' scan inputs: [tile_scan_slack]"
-tile_gap_apply
-input_gap_apply
-puts "ECO: with the gaps, inputs of clk: [input_slack]; tiles' scan inputs: [tile_scan_slack]; quadrant loops: [loop_slack]"
+source $flow_dir/top/boundary.tcl
+puts "ECO: inputs: [input_slack]; tiles' scan inputs: [tile_scan_slack]; quadrant loops: [loop_slack]"
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-puts "ECO: after the setup repair, inputs of clk: [input_slack]; tiles' scan inputs: [tile_scan_slack]; quadrant loops: [loop_slack]"
-input_gap_remove
-tile_gap_remove
+puts "ECO: after the setup repair, inputs: [input_slack]; tiles' scan inputs: [tile_scan_slack]; quadrant loops: [loop_slack]"
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -7,14 +7,56 @@ set tile_views $::env(TILE_VIEWS)
 set sram_name fakeram7_256x256
 set tile_name txm_tile
 
-# The tile's mean clock insertion at the slow corner inside the top, which
-# the top's tree adds to every tile's clock pin. The tile's own report gives
-# 210.4 ps, at the weak driver and slow slew that its constraints put on its
-# clock pin; driven by the top's leaf buffers, its registers sit 179.7 to
-# 181.2 ps behind the clock pin at SS in all sixteen tiles (clock report and
-# clock pin arrivals of release 1.0). Counted at 210.4 ps, every tile was
-# balanced about 30 ps early.
-set tile_insertion 181.0
+# The tile's mean register clock arrival behind its clock pin, midway
+# between early and late, as its view states it at the slow corner: a
+# table over the clock pin's slew, written beside the Liberty by
+# scripts/tile_views.tcl. The top's tree adds it to each tile's clock pin
+# at the slew that the pin has in the session. (Until release 1.1 the flow
+# took one figure, 181.0 ps, measured in release 1.0's sixteen tiles.)
+proc tile_insertion_table {} {
+  global tile_views tile_name corner_libs
+  set file $tile_views/${tile_name}_[string tolower [dict get $corner_libs slow]].insertion
+  set handle [open $file]
+  set points {}
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 4 || ![string is double -strict [lindex $line 0]]} {
+      error "$file: cannot read the line '$line'"
+    }
+    lappend points [list [lindex $line 0] [lindex $line 2]]
+  }
+  close $handle
+  if {[llength $points] < 2} {
+    error "$file holds fewer than two points"
+  }
+  return [lsort -real -index 0 $points]
+}
+
+# Linear between the table's points, and flat beyond its ends.
+proc tile_insertion_at {slew} {
+  set points [tile_insertion_table]
+  if {$slew <= [lindex $points 0 0]} {
+    return [lindex $points 0 1]
+  }
+  foreach low [lrange $points 0 end-1] high [lrange $points 1 end] {
+    lassign $low s0 t0
+    lassign $high s1 t1
+    if {$slew <= $s1} {
+      return [expr {$t0 + ($t1 - $t0) * ($slew - $s0) / ($s1 - $s0)}]
+    }
+  }
+  return [lindex $points end 1]
+}
+
+# The insertion behind one tile clock pin, at the pin's rising slew in the
+# session (one corner loaded, the slow one).
+proc tile_pin_insertion {pin} {
+  set slew [get_property [get_pins $pin] slew_max_rise]
+  if {![string is double -strict $slew]} {
+    error "$pin has no slew"
+  }
+  return [tile_insertion_at $slew]
+}
 
 proc read_macro_views {{corners slow}} {
   global platform_dir sram_name tile_name tile_views corner_libs

@@ -7,19 +7,13 @@ set input [expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "6_eco"}]
 suppress_message STA 1111
 open_top_stage $top_dir/$input.odb {slow}
 set ::clock_tree_built 1
-# The inputs of clk, and paths into the tiles' inputs with the quadrant
-# loops among them, keep their margin as flat timing reads them
-# (input_gap.tcl, loop_gap.tcl).
-source $flow_dir/top/input_gap.tcl
 read_constraints $repo_dir/constraints/txm_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $top_dir/$input.spef
 set block [ord::get_db_block]
-source $flow_dir/top/loop_gap.tcl
-tile_gap_apply
-input_gap_apply
-puts "Vt: quadrant loops into the last tiles, with the view's gap: [loop_slack]"
-puts "Vt: inputs of clk, with the flat reading's gap: [input_slack]; tiles' scan inputs: [tile_scan_slack]"
+source $flow_dir/top/boundary.tcl
+puts "Vt: quadrant loops into the last tiles: [loop_slack]"
+puts "Vt: inputs: [input_slack]; tiles' scan inputs: [tile_scan_slack]"
 
 # MARGINS
 # A swap may not take a path under 20 ps of setup, and a path already under
@@ -45,11 +39,7 @@ proc setup_floor_misses {floors} {
 
 # BEFORE
 set before [vt_counts]
-tile_gap_remove
-input_gap_remove
 set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-tile_gap_apply
-input_gap_apply
 set floors [dict create]
 foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 \
                 -endpoint_path_count 1] {
@@ -156,14 +146,11 @@ puts "Vt: $sped cells to SLVT on paths under zero"
 
 # AFTER
 set after [vt_counts]
-puts "Vt: quadrant loops into the last tiles, with the view's gap: [loop_slack]"
-puts "Vt: inputs of clk, with the flat reading's gap: [input_slack]; tiles' scan inputs: [tile_scan_slack]"
+puts "Vt: quadrant loops into the last tiles: [loop_slack]"
+puts "Vt: inputs: [input_slack]; tiles' scan inputs: [tile_scan_slack]"
 if {[llength [setup_floor_misses $floors]]} {
   error "a swap left a setup path under its floor"
 }
-# Setup as the constraints give it, without the gaps.
-tile_gap_remove
-input_gap_remove
 set worst_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts "Vt: after $after, setup WNS $worst_after ps, [llength [vt_electrical_violators]] slew or load violators"
 
