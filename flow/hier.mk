@@ -18,6 +18,7 @@ TILE_SPEF ?= $(BUILD)/txm_tile/8_vt.spef
 HIER_SDC := constraints/txm_common.sdc constraints/txm_func.sdc constraints/txm_shift.sdc /opt/signoff/sdc.tcl
 HIER_INPUTS := $(TOP_NETLIST) $(TOP_SPEF) $(TILE_NETLIST) $(TILE_SPEF)
 HIER_STA := sta -no_init -exit -threads $(THREADS)
+HIER_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 HIER_TIMED = /usr/bin/time -f '%e s, %M kB' -o $(HIER_DIR)/logs/$(basename $(notdir $@)).time
 
 # flow/top/setup.tcl reads the top's folders, though only the files above are used.
@@ -26,7 +27,7 @@ HIER_ENV = TOP_DIR=$(BUILD)/txm TILE_VIEWS=$(BUILD)/txm_tile/views TOP_NETLIST=$
 
 # A check passes only with its PASS line, which is kept beside the report.
 # A failed check leaves its report and reruns the next time.
-.PHONY: flat-timing clock-report top-scan-shift hier-dev
+.PHONY: flat-timing view-compare clock-report top-scan-shift hier-dev
 
 # FLAT TIMING
 FLAT_CASES := func_slow func_fast shift_slow shift_fast
@@ -41,7 +42,7 @@ $(HIER_DIR)/flat_boundary.spef: $(call stamp,hier_boundary)
 	$(HIER_TIMED) python3 scripts/spef_stitch.py $(TOP_SPEF) $(TILE_SPEF) $@ > $(HIER_DIR)/logs/flat_boundary.log 2>&1 \
 	  || { tail -5 $(HIER_DIR)/logs/flat_boundary.log; exit 1; }
 
-$(eval $(call stamp_rule,hier_flat,scripts/flat_timing.tcl flow/common.tcl flow/top/setup.tcl $(HIER_SDC) \
+$(eval $(call stamp_rule,hier_flat,scripts/flat_timing.tcl scripts/flat_reference.tcl flow/common.tcl flow/top/setup.tcl $(HIER_SDC) \
   $(HIER_INPUTS)))
 $(HIER_DIR)/flat_%.passed: $(call stamp,hier_flat) $(HIER_DIR)/flat_boundary.spef
 	@rm -f $@
@@ -51,6 +52,35 @@ $(HIER_DIR)/flat_%.passed: $(call stamp,hier_flat) $(HIER_DIR)/flat_boundary.spe
 	  $(HIER_TIMED) $(HIER_STA) scripts/flat_timing.tcl > $(HIER_DIR)/logs/flat_$*.log 2>&1 \
 	  || { tail -5 $(HIER_DIR)/logs/flat_$*.log; exit 1; }
 	grep -h '^FLATTIMING PASS' $(HIER_DIR)/flat_$*.rpt > $@
+
+# THE TILE'S VIEW AGAINST FLAT TIMING
+# Each class of path across a tile's edge, read through the tile's timing
+# view as sign-off reads the top and read flat, in both modes at SS and FF;
+# scripts/view_compare.py sets them side by side and fails where a class
+# parts by more than 5 ps or is missing.
+VIEW_CASES := $(foreach reading,view flat,$(foreach case,$(FLAT_CASES),$(reading)_$(case)))
+TILE_VIEW_LIBS := $(TILE_VIEWS)/txm_tile_ss.lib $(TILE_VIEWS)/txm_tile_ff.lib
+
+view-compare: $(HIER_DIR)/view_compare.passed
+	@cat $^
+
+$(eval $(call stamp_rule,hier_view,scripts/view_compare.tcl scripts/flat_reference.tcl flow/common.tcl flow/top/setup.tcl \
+  $(HIER_SDC) $(HIER_INPUTS) $(TOP_FINAL_DB) $(TILE_VIEW_LIBS)))
+$(HIER_DIR)/view_%.rows: $(call stamp,hier_view) $(HIER_DIR)/flat_boundary.spef
+	@mkdir -p $(HIER_DIR)/logs
+	$(HIER_ENV) READING=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) CORNER=$(word 3,$(subst _, ,$*)) \
+	  ROWS=$@.new BOUNDARY_SPEF=$(HIER_DIR)/flat_boundary.spef TOP_DB=$(TOP_FINAL_DB) THREADS=$(THREADS) \
+	  $(HIER_TIMED) $(if $(filter view_%,$*),$(HIER_OPENROAD),$(HIER_STA)) scripts/view_compare.tcl \
+	  > $(HIER_DIR)/logs/view_$*.log 2>&1 \
+	  || { tail -5 $(HIER_DIR)/logs/view_$*.log; exit 1; }
+	mv $@.new $@
+
+$(eval $(call stamp_rule,hier_view_table,scripts/view_compare.py))
+$(HIER_DIR)/view_compare.passed: $(foreach case,$(VIEW_CASES),$(HIER_DIR)/view_$(case).rows) $(call stamp,hier_view_table)
+	@rm -f $@
+	python3 scripts/view_compare.py $(HIER_DIR)/view_compare.rpt \
+	  $(foreach case,$(FLAT_CASES),$(subst _,:,$(case)):$(HIER_DIR)/view_view_$(case).rows:$(HIER_DIR)/view_flat_$(case).rows)
+	grep -h '^VIEWCOMPARE PASS' $(HIER_DIR)/view_compare.rpt > $@
 
 # CLOCK ARRIVAL
 clock-report: $(HIER_DIR)/clock_slow.passed $(HIER_DIR)/clock_fast.passed

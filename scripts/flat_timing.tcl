@@ -36,6 +36,8 @@ foreach column {x y} {
 # flow up to placement.
 set clock_tree [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 set ::clock_tree_built $clock_tree
+# The port budgets count from a register of the top's own, as in sign-off.
+source [file join [file dirname [info script]] flat_reference.tcl]
 read_constraints $repo_dir/constraints/txm_$mode.sdc
 if {$clock_tree} {
   set_propagated_clock [all_clocks]
@@ -56,7 +58,8 @@ read_spef $boundary_spef
 set header [list "Flat timing, $mode mode, $corner corner, clocks [expr {$clock_tree ? "propagated" : "ideal"}]" \
   "Top: $::env(TOP_NETLIST) with $top_spef" \
   "Tile: $::env(TILE_NETLIST) with $::env(TILE_SPEF), on 16 copies" \
-  "Boundary nets: $boundary_spef"]
+  "Boundary nets: $boundary_spef" \
+  "Port budget references: [join [lmap {clock pin} [array get ::flat_reference_chosen] {list $clock $pin}] {, }]"]
 proc write_report {lines {body ""}} {
   set file [open $::report w]
   puts $file [join $lines \n]

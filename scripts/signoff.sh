@@ -59,6 +59,8 @@ step flat-timing make -k -j2 flat-timing BUILD="$build" THREADS=1 \
     TOP_NETLIST="$build/txm/7_vt.v" TOP_SPEF="$build/txm/7_vt.spef"
 step clock-report make clock-report BUILD="$build" THREADS="$hier_threads" \
     TOP_NETLIST="$build/txm/7_vt.v" TOP_SPEF="$build/txm/7_vt.spef"
+step view-compare make -k -j2 view-compare BUILD="$build" THREADS=1 \
+    TOP_NETLIST="$build/txm/7_vt.v" TOP_SPEF="$build/txm/7_vt.spef"
 step top-scan-shift make top-scan-shift BUILD="$build" THREADS="$hier_threads" \
     TOP_FINAL_DB="$build/txm/7_vt.odb"
 step fourstate env BUILD="$build" scripts/fourstate.sh
@@ -69,4 +71,4 @@ step vt-report make vt-report BUILD="$build"
 passed=$(grep -c '^PASS' "$verdicts")
 failed=$(grep -c '^FAIL' "$verdicts")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
