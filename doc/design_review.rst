@@ -209,7 +209,8 @@ Findings
        any driver left unannotated. Y tile 7 takes a second delay buffer of
        useful skew. The sample outputs leave the tile at least 45 ps after
        its mean clock.
-     - flat timing on the final databases (Top 05)
+     - flat timing on the final databases (Top 05); the derate is gone
+       since the views carry an early arc (row 35)
    * - 20
      - The ECO's group balance adds delay buffers in front of the core groups
        (three in front of the west group in Top 05) but not in front of the
@@ -275,7 +276,8 @@ Findings
        sixteen tiles).
      - Top 07 (whole top run): the tree stage balanced the groups within
        10.4 ps at SS with 40 delay buffers (43 before) and 3,704 hold
-       buffers (4,395 before); closed
+       buffers (4,395 before); closed. After release 1.1 the figure comes
+       from the tile's view at each pin's slew (row 35)
    * - 25
      - The ECO's hold repair puts a delay cell on the driver's side of a net:
        inside the tile for a tile output, legalized a tile height away, where
@@ -311,7 +313,8 @@ Findings
      - The ECO's setup repair (20 ps margin) and the Vt stage time the four
        tiles' inputs with 40 ps more setup uncertainty at their clock pins
        (``flow/top/loop_gap.tcl``); sign-off and the SDC are unchanged.
-     - Top 07: flat loop to X7 +66.2 ps, X6 +43.7 ps at SS; closed
+     - Top 07: flat loop to X7 +66.2 ps, X6 +43.7 ps at SS; closed. The
+       cause was traced after release 1.1 (row 35) and the gap removed
    * - 28
      - With both corners loaded the register clock's latency mixes them on
        the paths between it and clk only: -151.5 ps of hold at FF where a
@@ -438,4 +441,85 @@ Findings
        stage keeps both gaps while it swaps. Sign-off and the constraints
        keep their own budgets.
      - Top 09: 11 cells resized; flat func SS +8.4 ps (scan_in[0] into X
-       tile 0 +10.1 ps, the register clock group +8.4 ps); closed
+       tile 0 +10.1 ps, the register clock group +8.4 ps); closed. The
+       causes were traced after release 1.1 (rows 35 and 36) and the gaps
+       removed
+   * - 35
+     - The tile's timing view, written by ``write_timing_model``, gave each
+       setup and hold check as one number at the slews of the tile's
+       constraints (a BUFx4 at each input, no slew at the clock pin), each
+       clock-to-output arc as the last driver's table with the tile's 5%
+       derate inside (which the top's derate multiplied again), and one arc
+       per output, the late path. Inside the top, inputs see up to 123 ps of
+       slew and the clock pin 14 ps, and the early path leaves 16 to 25 ps
+       (SS) before the late one. On Top 09's final databases the top read 98
+       of 120 boundary comparisons more than 5 ps better than flat timing
+       (the loop into X tile 7 +37.7 ps, symbols into the Y tiles +59.9 ps);
+       the ECO and the Vt stage made up for the loops and the tiles' scan
+       inputs with fixed gaps of 40 and 30 ps read on Top 08.
+     - high
+     - ``scripts/tile_views.tcl`` characterizes the view from the tile's own
+       timing: checks over the clock pin's and the input's slew with the
+       tile's derates, clock to output over the clock pin's slew and the
+       load at nominal delay, the late and the early path as two arcs kept
+       apart by conditions on ``scan_in``, the clock tree paths over the
+       clock slew with a clamp row, and the registers' mean insertion for
+       the top's tree. The top's constraints drop the 9% early derate on the
+       tile; the ECO and the Vt stage lose their gaps.
+     - ``make view-compare`` on Top 09's databases with the views rebuilt:
+       123 of 132 comparisons within 5 ps (``runs/view-01-boundary.rst``);
+       the rest is row 38; open until a whole build with the new views
+   * - 36
+     - Flat timing counted the port budgets from another register than
+       sign-off: the constraints take the register nearest the mean clock
+       arrival of those that a session sees, and a flat session sees every
+       tile register (32,544 of clk's 36,921), so it chose one 27.2 ps later
+       at SS than sign-off and the top's sessions, which see the tiles as
+       macros.
+     - medium
+     - ``scripts/flat_reference.tcl`` makes flat timing rank the top's own
+       registers by the same rule (tiles and SRAMs aside).
+     - Top 09, func and shift at SS and FF: flat timing and the view
+       reading name the same reference register in each case; closed
+   * - 37
+     - Three builds of one flow gave three top placements (total
+       displacement 37,082.4, 37,085.1 and 37,083.3 um; release 1.1's build
+       37,081.4 um). The floorplan's fences took their members in the order
+       of ``lsort -unique`` on lists of object handles, whose text holds the
+       object's address, which shifts with the length of every path and
+       variable that a session reads; detailed placement legalizes a fence's
+       cells in that order.
+     - medium
+     - ``sorted_by_name`` (``flow/common.tcl``) orders such lists by name,
+       in ``registers_driving``, the floorplan's fences and the Vt swap's
+       net list.
+     - Two folders of this machine, one with a much longer path: the same
+       DEF at every stage from the floorplan through ``4_cts``
+       (``runs/view-01-boundary.rst``); the route and the later stages not
+       yet compared
+   * - 38
+     - Outputs of a tile that drive a long top wire (the quadrant sums, the
+       south-going wrap) read 5.1 to 7.9 ps apart through the characterized
+       view and flat: flat, the wire's far capacitance charges through the
+       tile's own wire between its last driver and the pin as well (0.11
+       kOhm more on ``qsum_out[0]``); through the view that resistance sits
+       inside the arc, which the top reads at the near end's effective
+       capacitance (5.4 of 35.5 fF).
+     - medium
+     - Not fixed. Next: the tile's drivers of these outputs placed at their
+       pins, which takes a tile build.
+     - ``make view-compare`` fails on 9 of 132 comparisons (Top 09); open
+   * - 39
+     - The hand-off Liberty of the top, written by ``write_timing_model``,
+       carries no arc at all on the ports of the register clock (the
+       AXI4-Lite port and ``reg_rst_n``, 109 pins), so a chip that times the
+       block by it leaves them untimed; and each output has one
+       clock-to-output arc, its late path, so the chip's hold check at the
+       DAC interface and the stream is optimistic by the early path's
+       difference (read on Top 09's hand-off views).
+     - high
+     - Not fixed. Next: characterize the top's views as the tile's are
+       (``scripts/tile_views.tcl``), the register clock's ports against
+       ``clk`` with the cycle that the integration notes give, and compare
+       every port class with flat timing at SS and FF.
+     - open

@@ -76,23 +76,30 @@ those straps is outside this budget.
 The timing views against the flat run
 -------------------------------------
 
-The tile's timing view holds one clock-to-output arc per pin, its late path at
-nominal delay, since OpenSTA writes no early arc. On the sample outputs the
-early path is up to 12 ps (SS) and 6 ps (FF) shorter, so the top's
-constraints derate the tile's arcs by 9% early, which brought the top's
-reading within a few ps of flat timing on Top 04. Flat timing of the whole
-hierarchy (``make flat-timing``) reads both netlists and both extractions,
-with the nets that cross a tile pin joined into one, and is the reference for
-the paths between the tiles and the top.
+From the commit after release 1.1 on, the tile's timing views are
+characterized from the tile's own timing (``scripts/tile_views.tcl``):
+setup and hold at each input over the clock pin's and the input's slew,
+clock to each output over the clock pin's slew and the load, with the late
+and the early path as two arcs that conditions on ``scan_in`` keep apart
+(the condition names no dependence on ``scan_in``: a timer that held
+``scan_in`` constant would read one arc only). The top's constraints derate
+them by 5% each way, as any cell. Release 1.1 still used views from
+``write_timing_model``, one number per check and one late arc per output,
+with a 9% early derate on the tile.
 
-The port budgets count from the mean clock arrival of the registers. Read
-with the tiles as views, that mean is the top's own registers'; read flat,
-the tiles' registers (nine in ten of all) bring the reference 27.2 ps later
-at SS (Top 08), so every input of ``clk`` has that much less time there, and
-paths into a tile's inputs read up to about 40 ps worse flat than through
-the view. The flow repairs setup on the inputs under the flat reading (Top
-09: flat setup at SS +8.4 ps on the register file's inputs, +10.1 ps from
-``scan_in[0]``).
+Flat timing of the whole hierarchy (``make flat-timing``) reads both
+netlists and both extractions, with the nets that cross a tile pin joined
+into one. It counts the port budgets from the same register as sign-off,
+the one nearest the mean arrival of the top's own registers
+(``scripts/flat_reference.tcl``). ``make view-compare`` sets the top's
+reading through the views beside flat timing for every class of path across
+a tile's edge. On release 1.1's databases the views that the release used
+part from flat timing by more than 5 ps in 76 of 120 func comparisons (the
+loop into X tile 0 by 49.4 ps); views characterized from the same tile in 5
+of 120, all on the wraps, whose tile outputs drive long top wires (up to
+14.5 ps; ``runs/view-01-boundary.rst``, design review row 38).
+Until that is closed, flat timing stays the reference for the paths between
+the tiles and the top.
 
 Hand-off views
 --------------

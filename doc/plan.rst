@@ -167,9 +167,11 @@ it. The root buffer stands beside the clock pin, and a repeater in the column
 channel at mid-height feeds the output strip, the channels and the Y column.
 
 The groups are balanced at SS by delay buffers ahead of their subtrees, counting
-the tile's mean insertion inside the top (181.0 ps, read in all sixteen tiles of
-release 1.0; the tile's own report gives 210.4 ps at the weaker drive that its
-constraints assume) for the tile columns, until all means lie within 12 ps. The
+for each tile clock pin the tile's mean insertion at that pin's slew, as the
+tile's view states it (186.5 ps at 12 ps of slew for the tile of record; the
+tile's own report gives 210.4 ps at the weaker drive that its constraints
+assume; release 1.1 and earlier counted 181.0 ps, read in release 1.0's
+tiles), until all means lie within 12 ps. The
 SRAM clock pins join the nearest leaf of the logic strip, so they arrive with
 the core registers. The divider register and the scan clock mux hang on a tap
 buffer of their own between them, whose input takes the net of the core tree

@@ -272,3 +272,14 @@ stage that measures them.
      - top: 0 markers, DRC passes; SIGNOFF PASS at both levels
      - 3,997
      - Release 1.1
+   * - V1
+     - tile view against flat timing on Top 09's and release 1.1's databases; the branch's top placement and tree in two folders
+     - 5afa862 to 96ebc66
+     - views rebuilt from ``8_vt``, ``make view-compare`` (func and shift, SS and FF); top ``2_1_floorplan`` to ``4_cts``
+     - view against flat: 9 of 132 comparisons over 5 ps on Top 09, 5 of 120 on release 1.1 (worst +14.5 setup, wrap); tree stage -2.3, X7 loop +49.2 through the new view
+     - not read
+     - tree stage -1.3 (SS, before the route)
+     - not routed
+     - not routed
+     - not read
+     - View 01
