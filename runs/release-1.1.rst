@@ -80,6 +80,13 @@ Setup +27.8 ps at SS (func), hold +0.3 ps at SS (func; a path between clk
 and the register clock) and +2.3 ps at FF; IR drop 1.53% of the 2% share;
 power 224.5 mW; die 145,961 um2; cell area 3,996.7 um2; wire 755,296 um.
 
+``runs/signoff.csv`` is renewed from this build: after the rerun, ``signoff
+run signoff/txm.toml --record --only
+bench,size,design,placement,power,slack,constrained,exceptions,routing`` on
+the same databases wrote all 14 of the top's figures (the whole ``--record``
+run beside the build had been stopped, above); the tile's ``--record`` run
+left its 12 rows unchanged.
+
 The top's placement and ECO
 ---------------------------
 

@@ -1,18 +1,18 @@
 name,figure,value
 txm,bench_latency_cycles,10
 txm,bench_samples_per_cycle,96
-txm,cell_area_um2,3981.42
+txm,cell_area_um2,3996.66
 txm,core_area_um2,145819
 txm,die_area_um2,145961
 txm,excepted_endpoints,0
 txm,exceptions,2
-txm,hold_slack_ns,0.00028
+txm,hold_slack_ns,0.000251
 txm,period_ns,1
-txm,power_mw,224.4
-txm,setup_slack_ns,0.015492
+txm,power_mw,224.508
+txm,setup_slack_ns,0.027756
 txm,synth_cells,13926
 txm,timed_endpoints,32496
-txm,wire_length_um,750881
+txm,wire_length_um,755296
 txm_tile,cell_area_um2,3511.24
 txm_tile,core_area_um2,5606.77
 txm_tile,die_area_um2,5772.9
