@@ -40,7 +40,7 @@ $(eval $(call stamp_rule,tile_gpl,flow/tile/gpl.tcl flow/tile/scan.tcl flow/comm
 $(TILE_DIR)/3_1_gpl.odb: $(TILE_DIR)/2_2_pdn.odb $(call stamp,tile_gpl)
 	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/3_1_gpl.log flow/tile/gpl.tcl
 
-$(eval $(call stamp_rule,tile_place,flow/tile/place.tcl flow/common.tcl $(TILE_SDC)))
+$(eval $(call stamp_rule,tile_place,flow/tile/place.tcl flow/tile/ports.tcl flow/common.tcl $(TILE_SDC)))
 $(TILE_DIR)/3_2_place.odb: $(TILE_DIR)/3_1_gpl.odb $(call stamp,tile_place)
 	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/3_2_place.log flow/tile/place.tcl
 
@@ -55,7 +55,7 @@ TILE_CORNER_REPORTS = $(foreach mode,func shift,$(TILE_DIR)/reports/$(1)_$(mode)
 
 tile-cts: $(TILE_DIR)/4_cts.odb $(call TILE_CORNER_REPORTS,4_cts)
 
-$(eval $(call stamp_rule,tile_cts,flow/tile/cts.tcl flow/common.tcl $(TILE_SDC)))
+$(eval $(call stamp_rule,tile_cts,flow/tile/cts.tcl flow/tile/ports.tcl flow/common.tcl $(TILE_SDC)))
 $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/3_2_place.odb $(call stamp,tile_cts)
 	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/4_cts.log flow/tile/cts.tcl
 
@@ -70,7 +70,7 @@ $(TILE_DIR)/reports/6_final_%.rpt: $(TILE_DIR)/6_final.odb $(call stamp,tile_cor
 # ROUTING AND FILL
 tile-route: $(TILE_DIR)/6_final.odb $(call TILE_CORNER_REPORTS,6_final)
 
-$(eval $(call stamp_rule,tile_route,flow/tile/route.tcl flow/common.tcl $(TILE_SDC)))
+$(eval $(call stamp_rule,tile_route,flow/tile/route.tcl flow/tile/ports.tcl flow/common.tcl $(TILE_SDC)))
 $(TILE_DIR)/5_route.odb: $(TILE_DIR)/4_cts.odb $(call stamp,tile_route)
 	TILE_DIR=$(TILE_DIR) $(TILE_TIMED) $(TILE_OPENROAD) -log $(TILE_DIR)/logs/5_route.log flow/tile/route.tcl
 

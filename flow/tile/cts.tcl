@@ -1,5 +1,6 @@
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source $flow_dir/common.tcl
+source $flow_dir/tile/ports.tcl
 set repo_dir [file dirname $flow_dir]
 set tile_dir $::env(TILE_DIR)
 set sdc $repo_dir/constraints/txm_tile_func.sdc
@@ -49,6 +50,7 @@ repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION
+place_output_drivers_at_pins
 detailed_placement
 optimize_mirroring
 check_placement -verbose

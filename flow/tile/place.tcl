@@ -1,10 +1,12 @@
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source $flow_dir/common.tcl
+source $flow_dir/tile/ports.tcl
 set repo_dir [file dirname $flow_dir]
 set tile_dir $::env(TILE_DIR)
 
 open_stage $tile_dir/3_1_gpl.odb
 read_constraints $repo_dir/constraints/txm_tile_func.sdc
+place_output_drivers_at_pins
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
@@ -20,6 +22,7 @@ report_tns -digits 1
 repair_timing -setup -repair_tns 100
 
 # LEGALIZATION
+place_output_drivers_at_pins
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,5 +1,6 @@
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source $flow_dir/common.tcl
+source $flow_dir/tile/ports.tcl
 set repo_dir [file dirname $flow_dir]
 set tile_dir $::env(TILE_DIR)
 
@@ -28,12 +29,14 @@ set hold_margin 10
 unset_case_analysis [get_ports scan_en]
 repair_design
 global_route -start_incremental
+place_output_drivers_at_pins
 detailed_placement
 global_route -end_incremental -congestion_report_file $tile_dir/reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
 global_route -start_incremental
+place_output_drivers_at_pins
 detailed_placement
 global_route -end_incremental -congestion_report_file $tile_dir/reports/5_1_congestion_timing.rpt
 set_case_analysis 0 [get_ports scan_en]
