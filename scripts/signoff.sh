@@ -18,6 +18,13 @@ jobs="${JOBS:-8}"
 logs="$build/signoff-logs"
 verdicts="$logs/verdicts"
 mkdir -p "$logs"
+
+# The sign-off configurations name their files under build/, so that folder
+# must be the one that the flow writes.
+if [ "$(realpath build 2>/dev/null)" != "$(realpath "$build")" ]; then
+    echo "build/ is not $build: link it there (ln -s $build build) before the run" >&2
+    exit 1
+fi
 : > "$verdicts"
 
 step() {
