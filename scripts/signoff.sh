@@ -49,7 +49,8 @@ vt_mix() {
 
 # TILE
 # The tile's whole run must come first, since the top's levels check reads it.
-step tile-flow make tile-vt BUILD="$build" THREADS="$tile_threads"
+# Its views are built with it, since its sign-off compares the committed ones.
+step tile-flow make tile-vt top-views BUILD="$build" THREADS="$tile_threads"
 step tile-signoff signoff run signoff/txm_tile.toml --release -j "$jobs"
 step tile-vt-mix vt_mix "$build/txm_tile/8_vt.odb"
 step tile-scan-shift env THREADS="$hier_threads" scripts/scan_shift.sh "$build/txm_tile/8_vt.odb" \
@@ -57,6 +58,9 @@ step tile-scan-shift env THREADS="$hier_threads" scripts/scan_shift.sh "$build/t
 
 # TOP
 step top-flow make top-vt BUILD="$build" THREADS="$top_threads"
+# The hand-off views come before the sign-off run, which compares the
+# committed ones with them.
+step handoff make handoff BUILD="$build" THREADS="$hier_threads"
 # The sign-off run and the checks of the hierarchy read the same final
 # databases and write to folders of their own, so they run side by side.
 step top-signoff signoff run signoff/txm.toml --release -j "$jobs" &
@@ -72,7 +76,6 @@ step top-scan-shift make top-scan-shift BUILD="$build" THREADS="$hier_threads" \
     TOP_FINAL_DB="$build/txm/7_vt.odb"
 step fourstate env BUILD="$build" scripts/fourstate.sh
 wait "$signoff_pid"
-step handoff make handoff BUILD="$build" THREADS="$hier_threads"
 step vt-report make vt-report BUILD="$build"
 
 passed=$(grep -c '^PASS' "$verdicts")

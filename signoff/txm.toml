@@ -97,3 +97,9 @@ says = "FOURSTATE FAIL"
 [[goal]]
 figure = "logic_cells"
 max = 21000
+
+# Hand-off views. The abstract depends on the floorplan alone; the timing
+# views and constraints join once two builds give the same ones.
+[[rebuilt]]
+committed = "views/txm/txm.lef"
+built = "build/handoff/txm.lef"
