@@ -47,13 +47,16 @@ scan-shift:
 # The top's final layout, its abstract, netlists, extractions, timing views
 # of each corner, resolved constraints of both modes and the Vt table, with
 # the tile's netlist and extraction, which the top's netlist instantiates.
+# Each corner has a late and an early view, from one openroad session; the
+# slow one also writes the abstract and the chip's constraints for txm.
 .PHONY: handoff
 HANDOFF_DIR := $(BUILD)/handoff
 TOP_FINAL_STAGE := 7_vt
 TILE_FINAL_STAGE := 8_vt
+HANDOFF_TIMED = /usr/bin/time -f '%e s, %M kB' -o $(basename $@).time
 
-handoff: $(addprefix $(HANDOFF_DIR)/,txm.gds txm.lef txm_ss.lib txm_tt.lib txm_ff.lib txm_func.sdc txm_shift.sdc \
-  txm.v txm.spef txm_tile.v txm_tile.spef vt_table.csv)
+handoff: $(addprefix $(HANDOFF_DIR)/,txm.gds txm.lef $(foreach corner,ss tt ff,txm_$(corner)_late.lib txm_$(corner)_early.lib) \
+  txm_chip.sdc txm_func.sdc txm_shift.sdc txm.v txm.spef txm_tile.v txm_tile.spef vt_table.csv)
 
 $(HANDOFF_DIR)/txm.gds $(HANDOFF_DIR)/txm.v $(HANDOFF_DIR)/txm.spef: $(HANDOFF_DIR)/%: $(TOP_DIR)/$(TOP_FINAL_STAGE).gds
 	@mkdir -p $(@D)
@@ -63,12 +66,14 @@ $(HANDOFF_DIR)/txm_tile.v $(HANDOFF_DIR)/txm_tile.spef: $(HANDOFF_DIR)/%: $(TILE
 	@mkdir -p $(@D)
 	cp $(TILE_DIR)/$(TILE_FINAL_STAGE)$(suffix $@) $@
 
-$(HANDOFF_DIR)/txm_%.lib: $(TOP_DIR)/$(TOP_FINAL_STAGE).gds scripts/handoff_views.tcl
+$(HANDOFF_DIR)/txm_%_late.lib: $(TOP_DIR)/$(TOP_FINAL_STAGE).gds scripts/handoff_views.tcl
 	@mkdir -p $(@D)
 	$(TOP_ENV) STAGE=$(TOP_FINAL_STAGE) VIEW_CORNER=$(VIEW_CORNER_$*) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  /usr/bin/time -f '%e s, %M kB' -o $(HANDOFF_DIR)/txm_$*.time \
 	  $(TOP_OPENROAD) -log $(HANDOFF_DIR)/txm_$*.log scripts/handoff_views.tcl
 
-$(HANDOFF_DIR)/txm.lef: $(HANDOFF_DIR)/txm_ss.lib
+$(HANDOFF_DIR)/txm_%_early.lib: $(HANDOFF_DIR)/txm_%_late.lib ;
+$(HANDOFF_DIR)/txm.lef $(HANDOFF_DIR)/txm_chip.sdc: $(HANDOFF_DIR)/txm_ss_late.lib ;
 
 $(HANDOFF_DIR)/txm_%.sdc: $(TOP_DIR)/$(TOP_FINAL_STAGE).gds scripts/handoff_views.tcl
 	@mkdir -p $(@D)
