@@ -49,7 +49,7 @@ scan-shift:
 # the tile's netlist and extraction, which the top's netlist instantiates.
 # Each corner has a late and an early view, from one openroad session; the
 # slow one also writes the abstract and the chip's constraints for txm.
-.PHONY: handoff
+.PHONY: handoff handoff-compare
 HANDOFF_DIR := $(BUILD)/handoff
 TOP_FINAL_STAGE := 7_vt
 TILE_FINAL_STAGE := 8_vt
@@ -87,6 +87,54 @@ $(HANDOFF_DIR)/vt_table.csv: $(TOP_DIR)/$(TOP_FINAL_STAGE).gds $(TILE_DIR)/$(TIL
 	  ODB=$$db VTMIX_CSV=1 openroad -no_init -no_splash -exit scripts/vt_mix.tcl | sed -n 's/^VTMIXCSV //p' >> $@.new; \
 	done
 	mv $@.new $@
+
+# THE HAND-OFF VIEWS AGAINST FLAT TIMING
+# Each class of port paths at SS and FF, read by a chip through the late and
+# early views in a wrapper (scripts/handoff_compare.tcl, READING=chip) and
+# read flat through both netlists and extractions (READING=flat), in the
+# same port context; scripts/handoff_compare.py fails where a class parts by
+# more than 5 ps or is missing. Like the other checks it takes its inputs as
+# they stand and never starts the flow. Other views can be named per corner
+# (HANDOFF_LATE_ss, HANDOFF_EARLY_ss, ...) with a folder of their own
+# (HANDOFF_COMPARE_DIR); the flat readings stay in the hand-off folder.
+HANDOFF_COMPARE_DIR ?= $(HANDOFF_DIR)/compare
+HANDOFF_FLAT_DIR := $(HANDOFF_DIR)/compare
+HANDOFF_CHIP_SDC ?= $(HANDOFF_DIR)/txm_chip.sdc
+HANDOFF_BOUNDARY_SPEF ?= $(HIER_DIR)/flat_boundary.spef
+HANDOFF_LATE_ss ?= $(HANDOFF_DIR)/txm_ss_late.lib
+HANDOFF_EARLY_ss ?= $(HANDOFF_DIR)/txm_ss_early.lib
+HANDOFF_LATE_ff ?= $(HANDOFF_DIR)/txm_ff_late.lib
+HANDOFF_EARLY_ff ?= $(HANDOFF_DIR)/txm_ff_early.lib
+HANDOFF_STA := sta -no_init -exit -threads $(THREADS)
+
+handoff-compare: $(HANDOFF_COMPARE_DIR)/handoff_compare.passed
+	@cat $^
+
+$(eval $(call stamp_rule,handoff_flat,scripts/handoff_compare.tcl flow/common.tcl flow/top/setup.tcl $(HIER_SDC) \
+  $(HIER_INPUTS)))
+$(HANDOFF_FLAT_DIR)/flat_%.rows: $(call stamp,handoff_flat) $(HANDOFF_BOUNDARY_SPEF)
+	@mkdir -p $(@D)
+	$(HIER_ENV) READING=flat CORNER=$(VIEW_CORNER_$*) ROWS=$@.new BOUNDARY_SPEF=$(HANDOFF_BOUNDARY_SPEF) \
+	  $(HANDOFF_TIMED) $(HANDOFF_STA) scripts/handoff_compare.tcl > $(basename $@).log 2>&1 \
+	  || { tail -5 $(basename $@).log; exit 1; }
+	mv $@.new $@
+
+$(eval $(call stamp_rule,handoff_chip,scripts/handoff_compare.tcl $(HANDOFF_CHIP_SDC) \
+  $(foreach corner,ss ff,$(HANDOFF_LATE_$(corner)) $(HANDOFF_EARLY_$(corner)))))
+$(HANDOFF_COMPARE_DIR)/chip_%.rows: $(call stamp,handoff_chip)
+	@mkdir -p $(@D)
+	$(HIER_ENV) READING=chip CORNER=$(VIEW_CORNER_$*) ROWS=$@.new LATE_LIB=$(HANDOFF_LATE_$*) \
+	  EARLY_LIB=$(HANDOFF_EARLY_$*) CHIP_SDC=$(HANDOFF_CHIP_SDC) \
+	  $(HANDOFF_TIMED) $(HANDOFF_STA) scripts/handoff_compare.tcl > $(basename $@).log 2>&1 \
+	  || { tail -5 $(basename $@).log; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF_COMPARE_DIR)/handoff_compare.passed: $(foreach corner,ss ff,$(HANDOFF_COMPARE_DIR)/chip_$(corner).rows \
+    $(HANDOFF_FLAT_DIR)/flat_$(corner).rows) scripts/handoff_compare.py
+	@rm -f $@
+	python3 scripts/handoff_compare.py $(HANDOFF_COMPARE_DIR)/handoff_compare.rpt \
+	  $(foreach corner,ss ff,$(VIEW_CORNER_$(corner)):$(HANDOFF_COMPARE_DIR)/chip_$(corner).rows:$(HANDOFF_FLAT_DIR)/flat_$(corner).rows)
+	grep -h '^HANDOFFCOMPARE PASS' $(HANDOFF_COMPARE_DIR)/handoff_compare.rpt > $@
 
 # VT REPORT
 # Vt mix, leakage at TT and slack of tile and top on the databases that enter
