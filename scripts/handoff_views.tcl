@@ -94,10 +94,16 @@ proc port_period {port} {
 }
 set_load 0 $inputs
 
+# Table indices (ps and fF) span what a chip can give: a clk slew of 5 to
+# 100 ps, input slews of 5 to 300 ps and loads of 1 to 160 fF. Points are
+# closer at small values, where the curves bend most. The output drivers'
+# delay bends at high load too: with points at 90 and 160 fF, a load of 120
+# fF read s_axis_tready 6 ps off flat timing, so the load index is spaced
+# by 30 fF at its top.
 set clock_slews {5 10 20 40 70 100}
 set clamp_slew 5000
 set data_slews {5 15 35 70 140 220 300}
-set loads {1 3 8 20 45 90 160}
+set loads {1 3 8 20 40 70 100 130 160}
 set_input_transition [lindex $clock_slews 0] $clock_port
 set_input_transition [lindex $data_slews 0] $inputs
 set_load [lindex $loads 0] $outputs
@@ -481,6 +487,9 @@ if {$corner eq "slow"} {
   foreach name $register_ports {
     set pattern u_txm/[regsub {\[\d+\]$} $name *]
     set direction [get_property [get_ports $name] direction]
+    # An input without checks is no endpoint, and a multicycle to it draws
+    # a warning in the chip.
+    if {$direction eq "input" && [dict exists $untimed $name]} continue
     if {$pattern ni [dict get $patterns $direction]} {
       dict lappend patterns $direction $pattern
     }
