@@ -122,6 +122,7 @@ if {[llength [find_timing_paths -from $inputs -to $outputs -path_delay max -unco
 set insertion {}
 foreach clock_slew $clock_slews {
   set_input_transition $clock_slew $clock_port
+  sta::delays_invalid
   lassign [::clock_arrival::measure $clock] name pins means
   set times {}
   dict for {pin corners} $pins {
@@ -152,6 +153,7 @@ foreach clock_slew $clock_slews {
   set_input_transition $clock_slew $clock_port
   foreach data_slew $data_slews {
     set_input_transition $data_slew $inputs
+    sta::delays_invalid
     foreach port $inputs {
       set name [get_full_name $port]
       foreach edge {rise fall} {
@@ -193,11 +195,21 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set arcs {}
 set early_gap {0.0 none}
+# A port's new load reaches its net's delays only once the parasitics are
+# read again (the net kept its old timing, up to 45 ps off, on the top), so
+# the load is the outer loop and each one reads the extraction afresh.
 set_input_transition [lindex $data_slews 0] $inputs
-foreach clock_slew $clock_slews {
-  set_input_transition $clock_slew $clock_port
-  foreach load $loads {
-    set_load $load $outputs
+set points {}
+foreach load $loads {
+  set_load $load $outputs
+  if {$extracted} {
+    read_spef $tile_spef
+  } else {
+    estimate_parasitics -placement
+  }
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_port
+    sta::delays_invalid
     foreach port $outputs {
       set name [get_full_name $port]
       foreach edge {rise fall} {
@@ -210,10 +222,20 @@ foreach clock_slew $clock_slews {
         if {$late - $hold > [lindex $early_gap 0]} {
           set early_gap [list [expr {$late - $hold}] $name]
         }
-        dict lappend arcs [list $name $edge late] $late
-        dict lappend arcs [list $name $edge late_slew] [get_property $port slew_max_$edge]
-        dict lappend arcs [list $name $edge early] $hold
-        dict lappend arcs [list $name $edge early_slew] [get_property $port slew_min_$edge]
+        dict set points [list $name $edge $clock_slew $load] \
+          [list $late [get_property $port slew_max_$edge] $hold [get_property $port slew_min_$edge]]
+      }
+    }
+  }
+}
+foreach port $outputs {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    foreach clock_slew $clock_slews {
+      foreach load $loads {
+        foreach kind {late late_slew early early_slew} value [dict get $points [list $name $edge $clock_slew $load]] {
+          dict lappend arcs [list $name $edge $kind] $value
+        }
       }
     }
   }
