@@ -60,7 +60,7 @@ step tile-scan-shift env THREADS="$hier_threads" scripts/scan_shift.sh "$build/t
 step top-flow make top-vt BUILD="$build" THREADS="$top_threads"
 # The hand-off views come before the sign-off run, which compares the
 # committed ones with them.
-step handoff make handoff BUILD="$build" THREADS="$hier_threads"
+step handoff make -j3 handoff BUILD="$build" THREADS="$hier_threads"
 # The sign-off run and the checks of the hierarchy read the same final
 # databases and write to folders of their own, so they run side by side.
 step top-signoff signoff run signoff/txm.toml --release -j "$jobs" &
@@ -72,6 +72,8 @@ step clock-report make clock-report BUILD="$build" THREADS="$hier_threads" \
     TOP_NETLIST="$build/txm/7_vt.v" TOP_SPEF="$build/txm/7_vt.spef"
 step view-compare make -k -j2 view-compare BUILD="$build" THREADS=1 \
     TOP_NETLIST="$build/txm/7_vt.v" TOP_SPEF="$build/txm/7_vt.spef"
+step handoff-compare make -k -j2 handoff-compare BUILD="$build" THREADS=1 \
+    TOP_NETLIST="$build/txm/7_vt.v" TOP_SPEF="$build/txm/7_vt.spef"
 step top-scan-shift make top-scan-shift BUILD="$build" THREADS="$hier_threads" \
     TOP_FINAL_DB="$build/txm/7_vt.odb"
 step fourstate env BUILD="$build" scripts/fourstate.sh
@@ -81,4 +83,4 @@ step vt-report make vt-report BUILD="$build"
 passed=$(grep -c '^PASS' "$verdicts")
 failed=$(grep -c '^FAIL' "$verdicts")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 15 ]
