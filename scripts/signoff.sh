@@ -50,7 +50,7 @@ vt_mix() {
 # TILE
 # The tile's whole run must come first, since the top's levels check reads it.
 # Its views are built with it, since its sign-off compares the committed ones.
-step tile-flow make tile-vt top-views BUILD="$build" THREADS="$tile_threads"
+step tile-flow make -j3 tile-vt top-views BUILD="$build" THREADS="$tile_threads"
 step tile-signoff signoff run signoff/txm_tile.toml --release -j "$jobs"
 step tile-vt-mix vt_mix "$build/txm_tile/8_vt.odb"
 step tile-scan-shift env THREADS="$hier_threads" scripts/scan_shift.sh "$build/txm_tile/8_vt.odb" \
