@@ -122,7 +122,6 @@ if {[llength [find_timing_paths -from $inputs -to $outputs -path_delay max -unco
 set insertion {}
 foreach clock_slew $clock_slews {
   set_input_transition $clock_slew $clock_port
-  sta::delays_invalid
   lassign [::clock_arrival::measure $clock] name pins means
   set times {}
   dict for {pin corners} $pins {
@@ -147,33 +146,108 @@ proc port_slack {port property} {
   return $slack
 }
 
-set checks {}
-set untimed {}
-foreach clock_slew $clock_slews {
-  set_input_transition $clock_slew $clock_port
-  foreach data_slew $data_slews {
-    set_input_transition $data_slew $inputs
-    sta::delays_invalid
-    foreach port $inputs {
-      set name [get_full_name $port]
-      foreach edge {rise fall} {
-        set setup [port_slack $port slack_max_$edge]
-        set hold [port_slack $port slack_min_$edge]
-        if {$setup eq "" || $hold eq ""} {
-          dict set untimed $name 1
-          continue
+# The top ties last_tile to a constant in each copy, and it selects whether
+# north_in feeds the filter window directly (the last tile) or through the
+# exchange register. Read with last_tile free, every copy would get the last
+# tile's setup at north_in, 10 ps worse than flat timing reads the others.
+# So the checks are read with last_tile at 0, at 1 and free; an input whose
+# checks differ between 0 and 1 gets a pair of arcs conditioned on
+# last_tile, which a timer that propagates the top's constants tells apart,
+# and last_tile itself keeps the free reading.
+set mode_pin last_tile
+if {[get_full_name [get_ports $mode_pin]] ni [lmap port $inputs {get_full_name $port}]} {
+  error "the view's checks are conditioned on $mode_pin, which is no input of $design"
+}
+proc read_checks {} {
+  global clock_slews data_slews clock_port inputs period
+  set checks {}
+  set untimed {}
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_port
+    foreach data_slew $data_slews {
+      set_input_transition $data_slew $inputs
+      foreach port $inputs {
+        set name [get_full_name $port]
+        foreach edge {rise fall} {
+          set setup [port_slack $port slack_max_$edge]
+          set hold [port_slack $port slack_min_$edge]
+          if {$setup eq "" || $hold eq ""} {
+            dict set untimed $name 1
+            continue
+          }
+          dict lappend checks [list $name $edge setup] [expr {$period - $setup}]
+          dict lappend checks [list $name $edge hold] [expr {-$hold}]
         }
-        dict lappend checks [list $name $edge setup] [expr {$period - $setup}]
-        dict lappend checks [list $name $edge hold] [expr {-$hold}]
       }
     }
   }
+  foreach key [dict keys $checks] {
+    if {[dict exists $untimed [lindex $key 0]]} {
+      dict unset checks $key
+    }
+  }
+  return $checks
 }
-foreach key [dict keys $checks] {
-  if {[dict exists $untimed [lindex $key 0]]} {
-    dict unset checks $key
+
+proc same_values {first second} {
+  if {[llength $first] != [llength $second]} {
+    return 0
+  }
+  foreach a $first b $second {
+    if {abs($a - $b) > 0.05} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set free_checks [read_checks]
+set mode_checks {}
+foreach value {0 1} {
+  set_case_analysis $value [get_ports $mode_pin]
+  dict set mode_checks $value [read_checks]
+}
+unset_case_analysis [get_ports $mode_pin]
+
+# checks: {{port edge setup|hold condition} values}, condition "" for none
+set checks {}
+set untimed {}
+set conditioned {}
+foreach port $inputs {
+  set name [get_full_name $port]
+  set split 0
+  if {$name ne $mode_pin} {
+    foreach key [list [list $name rise setup] [list $name rise hold] [list $name fall setup] [list $name fall hold]] {
+      set zero [expr {[dict exists $mode_checks 0 $key] ? [dict get $mode_checks 0 $key] : {}}]
+      set one [expr {[dict exists $mode_checks 1 $key] ? [dict get $mode_checks 1 $key] : {}}]
+      if {![same_values $zero $one]} {
+        set split 1
+      }
+    }
+  }
+  foreach edge {rise fall} {
+    foreach check {setup hold} {
+      set key [list $name $edge $check]
+      if {$split} {
+        foreach value {0 1} {
+          if {[dict exists $mode_checks $value $key]} {
+            dict set checks [list $name $edge $check $value] [dict get $mode_checks $value $key]
+          }
+        }
+      } elseif {[dict exists $free_checks $key]} {
+        dict set checks [list $name $edge $check ""] [dict get $free_checks $key]
+      }
+    }
+  }
+  if {$split} {
+    lappend conditioned $name
+  }
+  if {![dict exists $checks [list $name rise setup ""]] && ![dict exists $checks [list $name rise setup 0]] \
+      && ![dict exists $checks [list $name rise setup 1]]} {
+    dict set untimed $name 1
   }
 }
+puts "Views: checks conditioned on $mode_pin at [llength $conditioned] inputs ([join $conditioned {, }])"
 
 # CLOCK TO THE OUTPUTS
 # No derate here: the top derates these arcs as a cell's, early and late, as
@@ -209,7 +283,6 @@ foreach load $loads {
   }
   foreach clock_slew $clock_slews {
     set_input_transition $clock_slew $clock_port
-    sta::delays_invalid
     foreach port $outputs {
       set name [get_full_name $port]
       foreach edge {rise fall} {
@@ -290,7 +363,7 @@ proc table {kind template index_1 index_2 values} {
 }
 
 proc pin_text {port} {
-  global checks arcs clock_slews data_slews loads clock_port insertion split_pin
+  global checks arcs clock_slews data_slews loads clock_port insertion split_pin mode_pin
   set name [get_full_name $port]
   set text "    pin(\"$name\") {\n"
   if {$name eq [get_full_name $clock_port]} {
@@ -306,13 +379,20 @@ proc pin_text {port} {
   } elseif {[get_property $port direction] eq "input"} {
     append text "      direction : input;\n"
     append text "      capacitance : [format %.4f [net_capacitance $port]];\n"
-    if {[dict exists $checks [list $name rise setup]]} {
+    foreach condition {"" 0 1} {
+      if {![dict exists $checks [list $name rise setup $condition]]} {
+        continue
+      }
       foreach check {hold setup} {
         append text "      timing() {\n        related_pin : \"[get_full_name $clock_port]\";\n"
         append text "        timing_type : ${check}_rising;\n"
+        if {$condition ne ""} {
+          append text "        when : \"[expr {$condition ? "" : "!"}]$mode_pin\";\n"
+          append text "        sdf_cond : \"$mode_pin == 1'b$condition\";\n"
+        }
         foreach edge {rise fall} {
           append text [table ${edge}_constraint check_template $clock_slews $data_slews \
-            [dict get $checks [list $name $edge $check]]]
+            [dict get $checks [list $name $edge $check $condition]]]
         }
         append text "      }\n"
       }
@@ -418,7 +498,7 @@ foreach clock_slew $clock_slews {
   puts $handle [format "%s %.2f %.2f %.2f" $clock_slew {*}[dict get $insertion $clock_slew]]
 }
 close $handle
-puts "Views: $lib_file, [expr {[dict size $checks] / 4}] inputs with checks, [expr {[dict size $arcs] / 8}] outputs, [dict size $untimed] inputs untimed ([join [dict keys $untimed] {, }])"
+puts "Views: $lib_file, [expr {[llength $inputs] - [dict size $untimed]}] inputs with checks, [expr {[dict size $arcs] / 8}] outputs, [dict size $untimed] inputs untimed ([join [dict keys $untimed] {, }])"
 
 # ABSTRACT, NETLIST AND PARASITICS
 # These do not depend on the corner and are written by the slow session.
