@@ -506,9 +506,12 @@ Findings
        inside the arc, which the top reads at the near end's effective
        capacitance (5.4 of 35.5 fF).
      - medium
-     - Not fixed. Next: the tile's drivers of these outputs placed at their
-       pins, which takes a tile build.
-     - ``make view-compare`` fails on 9 of 132 comparisons (Top 09); open
+     - The tile flow places each output's driver at its pin before every
+       legalization that follows a repair (``flow/tile/ports.tcl``).
+     - ``make view-compare`` on release 1.1's databases with the tile of
+       build N1: the wraps into the register within 0.3 to 1.0 ps (rows 40
+       and 41 held the rest); closed on those databases, open until a whole
+       build (``runs/view-02-views.rst``)
    * - 39
      - The hand-off Liberty of the top, written by ``write_timing_model``,
        carries no arc at all on the ports of the register clock (the
@@ -518,8 +521,36 @@ Findings
        DAC interface and the stream is optimistic by the early path's
        difference (read on Top 09's hand-off views).
      - high
-     - Not fixed. Next: characterize the top's views as the tile's are
-       (``scripts/tile_views.tcl``), the register clock's ports against
-       ``clk`` with the cycle that the integration notes give, and compare
-       every port class with flat timing at SS and FF.
-     - open
+     - ``scripts/handoff_views.tcl`` characterizes the top from its own
+       timing, a late and an early view a corner; the register clock's ports
+       are timed against ``reg_clk`` and written on ``clk``, with the chip's
+       multicycles in ``txm_chip.sdc``.
+     - ``make handoff-compare`` on release 1.1's databases: 144 of 144
+       comparisons within 5 ps at SS and FF (largest 2.9 ps); release 1.1's
+       views fail 140 (``runs/view-02-views.rst``); closed on those
+       databases, open until a release carries the views
+   * - 40
+     - The tile's views were read with the output load as the inner loop,
+       and OpenSTA kept a port net's timing from the first load: the views'
+       output transitions at large loads were up to 81.6 ps low and their
+       delays up to 9.5 ps low. On the north wrap the top then gave the
+       view's driver 2.74 fF of effective capacitance of 33.5 fF (flat 5.97
+       fF) and read the wire to the first top buffer 18.9 ps slower than
+       flat (found by the hand-off views' read-back, which met it first).
+     - medium
+     - Each load reads the extraction again before its points are taken,
+       in the tile's and the hand-off views.
+     - ``make view-compare`` as row 38: north wrap X from -16.2 ps to +2.1
+       ps; closed
+   * - 41
+     - ``last_tile`` is tied to a constant in each tile copy and selects
+       whether ``north_in`` loads the filter window directly (tile 7) or
+       through the exchange register. The view, read with it free, gave
+       every copy tile 7's setup at ``north_in`` (``window[64]``), 10.6 ps
+       worse than flat timing reads tiles 0 to 6.
+     - low (pessimistic)
+     - The checks are read with ``last_tile`` at 0, at 1 and free; inputs
+       whose checks differ get a pair of arcs conditioned on ``last_tile``,
+       and OpenSTA drops the one that the top's constant makes false.
+     - ``make view-compare`` as row 38: 132 of 132 within 5 ps, largest 2.6
+       ps; closed on release 1.1's databases

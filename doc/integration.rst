@@ -82,10 +82,11 @@ setup and hold at each input over the clock pin's and the input's slew,
 clock to each output over the clock pin's slew and the load, with the late
 and the early path as two arcs that conditions on ``scan_in`` keep apart
 (the condition names no dependence on ``scan_in``: a timer that held
-``scan_in`` constant would read one arc only). The top's constraints derate
-them by 5% each way, as any cell. Release 1.1 still used views from
-``write_timing_model``, one number per check and one late arc per output,
-with a 9% early derate on the tile.
+``scan_in`` constant would read one arc only). The checks at ``north_in``
+come in a pair conditioned on ``last_tile``, which the top ties in each
+copy. The top's constraints derate the output arcs by 5% each way, as any
+cell. Release 1.1 still used views from ``write_timing_model``, one number
+per check and one late arc per output, with a 9% early derate on the tile.
 
 Flat timing of the whole hierarchy (``make flat-timing``) reads both
 netlists and both extractions, with the nets that cross a tile pin joined
@@ -93,46 +94,94 @@ into one. It counts the port budgets from the same register as sign-off,
 the one nearest the mean arrival of the top's own registers
 (``scripts/flat_reference.tcl``). ``make view-compare`` sets the top's
 reading through the views beside flat timing for every class of path across
-a tile's edge. On release 1.1's databases the views that the release used
-part from flat timing by more than 5 ps in 76 of 120 func comparisons (the
-loop into X tile 0 by 49.4 ps); views characterized from the same tile in 5
-of 120, all on the wraps, whose tile outputs drive long top wires (up to
-14.5 ps; ``runs/view-01-boundary.rst``, design review row 38).
-Until that is closed, flat timing stays the reference for the paths between
-the tiles and the top.
+a tile's edge. On release 1.1's top databases with the tile whose output
+drivers stand at their pins (build N1), all 132 comparisons lie within 5
+ps, the largest 2.6 ps (``runs/view-02-views.rst``). The views that release
+1.1 used part from flat timing by more than 5 ps in 76 of 120 func
+comparisons on its own databases. No whole build with the new tile and
+views has been signed off yet, so flat timing stays the reference for the
+paths between the tiles and the top.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff``:
 
-============================  ======================================================================================================
-File                          Contents
-============================  ======================================================================================================
-``txm.gds``                   the top with the sixteen tiles; the SRAMs are empty cells
-``txm.lef``                   abstract, supply pins on M9
-``txm_{ss,tt,ff}.lib``        timing views, one corner each, from the func constraints
-``txm.v``, ``txm.spef``       the top's netlist and extraction
-``txm_tile.v``, ``.spef``     the tile's netlist and extraction, which ``txm.v`` uses
-``txm_{func,shift}.sdc``      constraints as resolved on the routed block, with the register that each port budget counts from named
-``vt_table.csv``              cells by threshold flavor at each level
-============================  ======================================================================================================
+==================================  ======================================================================================================
+File                                Contents
+==================================  ======================================================================================================
+``txm.gds``                         the top with the sixteen tiles; the SRAMs are empty cells
+``txm.lef``                         abstract, supply pins on M9 (committed as ``views/txm/txm.lef``)
+``txm_{ss,tt,ff}_late.lib``         timing views with the late paths, one corner each, for ``read_liberty -max``
+``txm_{ss,tt,ff}_early.lib``        timing views with the early paths, for ``read_liberty -min``
+``txm_chip.sdc``                    the lines the chip adds for the block (below)
+``txm.v``, ``txm.spef``             the top's netlist and extraction
+``txm_tile.v``, ``.spef``           the tile's netlist and extraction, which ``txm.v`` uses
+``txm_{func,shift}.sdc``            constraints as resolved on the routed block, with the register that each port budget counts from named
+``vt_table.csv``                    cells by threshold flavor at each level
+==================================  ======================================================================================================
 
-The SRAMs come from the kit's ``fakeram7_256x256`` LEF and Liberty, which the
-chip reads as well. The views of this hand-off come from the release 1.1 build (commit 3a915aa,
-``runs/release-1.1.rst``), whose tile is that of record Tile 07. Both levels
-are signed off there (see the README).
+The views are characterized from the block's own timing on its final
+database and extraction (``scripts/handoff_views.tcl``), as the tile's are:
+setup and hold at every input over the ``clk`` slew (5 to 100 ps) and the
+input's slew (5 to 300 ps), clock to every output over the ``clk`` slew and
+the load (1 to 160 fF), and the ``clk`` pin's insertion. The late view
+holds each output's latest path and the early view its earliest, so that a
+chip reading both with ``-max`` and ``-min`` checks setup and hold at the
+DAC interface and the stream each on the right path. The arcs carry the
+block's own derates (5% on cells and wires, 10% on the SRAMs) and no clock
+uncertainty. The chip must add:
+
+- its own clock uncertainty and its margins, as for any path;
+- no derate on ``txm``, since the arcs hold the block's. ``txm_chip.sdc``
+  sets the instance's derates to 1.0; a chip that derates the block again
+  is pessimistic by 5%;
+- a multicycle of 2 for setup and 1 for hold through the register clock's
+  ports (the AXI4-Lite port and ``reg_rst_n``), which the views give on
+  ``clk`` although the block clocks them on every second edge, those that
+  ``reg_phase`` marks. ``txm_chip.sdc`` has the lines for an instance named
+  ``u_txm``.
+
+Seven ports have no arc: ``s_axil_wstrb[3:0]`` (no register takes them),
+``scan_mode`` (static, held low in func) and ``s_axil_bresp[0]`` and
+``s_axil_rresp[0]`` (constant). ``scan_en`` has its at-speed arcs; held
+low, it has no path.
+
+``make handoff-compare`` reads every port class at SS and FF through the
+views in a wrapper, as a chip would, and flat with both netlists and
+extractions in the same port context, in three contexts off the tables'
+grid. On release 1.1's databases with the views of commit 222d0fd (run
+View 02, ``runs/view-02-views.rst``):
+
+==================================  =========  =========  =========  =========
+Port class                          SS setup   SS hold    FF setup   FF hold
+==================================  =========  =========  =========  =========
+clock to ``dac_data``               +0.1       -0.2       +0.1       -0.1
+clock to ``dac_valid``              +0.7       -0.7       +0.8       -0.7
+clock to ``s_axis_tready``          +0.1       -0.2       +0.1       +0.1
+clock to AXI4-Lite outputs          +0.1       -0.2       +0.2       -0.1
+clock to ``scan_out``               +0.1       0.0        +0.1       -0.1
+stream inputs                       +0.7       -0.8       +0.3       -0.4
+AXI4-Lite inputs                    +0.9       -0.5       +0.6       -0.2
+``core_rst_n``                      +0.4       -0.4       +0.2       -0.2
+``reg_rst_n``                       +0.9       -0.8       +0.6       -0.5
+``reg_phase``                       +0.8       -0.6       +0.4       -0.3
+``scan_in``                         +2.3       +0.1       +1.3       -0.6
+``scan_en``                         +2.9       -0.5       +1.6       -0.3
+==================================  =========  =========  =========  =========
+
+Each figure is the largest difference of the class over the three
+contexts, view minus flat in ps (a positive one reads the view more
+optimistic).
+
+The views of release 1.1 (commit 3a915aa), one late ``write_timing_model``
+Liberty a corner, fail 140 of these 144 comparisons. The views named in
+this section are built by ``make handoff``; they are not committed except
+the abstract (``views/``).
 
 Not checked
 -----------
 
-- The hand-off Liberty (``write_timing_model``) carries no timing arc on the
-  ports of the register clock (the AXI4-Lite port and ``reg_rst_n``), and
-  one clock-to-output arc per output, its late path, so a hold check at the
-  DAC interface or the stream read through it is optimistic by the early
-  path's difference (design review row 39). Until the views carry both, the
-  chip times those ports from the resolved SDC and the block's netlist and
-  extraction, which the hand-off holds.
 - The top's IR drop (1.53% of the 2% share in release 1.1) is static, with ideal supplies at the M9
   straps. No dynamic drop was run.
 - The SRAMs are black boxes with a typical view only. Their timing is derated

@@ -283,3 +283,14 @@ stage that measures them.
      - not routed
      - not read
      - View 01
+   * - V2
+     - tile with output drivers at their pins (build N1's tile); tile and hand-off views against flat timing on release 1.1's top databases
+     - a1a2b33 to 401a61d
+     - tile to ``8_vt`` and its sign-off; ``make view-compare`` and ``make handoff-compare``
+     - tile +2.9 (sign-off); view against flat: 132 of 132 within 5 ps (largest 2.6); hand-off views against flat: 144 of 144 within 5 ps (largest 2.9)
+     - 0
+     - tile +4.7 (FF)
+     - 0
+     - tile 0
+     - tile 3,511
+     - View 02

@@ -1,0 +1,140 @@
+View 02: tile outputs at their pins, tile views that agree with flat timing, hand-off views
+=========================================================================================
+
+View 01 left five boundary classes of release 1.1's databases more than
+5 ps apart between the top's reading through the tile's view and flat timing,
+all on tile outputs that drive long top wires (design review row 38), and
+the hand-off Liberty without arcs on the register clock's ports and with
+late arcs only (row 39). This run closes both on release 1.1's top
+databases, and starts a whole build of the new flow (below, build N1).
+
+Tile outputs at their pins
+--------------------------
+
+``flow/tile/ports.tcl`` moves the driver of each tile output to the core's
+edge in front of its pin, before every legalization that follows a repair
+(placement, tree, the route's repairs), so that the wire between the last
+driver and the pin is a stub (commit a1a2b33). The tile of build N1 (6
+threads, ``/var/cache/txm-n1``) moved 225 drivers 342.1 um in all at
+placement, and 220 drivers 41.2 um back from their legal sites in each later
+stage. Release 1.1's tile had drivers up to 23.8 um from their pins
+(``north_out[9]``, a BUFx24).
+
+=======================================  ===============  ===============
+``signoff run --release``, ``txm_tile``  Tile 07          N1 (a1a2b33)
+=======================================  ===============  ===============
+Verdict                                  PASS (28)        PASS (28)
+Setup, SS                                +1.4 ps          +2.9 ps
+Hold, FF                                 +4.7 ps          +4.7 ps
+Power                                    10.68 mW         10.70 mW
+Cell area                                3,511 um2        3,511 um2
+=======================================  ===============  ===============
+
+The tile's sign-off step of the build failed at first on missing files: the
+build was made into ``/var/cache/txm-n1`` while the clone's ``build`` was
+not linked there, and the sign-off configurations read ``build/``. The step
+was run again once the link was made; ``make signoff`` now stops at once
+when ``build`` is not its build folder (commit fadbd39).
+
+The tile's view against flat timing
+-----------------------------------
+
+All rows are ``make view-compare`` on release 1.1's final top databases
+(``7_vt``) with the tile of build N1 (its netlist and extraction flat, its
+views through the top), 132 comparisons in func and shift at SS and FF.
+
+=======================================================  ==============================================
+Views                                                    Over 5 ps
+=======================================================  ==============================================
+Release 1.1's tile, views of 96ebc66 (View 01)           5 of 120 func: south wraps +11.2/+14.5 ps
+N1's tile, same script                                   3: north wrap X -16.2, neighbour south-going
+                                                         X -10.5, Y -10.4 ps (setup, SS)
+Each load read with the extraction again (6c142dc)       2: neighbour south-going X and Y -10.6 ps
+Checks conditioned on ``last_tile`` (401a61d)            none: **VIEWCOMPARE PASS**, largest 2.6 ps
+=======================================================  ==============================================
+
+Two faults in the characterization were behind the last three:
+
+- A new load on a port did not reach its net's delays. With the load as
+  the inner loop, OpenSTA kept the port net's timing from the first load,
+  so the views' output transitions at large loads were up to 81.6 ps low
+  (``scan_out``, 160 fF) and their delays up to 9.5 ps low
+  (``south_out[14]``). On the north wrap the top's delay calculation then
+  gave the view's driver an effective capacitance of 2.74 fF of the net's
+  33.5 fF (flat, the tile's BUFx24: 5.97 fF), and put 79.8 ps on the wire to
+  the first top buffer against 60.9 ps flat. The load is now the outer loop,
+  and each one reads the extraction again; the other tables came out the
+  same with and without ``sta::delays_invalid`` after each slew change.
+- The top ties each tile's ``last_tile`` to a constant, and it selects
+  whether ``north_in`` loads the filter window directly (tile 7) or through
+  the exchange register. Read with ``last_tile`` free, the setup at
+  ``north_in`` was tile 7's window path in every copy (``window[64]``, 10.6
+  ps worse than ``next[9]``). The checks are now read with ``last_tile`` at
+  0, at 1 and free, and the 15 ``north_in`` bits get a pair of arcs with
+  ``when`` conditions on ``last_tile``; OpenSTA drops the arc whose
+  condition the top's constant makes false.
+
+A view session now takes 155 s (SS) instead of 20 s. With these views on
+the same databases, ``signoff run signoff/txm.toml --only
+macros,corners,slack,sdc,constrained,exceptions,electrical,clocks``: see
+below.
+
+Hand-off views
+--------------
+
+``scripts/handoff_views.tcl`` now characterizes ``txm`` as the tile's views
+are characterized, one openroad session a corner on the final database with
+its extraction: a late and an early Liberty per corner
+(``txm_{ss,tt,ff}_{late,early}.lib``, read with ``read_liberty -max`` and
+``-min``), setup and hold over the clk slew and the input's slew, clock to
+output over the clk slew and the load, the clk pin's insertion, the block's
+own derates kept and no uncertainty. The register clock's ports are timed
+against ``reg_clk`` and written on ``clk``; ``txm_chip.sdc`` gives the
+chip's multicycles of 2 (setup) and 1 (hold) through them, and takes the
+chip's derates off the block. Seven ports have no arc, each named in the log
+with its reason (``s_axil_wstrb[3:0]``, unused; ``scan_mode``, static;
+``s_axil_bresp[0]`` and ``s_axil_rresp[0]``, constant). On release 1.1's
+databases the early paths lie up to 182.4 ps (SS) before the late ones, at
+``s_axil_rdata[0]``. Sessions: SS 525 s and 2.0 GB, TT 276 s, FF 441 s.
+
+``make handoff-compare`` (``scripts/handoff_compare.tcl`` and ``.py``)
+reads every port class at SS and FF in three contexts off the tables' grid
+(clk slew, input slew and load of 9 ps/20 ps/5 fF, 60/150/60 and
+28/260/120), once through the views in a wrapper as a chip would, and once
+flat with both netlists and extractions in the same port context; a class
+more than 5 ps apart or missing fails.
+
+=============================  ======================  ======================
+Release 1.1's databases        SS                      FF
+=============================  ======================  ======================
+Views of this run              72 of 72 within 5 ps,   72 of 72 within 5 ps,
+                               largest 2.9 ps          largest 1.6 ps
+                               (``scan_en`` setup)     (``scan_en`` setup)
+Release 1.1's views            fail: clock to          fail: holds +20 to
+                               ``dac_data`` hold       +38 ps, register
+                               +61.5 ps, register      clock ports missing
+                               clock ports missing
+=============================  ======================  ======================
+
+With release 1.1's views (one ``write_timing_model`` Liberty a corner,
+read as both the early and the late view) 140 of 144 comparisons fail, so
+the check fails on the views that it was written to catch. Found on the way
+and fixed in the script:
+
+- A load index of seven points up to 160 fF read ``s_axis_tready`` at 120
+  fF 6.2 ps optimistic on hold; nine points, 30 fF apart at the top, read it
+  within 0.2 ps.
+- The same stale port load as in the tile's views (the extraction is read
+  again at each load), and a register clock source latency that stayed at
+  the first clk slew's until the delays were invalidated (4.7 ps).
+- OpenSTA adds the register clock's source latency (358 ps at SS, clk to
+  the clock mux) to port delays on ``reg_clk``, and credits 49 ps of
+  reconvergence pessimism between an ideal port edge and the block's tree.
+  The ports' delays are given with ``-source_latency_included`` and the
+  reconvergence credit is off in the view session; no other port path has
+  a common clock path.
+
+The multicycles of ``txm_chip.sdc`` follow from the block's clocking: the
+register clock is ``clk`` divided by two and rises on the edges that
+``reg_phase`` marks (*Tyrone-TXM interface*, Register clock); the top's bench
+drives its AXI4-Lite master on those edges.
