@@ -74,10 +74,13 @@ Two faults in the characterization were behind the last three:
   ``when`` conditions on ``last_tile``; OpenSTA drops the arc whose
   condition the top's constant makes false.
 
-A view session now takes 155 s (SS) instead of 20 s. With these views on
-the same databases, ``signoff run signoff/txm.toml --only
-macros,corners,slack,sdc,constrained,exceptions,electrical,clocks``: see
-below.
+A view session now takes 155 s (SS) instead of 20 s. Sign-off reads these
+views as the top's macro: on the same databases, ``signoff run
+signoff/txm.toml --only
+macros,corners,slack,sdc,constrained,exceptions,electrical,clocks`` passes
+all eight checks (setup +19.4 ps, hold +0.25 ps; release 1.1's own views
+gave +27.8 and +0.25 ps). This pairs release 1.1's top with another tile,
+so it shows that sign-off takes the views, not that such a top closes.
 
 Hand-off views
 --------------

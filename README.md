@@ -34,28 +34,39 @@ release; it is not signed off at the top. The runs between the two (Top 06
 to Top 09, `runs/top-0[6-9]-*.rst`) reworked the top's tree and ECO stages.
 
 **After release 1.1** the flow changed, and has not yet been built whole
-(record `runs/view-01-boundary.rst`; design review rows 35 to 39):
+and signed off (records `runs/view-01-boundary.rst` and
+`runs/view-02-views.rst`; design review rows 35 to 41):
 
 - The tile's timing views are characterized from the tile's own timing
   (`scripts/tile_views.tcl`): setup and hold over the clock pin's and the
-  input's slew, clock to output over the clock pin's slew and the load, the
-  late and the early path as two arcs. `make view-compare` sets the top's
-  reading through the views beside flat timing for every class of path
-  across a tile's edge (setup at SS, hold at SS and FF, both modes), and
-  `make signoff` runs it as its fourteenth step. On release 1.1's databases
-  it fails with the release's views (76 of 120 func comparisons more than
-  5 ps apart) and with views characterized from the same tile 5 of 120
-  remain, on the wraps (up to 14.5 ps, row 38, open); on Top 09's, 9 of 132.
+  input's slew, with the checks at `north_in` in a pair conditioned on
+  `last_tile`; clock to output over the clock pin's slew and the load, the
+  late and the early path as two arcs. Each output's driver in the tile
+  stands at its pin (`flow/tile/ports.tcl`). `make view-compare` sets the
+  top's reading through the views beside flat timing for every class of
+  path across a tile's edge: on release 1.1's top databases with the tile of
+  build N1 (commit a1a2b33) and views of 401a61d, all 132 comparisons lie
+  within 5 ps (largest 2.6 ps); release 1.1's own views part in 76 of 120.
+  That tile alone gives SIGNOFF PASS (28 passed, setup +2.9 ps, hold
+  +4.7 ps).
+- The hand-off views are characterized the same way
+  (`scripts/handoff_views.tcl`): a late and an early Liberty per corner,
+  arcs on every port but seven (each named), the register clock's ports on
+  `clk` with the chip's multicycles in `txm_chip.sdc`. `make
+  handoff-compare` reads every port class through them as a chip would and
+  flat: on release 1.1's databases 144 of 144 comparisons within 5 ps at SS
+  and FF (largest 2.9 ps); release 1.1's views fail 140.
 - Flat timing counts the port budgets from sign-off's reference register
   (`scripts/flat_reference.tcl`). The ECO and the Vt stage no longer add
   fixed gaps of 30 and 40 ps, and the tree and the ECO's clock balance read
   the tile's insertion from its view at each pin's slew.
 - The placement fences take their members in the order of their names: two
-  folders of this machine now give the same top, DEF for DEF and log for
-  log, from the floorplan through the tree at 8 threads (the route and later
-  stages are not yet compared).
-- Still open from the same work: the hand-off Liberty's missing and
-  late-only arcs (row 39), and the committed views under `[[rebuilt]]`.
+  folders of this machine give the same top, DEF for DEF and log for log,
+  from the floorplan through the tree at 8 threads. The route, the ECO and
+  the Vt stage have not been run twice.
+- The abstracts are committed (`views/`) and listed under `[[rebuilt]]` at
+  both levels; `make signoff` builds the tile's views with the tile and the
+  hand-off ahead of the top's sign-off, and has fifteen steps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -103,11 +114,11 @@ another folder gives another top; the tile rebuilds byte for byte. The
 tile's timing view of release 1.1 reads paths into the tiles better than
 flat timing (76 of 120 boundary comparisons more than 5 ps apart on its
 databases); release 1.1's flow made up for it with fixed gaps, and flat
-timing is the check that passes there. The characterized views that follow
-it leave 5 of 120 (row 38), and they, the fence order and the removal of
-the gaps have not been built whole: a release from them is next. The
-hand-off Liberty has no arcs on the register clock's ports and one late arc
-per output (row 39). `signoff/pending` holds no row.
+timing is the check that passes there. The tile with its drivers at the
+pins and the views characterized since then agree with flat timing on
+release 1.1's top (132 of 132 within 5 ps), and so do the new hand-off
+views (144 of 144); neither has been built whole with a top closed on them
+yet, so no release carries them: release 1.2 is next. `signoff/pending` holds no row.
 
 ## Documents
 
@@ -137,9 +148,10 @@ signed off.
 | `make top-eco top-vt` | the ECO on the routed top: sessions of one corner for the clock (`6_eco_a` at SS: clock groups with both strips' port registers weighed at FF, register clock, useful skew, clock pin slew, port registers; `6_eco_b` at FF: shift mode's register clock; each repairs hold between clk and the register clock), three rounds of slew, setup and hold repair with incremental routes (`6_eco_1`, `6_eco_2`, `6_eco_3`; long clock nets on M6 and M7, long signal nets on M4 to M7), a session at SS on the port paths (`6_eco_4`: late port register leaves, setup with a 5 ps margin), and delay cells for what still misses hold at FF (`6_eco`); then its Vt recovery and GDS (`7_vt`) |
 | `make flat-timing clock-report top-scan-shift` | flat timing, clock insertion and skew, and the scan shift of the hierarchy |
 | `make view-compare` | each class of path across a tile's edge read through the tile's view and flat, side by side (`build/hier/view_compare.rpt`); fails on a class more than 5 ps apart or missing |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, resolved SDC of both modes and the Vt table (`build/handoff`) |
+| `make handoff` | GDS, LEF, late and early Liberty at SS, TT and FF, the chip's constraints for the block, netlists, SPEF, resolved SDC of both modes and the Vt table (`build/handoff`) |
+| `make handoff-compare` | every port class of the hand-off views read as a chip reads them and flat, at SS and FF (`build/handoff/compare/handoff_compare.rpt`); fails on a class more than 5 ps apart or missing |
 | `make vt-report` | Vt mix, TT leakage and slack of tile, top and the whole block before and after Vt recovery (`runs/vt-report.rst`) |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --release` on each, the project's checks (the view comparison among them since release 1.1, 14 steps), the hand-off views and the Vt report (release 1.1: 4 h 55 min, tile 6 threads, top 8, signoff -j 8; release 1.0: 4 h 10 min) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --release` on each, the project's checks (the comparisons of the tile's and the hand-off views with flat timing among them since release 1.1, 15 steps), the hand-off views and the Vt report (release 1.1: 4 h 55 min, tile 6 threads, top 8, signoff -j 8; release 1.0: 4 h 10 min) |
 | `make tile-check top-check` | floorplan and scan targets on the placed databases |
 | `make fourstate` | four-state run of the top's control outputs after each reset |
 | `make scan-shift` | shift simulation through the placed tile's scan chain |
