@@ -112,7 +112,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_3_hold_shift.odb $(call stamp,top_repair)
 .PHONY: top-route top-gds
 top-route: $(TOP_DIR)/6_final.odb
 
-$(eval $(call stamp_rule,top_route,flow/top/route.tcl $(TOP_TCL) $(TOP_SDC)))
+$(eval $(call stamp_rule,top_route,flow/top/route.tcl flow/top/boundary.tcl $(TOP_TCL) $(TOP_SDC)))
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(call stamp,top_route)
 	$(TOP_ENV) $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/5_route.log flow/top/route.tcl
 

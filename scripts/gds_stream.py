@@ -75,5 +75,9 @@ for cell in result.each_cell():
 if errors:
     sys.exit(f"{errors} cells failed")
 
-result.write(gds_file)
+# No dates in the library and cell headers, so that two builds of one
+# database give the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(gds_file, options)
 print(f"Wrote {gds_file}: {sum(1 for _ in result.each_cell())} cells, dbu {result.dbu} um")

@@ -39,9 +39,81 @@ global_route -start_incremental
 detailed_placement -max_displacement {60 40}
 global_route -end_incremental -congestion_report_file $top_dir/reports/5_1_congestion_timing.rpt
 
+# LONG NEAR-CRITICAL NETS ON THE UPPER LAYERS
+# The global route's estimate reads long M3 wires far faster than their
+# extraction after the detailed route: in build N1 the X quadrant loop ran
+# 140 and 134 um on M3 (qsum_x[0], net6769) and read +20.2 ps into X tile 7
+# here, -104.2 ps extracted. Signal nets that span more than 60 um and
+# drive a path with less than 150 ps of slack are routed again on M4 to M7
+# (43 nets in N1, which took that loop to +133.0 ps on this estimate).
+source $flow_dir/top/boundary.tcl
+puts "Route: quadrant loops into the last tiles: [loop_slack]"
+proc remake_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  set fresh [odb::dbNet_create $block ${name}_route_remade]
+  $fresh setSigType [$net getSigType]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+}
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} continue
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+set upper_nets {}
+foreach net [sorted_by_name [[ord::get_db_block] getNets] db_name] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  if {[$net getITermCount] + [$net getBTermCount] < 2 || [pin_span $net] <= 60.0} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set slack [get_property [get_pins [$iterm getName]] slack_max]
+    if {abs($slack) < 1e20 && $slack < 150.0} {
+      lappend upper_nets [$net getName]
+    }
+  }
+}
+set_routing_layers -signal M4-M7 -clock M4-M7
+global_route -start_incremental
+foreach name $upper_nets {
+  remake_net $name
+}
+global_route -end_incremental -congestion_report_file $top_dir/reports/5_1_congestion_upper.rpt
+set_routing_layers -signal M2-M7 -clock M4-M7
+puts "Route: [llength $upper_nets] long signal nets under 150 ps of slack routed again on M4 to M7"
+
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
+puts "Route: quadrant loops into the last tiles: [loop_slack]"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 write_db $top_dir/5_1_grt.odb
