@@ -141,3 +141,63 @@ The multicycles of ``txm_chip.sdc`` follow from the block's clocking: the
 register clock is ``clk`` divided by two and rises on the edges that
 ``reg_phase`` marks (*Tyrone-TXM interface*, Register clock); the top's bench
 drives its AXI4-Lite master on those edges.
+
+A build that repeats: the tile
+------------------------------
+
+The tile of commit a1a2b33 was built twice at 6 threads, in build N1
+(``/var/cache/txm-n1``) and in a second clone and build folder with a much
+longer path, and every stage's database was written out as DEF and
+compared (``2_1_floorplan`` through ``8_vt``):
+
+- Every DEF is the same, from the floorplan through the route, the ECO and
+  the Vt stage; so are the synthesis netlist and ``8_vt.v``, and each
+  stage's log once the folder's path and the run-time lines are masked
+  (synthesis: only ABC's temporary file name and its run time differ).
+- The extractions differ only in their date line. The GDS files differ only
+  in the dates of the library and cell headers (1 and 126 records); the GDS
+  writer now leaves the dates out (commit 61a831b), and the same DEF
+  streamed twice then gives the same file.
+
+So the tile's whole flow repeats at a fixed thread count, the detailed
+route included. The top's route, ECO and Vt stage have not been run twice;
+each of their routes takes about 45 minutes and 19 to 21 GB, and two beside
+each other would not leave the machine room for anything else.
+
+Build N1: the new flow whole
+----------------------------
+
+``make signoff`` of a clean clone of a1a2b33 (tile 6 threads, top 8),
+started at the beginning of this run, with the tile's views of that commit
+(before the fixes of rows 40 and 41). The quadrant loops through the view
+at each stage (``scripts/loop_report.tcl``; the rounds' own lines from the
+ECO log):
+
+==========================================  ===========  ===========  ===========  ===========
+Stage, SS                                   X6 (ps)      X7 (ps)      Y6 (ps)      Y7 (ps)
+==========================================  ===========  ===========  ===========  ===========
+Placement (estimated, ideal clocks)         +138.8       +68.9        +189.5       +144.1
+After the tree (estimated, propagated)      +95.1        +37.6        +146.0       +129.7
+Global route (route stage's estimate)       +97.5        +20.2        +185.1       +162.7
+After the route (``6_final``, extracted)    -33.8        -104.2       +135.8       +147.9
+ECO round 1, after its clock edits and      +106.0       +64.1        +135.8       +147.9
+slew repair
+==========================================  ===========  ===========  ===========  ===========
+
+After the route the loop into X tile 7 missed by 104.2 ps (106.0 ps with
+the corrected views of 401a61d, so the view is not the cause). The path
+leaves X tile 0's ``qsum_out[0]`` on 140 um of M3 (``qsum_x[0]``, 4.58
+kOhm) to ``wire6770`` and continues on 134 um of M3 (``net6769``, 4.68
+kOhm): the stage through ``wire6770`` took 105.3 ps after the tree, 110.2
+ps on the global route's estimate and 172.0 ps extracted, and the next
+NAND2 130.3, 135.4 and 188.9 ps. The global route had put both nets on M3
+(guides of 139 um), and its estimate read the loop at +20.2 ps, so neither
+its repair nor its resistance-aware layer choice took it up. The ECO's first
+round mended it (two delay buffers in front of X tile 7's leaf, and its
+slew repair on the extracted wires), but the loop entered the ECO unmet.
+
+The route stage now routes again, on M4 to M7, every signal net that spans
+more than 60 um and drives a path with less than 150 ps of slack on the
+global route's estimate, before the detailed route (commit 61a831b). On
+N1's tree that is 43 nets, and the estimate reads the loops at X6 +232.6,
+X7 +171.7 ps.
