@@ -62,8 +62,17 @@ and signed off (records `runs/view-01-boundary.rst` and
   the tile's insertion from its view at each pin's slew.
 - The placement fences take their members in the order of their names: two
   folders of this machine give the same top, DEF for DEF and log for log,
-  from the floorplan through the tree at 8 threads. The route, the ECO and
-  the Vt stage have not been run twice.
+  from the floorplan through the tree at 8 threads. The top's route, ECO and
+  Vt stage have not been run twice. The tile's whole flow, the detailed
+  route included, gives the same DEF at every stage in two folders at 6
+  threads (View 02); GDS files are now written without dates.
+- Build N1, the first whole build of this flow (commit a1a2b33), showed the
+  quadrant loop into X tile 7 met through the view at placement (+68.9 ps),
+  after the tree (+37.6 ps) and on the global route's estimate (+20.2 ps),
+  and missed by 104.2 ps after the detailed route, on two long nets that
+  the global route had put on M3. The route stage now routes long nets of
+  near-critical paths on M4 to M7 before the detailed route (commit
+  61a831b); N1 itself ran without it.
 - The abstracts are committed (`views/`) and listed under `[[rebuilt]]` at
   both levels; `make signoff` builds the tile's views with the tile and the
   hand-off ahead of the top's sign-off, and has fifteen steps.
