@@ -200,4 +200,18 @@ The route stage now routes again, on M4 to M7, every signal net that spans
 more than 60 um and drives a path with less than 150 ps of slack on the
 global route's estimate, before the detailed route (commit 61a831b). On
 N1's tree that is 43 nets, and the estimate reads the loops at X6 +232.6,
-X7 +171.7 ps.
+X7 +171.7 ps. The stage with this change was run to the end on N1's tree in
+a folder of its own (6 threads, beside N1's ECO, so its route is not N1's at
+8 threads), and then its fill and extraction (``6_final``):
+
+==========================================  ===========  ===========  ===========  ===========
+After the route, ``6_final``, SS            X6 (ps)      X7 (ps)      Y6 (ps)      Y7 (ps)
+==========================================  ===========  ===========  ===========  ===========
+N1 (route of a1a2b33, 8 threads)            -33.8        -104.2       +135.8       +147.9
+Route of 61a831b on N1's tree, 6 threads    +125.0       +54.5        +135.6       +148.5
+==========================================  ===========  ===========  ===========  ===========
+
+The detailed route ended with no violation, and the worst setup after it is
+-7.4 ps elsewhere (N1: -104.2 ps, the loop), which the ECO's rounds are
+there to repair. So with this stage the loops enter the ECO met, with 54.5
+ps to spare into X tile 7.

@@ -72,7 +72,8 @@ and signed off (records `runs/view-01-boundary.rst` and
   and missed by 104.2 ps after the detailed route, on two long nets that
   the global route had put on M3. The route stage now routes long nets of
   near-critical paths on M4 to M7 before the detailed route (commit
-  61a831b); N1 itself ran without it.
+  61a831b); run on N1's tree, it left the loop into X tile 7 at +54.5 ps
+  after the detailed route (X6 +125.0 ps). N1 itself ran without it.
 - The abstracts are committed (`views/`) and listed under `[[rebuilt]]` at
   both levels; `make signoff` builds the tile's views with the tile and the
   hand-off ahead of the top's sign-off, and has fifteen steps.
