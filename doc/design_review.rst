@@ -554,3 +554,18 @@ Findings
        and OpenSTA drops the one that the top's constant makes false.
      - ``make view-compare`` as row 38: 132 of 132 within 5 ps, largest 2.6
        ps; closed on release 1.1's databases
+   * - 42
+     - The top's global route estimate reads long M3 wires far faster than
+       their extraction after the detailed route, and the route stage left
+       two nets of the X quadrant loop on 140 and 134 um of M3: the loop
+       into X tile 7 read +20.2 ps at the global route and -104.2 ps after
+       the detailed route (build N1). The ECO's rounds then read the loop met
+       on their estimates (+64.1, +7.8, +5.4 ps) and missed after each of
+       their routes (-9.3, -47.7 ps), since the stage still ran on M3.
+     - high
+     - The route stage routes every signal net over 60 um that drives a
+       path with less than 150 ps of slack again on M4 to M7 before the
+       detailed route (``flow/top/route.tcl``). The ECO's reading of the
+       wires it changes is not fixed.
+     - the route of 61a831b on N1's tree: X7 +54.5 ps, X6 +125.0 ps after
+       the detailed route (``runs/view-02-views.rst``); the ECO part open

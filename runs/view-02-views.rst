@@ -181,7 +181,13 @@ After the tree (estimated, propagated)      +95.1        +37.6        +146.0    
 Global route (route stage's estimate)       +97.5        +20.2        +185.1       +162.7
 After the route (``6_final``, extracted)    -33.8        -104.2       +135.8       +147.9
 ECO round 1, after its clock edits and      +106.0       +64.1        +135.8       +147.9
-slew repair
+slew repair (estimated)
+After round 1's route (``6_eco_1``)         -16.7        -9.3         +107.4       +120.4
+Round 2, after its setup repair             +21.3        +7.8         +107.4       +120.4
+(estimated)
+After round 2's route (``6_eco_2``)         -3.4         -47.7        +77.7        +89.4
+Round 3, after its setup repair             +38.2        +5.4         +77.7        +89.4
+(estimated)
 ==========================================  ===========  ===========  ===========  ===========
 
 After the route the loop into X tile 7 missed by 104.2 ps (106.0 ps with
@@ -194,7 +200,21 @@ NAND2 130.3, 135.4 and 188.9 ps. The global route had put both nets on M3
 (guides of 139 um), and its estimate read the loop at +20.2 ps, so neither
 its repair nor its resistance-aware layer choice took it up. The ECO's first
 round mended it (two delay buffers in front of X tile 7's leaf, and its
-slew repair on the extracted wires), but the loop entered the ECO unmet.
+slew repair on the extracted wires), but the loop entered the ECO unmet,
+and the rounds did not hold it: each round's repair reads the loop met on
+its estimate of the wires it changes, and each round's route reads it 56 to
+73 ps worse extracted. After round 2 the same stage still runs on the M3
+wires: round 1 put a BUFx3 (``wire11316``) in front of the second one, and
+round 2 took the NAND2 behind it to NAND2x2, which the extraction reads
+151.3 ps for the wire and the gate against 101.9 ps after round 1. The
+ECO's reading of its own changes is open (design review row 42).
+
+Build N1 was stopped in its ECO when this run ended (the third round and
+the session on the ports still to come): round 2's detailed route had
+stopped once on a pin without access (DRT-1231 at
+``sym_data_y[121]_reg/SI``) and ran again, which added about 40 minutes.
+None of N1's sign-off, flat timing, clock report, view comparison or
+hand-off views ran.
 
 The route stage now routes again, on M4 to M7, every signal net that spans
 more than 60 um and drives a path with less than 150 ps of slack on the

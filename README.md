@@ -35,7 +35,7 @@ to Top 09, `runs/top-0[6-9]-*.rst`) reworked the top's tree and ECO stages.
 
 **After release 1.1** the flow changed, and has not yet been built whole
 and signed off (records `runs/view-01-boundary.rst` and
-`runs/view-02-views.rst`; design review rows 35 to 41):
+`runs/view-02-views.rst`; design review rows 35 to 42):
 
 - The tile's timing views are characterized from the tile's own timing
   (`scripts/tile_views.tcl`): setup and hold over the clock pin's and the
@@ -73,7 +73,10 @@ and signed off (records `runs/view-01-boundary.rst` and
   the global route had put on M3. The route stage now routes long nets of
   near-critical paths on M4 to M7 before the detailed route (commit
   61a831b); run on N1's tree, it left the loop into X tile 7 at +54.5 ps
-  after the detailed route (X6 +125.0 ps). N1 itself ran without it.
+  after the detailed route (X6 +125.0 ps). N1 itself ran without it, and its
+  ECO rounds read the loop met on their estimates and missed after each of
+  their routes (-9.3 and -47.7 ps; design review row 42, open). N1 was
+  stopped in its third ECO round; none of its checks ran.
 - The abstracts are committed (`views/`) and listed under `[[rebuilt]]` at
   both levels; `make signoff` builds the tile's views with the tile and the
   hand-off ahead of the top's sign-off, and has fifteen steps.
