@@ -30,6 +30,10 @@ Power                                    10.68 mW         10.70 mW
 Cell area                                3,511 um2        3,511 um2
 =======================================  ===============  ===============
 
+.. image:: img/view-02-tile.png
+   :alt: build N1's tile, 8_vt
+   :width: 300
+
 The tile's sign-off step of the build failed at first on missing files: the
 build was made into ``/var/cache/txm-n1`` while the clone's ``build`` was
 not linked there, and the sign-off configurations read ``build/``. The step
