@@ -294,3 +294,14 @@ stage that measures them.
      - tile 0
      - tile 3,511
      - View 02
+   * - N1
+     - whole build of the new flow (tile and top, 8 threads), stopped in the ECO; the route stage of 61a831b on its tree
+     - a1a2b33; 61a831b
+     - top ECO round 3 (stopped); route of 61a831b to ``6_final``
+     - N1: -104.2 after the route, -47.7 after ECO round 2 (X7 loop); 61a831b's route: X7 +54.5, worst -7.4
+     - not read
+     - ECO round 2 +0.1 (SS, estimated)
+     - 0
+     - 0 after the route (both)
+     - not read
+     - View 02
