@@ -210,8 +210,15 @@ its estimate of the wires it changes, and each round's route reads it 56 to
 73 ps worse extracted. After round 2 the same stage still runs on the M3
 wires: round 1 put a BUFx3 (``wire11316``) in front of the second one, and
 round 2 took the NAND2 behind it to NAND2x2, which the extraction reads
-151.3 ps for the wire and the gate against 101.9 ps after round 1. The
-ECO's reading of its own changes is open (design review row 42).
+151.3 ps for the wire and the gate against 101.9 ps after round 1. That net
+(``net11315``, from ``wire11316`` to the five loads 137 um away) ran on M5
+and M6 after round 1 and on 137 um of M3 after round 2, whose detailed
+route was run again after a pin without access (DRT-1231); the retry's
+incremental global route runs on M2 to M7. The ECO now routes its long
+nets on M4 to M7 again after each such retry (commit 8e0c2c1 below); this
+has not been run yet. Whether the rounds' estimates of the wires they
+change stay as far from the extraction once the long nets keep to M4 to
+M7 is open (design review row 42).
 
 Build N1 was stopped in its ECO when this run ended (the third round and
 the session on the ports still to come): round 2's detailed route had

@@ -414,15 +414,19 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: [llength $long_signal] signal nets to route span more than 60 um, routed again on M4 to M7"
-if {[llength $long_signal]} {
+proc route_upper {names report} {
+  if {![llength $names]} {
+    return
+  }
   set_routing_layers -signal M4-M7 -clock M4-M7
   global_route -start_incremental
-  foreach name $long_signal {
+  foreach name $names {
     remake_net $name
   }
-  global_route -end_incremental -congestion_report_file $top_dir/reports/${output}_congestion_long.rpt
+  global_route -end_incremental -congestion_report_file $report
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
+route_upper $long_signal $top_dir/reports/${output}_congestion_long.rpt
 
 # DETAILED ROUTE
 set open_nets {}
@@ -490,6 +494,11 @@ for {set attempt 1} {[llength $open_nets]} {incr attempt} {
     }
   }
   global_route -end_incremental -congestion_report_file $top_dir/reports/${output}_congestion_$attempt.rpt
+  # The retry's global route runs on M2 to M7. In build N1's second round,
+  # whose route was run again, a 137 um net of the X quadrant loop
+  # (net11315) came out on M3, where the first round had put it on M5 and
+  # M6; so the long nets go up again before the next attempt.
+  route_upper $long_signal $top_dir/reports/${output}_congestion_long_$attempt.rpt
 }
 foreach name [unwired_nets] {
   if {$name ni $expected_unwired} {
