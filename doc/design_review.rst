@@ -565,7 +565,8 @@ Findings
      - high
      - The route stage routes every signal net over 60 um that drives a
        path with less than 150 ps of slack again on M4 to M7 before the
-       detailed route (``flow/top/route.tcl``). The ECO's reading of the
-       wires it changes is not fixed.
+       detailed route (``flow/top/route.tcl``); the ECO routes its long nets
+       on M4 to M7 again after a retried route as well. Whether the ECO's
+       estimates then stay near the extraction is not known yet.
      - the route of 61a831b on N1's tree: X7 +54.5 ps, X6 +125.0 ps after
        the detailed route (``runs/view-02-views.rst``); the ECO part open

@@ -215,7 +215,7 @@ round 2 took the NAND2 behind it to NAND2x2, which the extraction reads
 and M6 after round 1 and on 137 um of M3 after round 2, whose detailed
 route was run again after a pin without access (DRT-1231); the retry's
 incremental global route runs on M2 to M7. The ECO now routes its long
-nets on M4 to M7 again after each such retry (commit 8e0c2c1 below); this
+nets on M4 to M7 again after each such retry (commit 0f5ef32); this
 has not been run yet. Whether the rounds' estimates of the wires they
 change stay as far from the extraction once the long nets keep to M4 to
 M7 is open (design review row 42).
