@@ -1,5 +1,5 @@
 View 02: tile outputs at their pins, tile views that agree with flat timing, hand-off views
-=========================================================================================
+===========================================================================================
 
 View 01 left five boundary classes of release 1.1's databases more than
 5 ps apart between the top's reading through the tile's view and flat timing,
@@ -184,14 +184,11 @@ Placement (estimated, ideal clocks)         +138.8       +68.9        +189.5    
 After the tree (estimated, propagated)      +95.1        +37.6        +146.0       +129.7
 Global route (route stage's estimate)       +97.5        +20.2        +185.1       +162.7
 After the route (``6_final``, extracted)    -33.8        -104.2       +135.8       +147.9
-ECO round 1, after its clock edits and      +106.0       +64.1        +135.8       +147.9
-slew repair (estimated)
+Round 1 after its slew repair, estimated    +106.0       +64.1        +135.8       +147.9
 After round 1's route (``6_eco_1``)         -16.7        -9.3         +107.4       +120.4
-Round 2, after its setup repair             +21.3        +7.8         +107.4       +120.4
-(estimated)
+Round 2 after its setup repair, estimated   +21.3        +7.8         +107.4       +120.4
 After round 2's route (``6_eco_2``)         -3.4         -47.7        +77.7        +89.4
-Round 3, after its setup repair             +38.2        +5.4         +77.7        +89.4
-(estimated)
+Round 3 after its setup repair, estimated   +38.2        +5.4         +77.7        +89.4
 ==========================================  ===========  ===========  ===========  ===========
 
 After the route the loop into X tile 7 missed by 104.2 ps (106.0 ps with
