@@ -210,15 +210,17 @@ round 2 took the NAND2 behind it to NAND2x2, which the extraction reads
 151.3 ps for the wire and the gate against 101.9 ps after round 1. That net
 (``net11315``, from ``wire11316`` to the five loads 137 um away) ran on M5
 and M6 after round 1 and on 137 um of M3 after round 2, whose detailed
-route was run again after a pin without access (DRT-1231); the retry's
-incremental global route runs on M2 to M7. The ECO now routes its long
-nets on M4 to M7 again after each such retry (commit 0f5ef32); this
-has not been run yet. Whether the rounds' estimates of the wires they
+route was run again after a pin without access (DRT-1231). The retry's
+incremental global route runs on M2 to M7, and it is the one difference
+between the two rounds that we found; we have not confirmed that it moved
+the net. The ECO now routes its long nets on M4 to M7 again after each
+such retry (commit 0f5ef32); this has not been run yet. Whether the rounds' estimates of the wires they
 change stay as far from the extraction once the long nets keep to M4 to
 M7 is open (design review row 42).
 
-Build N1 was stopped in its ECO when this run ended (the third round and
-the session on the ports still to come): round 2's detailed route had
+Build N1 had not left its ECO when this record was written (the third
+round and the session on the ports still to come), and it ends with this
+run's session: round 2's detailed route had
 stopped once on a pin without access (DRT-1231 at
 ``sym_data_y[121]_reg/SI``) and ran again, which added about 40 minutes.
 None of N1's sign-off, flat timing, clock report, view comparison or
