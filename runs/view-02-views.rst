@@ -242,6 +242,7 @@ Route of 61a831b on N1's tree, 6 threads    +125.0       +54.5        +135.6    
 ==========================================  ===========  ===========  ===========  ===========
 
 The detailed route ended with no violation, and the worst setup after it is
--7.4 ps elsewhere (N1: -104.2 ps, the loop), which the ECO's rounds are
-there to repair. So with this stage the loops enter the ECO met, with 54.5
+-7.4 ps into the register file (``u_regfile.write_data[26]``, register
+clock) and -7.1 ps into ``sym_data_y[34]`` (N1: -104.2 ps, the loop),
+paths of the kind that the ECO's setup repair takes. So with this stage the loops enter the ECO met, with 54.5
 ps to spare into X tile 7.
