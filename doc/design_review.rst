@@ -560,8 +560,8 @@ Findings
        two nets of the X quadrant loop on 140 and 134 um of M3: the loop
        into X tile 7 read +20.2 ps at the global route and -104.2 ps after
        the detailed route (build N1). The ECO's rounds then read the loop met
-       on their estimates (+64.1, +7.8, +5.4 ps) and missed after each of
-       their routes (-9.3, -47.7 ps), since the stage still ran on M3.
+       on their estimates (+64.1, +7.8, +5.4 ps) and missed after their
+       routes (-9.3, -47.7, -1.0 ps), since the stage still ran on M3.
      - high
      - The route stage routes every signal net over 60 um that drives a
        path with less than 150 ps of slack again on M4 to M7 before the

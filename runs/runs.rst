@@ -297,8 +297,8 @@ stage that measures them.
    * - N1
      - whole build of the new flow (tile and top, 8 threads), stopped in the ECO; the route stage of 61a831b on its tree
      - a1a2b33; 61a831b
-     - top ECO round 3 (stopped); route of 61a831b to ``6_final``
-     - N1: -104.2 after the route, -47.7 after ECO round 2 (X7 loop); 61a831b's route: X7 +54.5, worst -7.4
+     - top ECO round 3 (``6_eco_3``, then stopped); route of 61a831b to ``6_final``
+     - N1: -104.2 after the route, -47.7 after ECO round 2, -1.0 after round 3 (X7 loop); 61a831b's route: X7 +54.5, worst -7.4
      - not read
      - ECO round 2 +0.1 (SS, estimated)
      - 0

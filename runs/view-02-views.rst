@@ -189,6 +189,7 @@ After round 1's route (``6_eco_1``)         -16.7        -9.3         +107.4    
 Round 2 after its setup repair, estimated   +21.3        +7.8         +107.4       +120.4
 After round 2's route (``6_eco_2``)         -3.4         -47.7        +77.7        +89.4
 Round 3 after its setup repair, estimated   +38.2        +5.4         +77.7        +89.4
+After round 3's route (``6_eco_3``)         +32.6        -1.0         +77.6        +89.3
 ==========================================  ===========  ===========  ===========  ===========
 
 After the route the loop into X tile 7 missed by 104.2 ps (106.0 ps with
@@ -203,8 +204,8 @@ its repair nor its resistance-aware layer choice took it up. The ECO's first
 round mended it (two delay buffers in front of X tile 7's leaf, and its
 slew repair on the extracted wires), but the loop entered the ECO unmet,
 and the rounds did not hold it: each round's repair reads the loop met on
-its estimate of the wires it changes, and each round's route reads it 56 to
-73 ps worse extracted. After round 2 the same stage still runs on the M3
+its estimate of the wires it changes, and the routes of rounds 1 and 2
+read it 73 and 56 ps worse extracted (round 3: 6 ps). After round 2 the same stage still runs on the M3
 wires: round 1 put a BUFx3 (``wire11316``) in front of the second one, and
 round 2 took the NAND2 behind it to NAND2x2, which the extraction reads
 151.3 ps for the wire and the gate against 101.9 ps after round 1. That net
@@ -218,9 +219,10 @@ such retry (commit 0f5ef32); this has not been run yet. Whether the rounds' esti
 change stay as far from the extraction once the long nets keep to M4 to
 M7 is open (design review row 42).
 
-Build N1 had not left its ECO when this record was written (the third
-round and the session on the ports still to come), and it ends with this
-run's session: round 2's detailed route had
+Build N1 had not left its ECO when this record was written (the session
+on the ports, the last hold session and the Vt stage still to come; the
+worst setup after round 3 is the X7 loop at -1.0 ps), and it ends with
+this run's session: round 2's detailed route had
 stopped once on a pin without access (DRT-1231 at
 ``sym_data_y[121]_reg/SI``) and ran again, which added about 40 minutes.
 None of N1's sign-off, flat timing, clock report, view comparison or

@@ -74,9 +74,9 @@ and signed off (records `runs/view-01-boundary.rst` and
   near-critical paths on M4 to M7 before the detailed route (commit
   61a831b); run on N1's tree, it left the loop into X tile 7 at +54.5 ps
   after the detailed route (X6 +125.0 ps). N1 itself ran without it, and its
-  ECO rounds read the loop met on their estimates and missed after each of
-  their routes (-9.3 and -47.7 ps; design review row 42, open). N1 was
-  stopped in its third ECO round; none of its checks ran.
+  ECO rounds read the loop met on their estimates and missed after their
+  routes (-9.3, -47.7 and -1.0 ps; design review row 42, open). N1 had not
+  left its ECO when this session ended; none of its checks ran.
 - The abstracts are committed (`views/`) and listed under `[[rebuilt]]` at
   both levels; `make signoff` builds the tile's views with the tile and the
   hand-off ahead of the top's sign-off, and has fifteen steps.
