@@ -50,7 +50,13 @@ vt_mix() {
 # TILE
 # The tile's whole run must come first, since the top's levels check reads it.
 # Its views are built with it, since its sign-off compares the committed ones.
-step tile-flow make -j3 tile-vt top-views BUILD="$build" THREADS="$tile_threads"
+# The views come after the tile's database, in a make of their own: started
+# in one make, each would run the tile flow's synthesis into the same files.
+tile_flow() {
+    make tile-vt BUILD="$build" THREADS="$tile_threads" &&
+        make -j3 top-views BUILD="$build" THREADS="$tile_threads"
+}
+step tile-flow tile_flow
 step tile-signoff signoff run signoff/txm_tile.toml --release -j "$jobs"
 step tile-vt-mix vt_mix "$build/txm_tile/8_vt.odb"
 step tile-scan-shift env THREADS="$hier_threads" scripts/scan_shift.sh "$build/txm_tile/8_vt.odb" \
