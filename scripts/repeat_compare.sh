@@ -82,6 +82,9 @@ for pattern in '*.v' '*.spef' '*.def' '*.gds' '*.lib'; do
             row missing file "$name" "$([ -f "$a/$name" ] && echo "only in A" || echo "only in B")"
         elif cmp -s "$a/$name" "$b/$name"; then
             row same file "$name" "bytes"
+        elif [ "$pattern" = '*.spef' ] && cmp -s <(sed '/^\*DATE /d' "$a/$name") <(sed '/^\*DATE /d' "$b/$name"); then
+            # An extraction carries the time at which it was written.
+            row same file "$name" "bytes but the *DATE line"
         else
             row different file "$name"
         fi
@@ -89,9 +92,11 @@ for pattern in '*.v' '*.spef' '*.def' '*.gds' '*.lib'; do
 done
 
 # Logs: paths of the clones and build folders, and lines that give run time,
-# memory or the date, are masked.
+# memory or the date, are masked; so is the name of Yosys's cache of the
+# merged Liberty (a hash that changes from run to run) and its log's hash.
 mask() {
-    sed -E -e "s#$2#CLONE#g; s#$3#BUILD#g; s#$4#BUILD#g" \
+    sed -E -e "s#$2#CLONE#g; s#$3#BUILD#g; s#$4#BUILD#g; s#[^ \"'=]*/build/#BUILD/#g" \
+        -e 's#yosys_merged_[0-9a-f]+#yosys_merged_HASH#g; /Logfile hash:/d' \
         -e '/[Ee]lapsed|[Cc]pu time|CPU time|[Rr]untime|[Pp]eak memory|[Mm]emory|[0-9]{2}:[0-9]{2}:[0-9]{2}|Started|Finished|took [0-9]/d' "$1"
 }
 for name in $(names 'logs/*.log'); do
