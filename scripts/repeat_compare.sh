@@ -4,9 +4,9 @@
 # where DIR_A and DIR_B are the level's folders of two builds (for example
 # build/txm of two clones). For every database (*.odb) the two files are
 # compared by bytes, and where those differ, the DEF that each writes; every
-# netlist, extraction, DEF and GDS by bytes; every log under logs/ with the
-# build folders' paths, run times and memory figures masked. One line per
-# file goes to OUT/compare.txt:
+# netlist, extraction, DEF, GDS, view, constraint and table by bytes; every
+# log under logs/ with the build folders' paths, run times and memory
+# figures masked. One line per file goes to OUT/compare.txt:
 #   same|different|missing  KIND  NAME  [detail]
 # The script exits 1 when any file differs or is on one side only, and 2
 # when a DEF cannot be written, so an unreadable database is never a pass.
@@ -76,7 +76,7 @@ for name in $(names '*.odb'); do
     fi
 done
 
-for pattern in '*.v' '*.spef' '*.def' '*.gds' '*.lib'; do
+for pattern in '*.v' '*.spef' '*.def' '*.gds' '*.lib' '*.lef' '*.sdc' '*.csv' '*.insertion'; do
     for name in $(names "$pattern"); do
         if [ ! -f "$a/$name" ] || [ ! -f "$b/$name" ]; then
             row missing file "$name" "$([ -f "$a/$name" ] && echo "only in A" || echo "only in B")"
