@@ -336,6 +336,9 @@ if {$round > 1 && !$changed && ![llength $markers]} {
   puts "ECO: round $round has nothing to change, $input is kept as $output"
   foreach suffix {odb def v spef} {
     file copy -force $top_dir/$input.$suffix $top_dir/$output.$suffix
+    # A copy keeps its source's date, which make would read as older than
+    # this stage's inputs and run the stage again on every later call.
+    file mtime $top_dir/$output.$suffix [clock seconds]
   }
   file copy -force $top_dir/reports/${input}_route_drc.rpt $top_dir/reports/${output}_route_drc.rpt
   exit

@@ -173,6 +173,9 @@ if {!$changed && !$flavor_swaps} {
   puts "ECO: nothing changes, $input is kept as $output"
   foreach suffix {odb def v spef} {
     file copy -force $top_dir/$input.$suffix $top_dir/$output.$suffix
+    # A copy keeps its source's date, which make would read as older than
+    # this stage's inputs and run the stage again on every later call.
+    file mtime $top_dir/$output.$suffix [clock seconds]
   }
   exit
 }
