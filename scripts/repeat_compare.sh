@@ -97,7 +97,7 @@ done
 mask() {
     sed -E -e "s#$2#CLONE#g; s#$3#BUILD#g; s#$4#BUILD#g; s#[^ \"'=]*/build/#BUILD/#g" \
         -e 's#yosys_merged_[0-9a-f]+#yosys_merged_HASH#g; /Logfile hash:/d' \
-        -e '/[Ee]lapsed|[Cc]pu time|CPU time|[Rr]untime|[Pp]eak memory|[Mm]emory|[0-9]{2}:[0-9]{2}:[0-9]{2}|Started|Finished|took [0-9]/d' "$1"
+        -e '/[Ee]lapsed|[Cc]pu time|CPU time|[Rr]untime|[Pp]eak memory|[Mm]emory|[0-9]{2}:[0-9]{2}:[0-9]{2}|Started|Finished|took [0-9]|Time spent:/d' "$1"
 }
 for name in $(names 'logs/*.log'); do
     if [ ! -f "$a/$name" ] || [ ! -f "$b/$name" ]; then
