@@ -98,8 +98,49 @@ says = "FOURSTATE FAIL"
 figure = "logic_cells"
 max = 21000
 
-# Hand-off views. The abstract depends on the floorplan alone; the timing
-# views and constraints join once two builds give the same ones.
+# Hand-off views. The abstract depends on the floorplan alone. The timing
+# views, the resolved constraints and the Vt table joined once two builds of
+# one commit in two folders gave them byte for byte (release 1.2).
 [[rebuilt]]
 committed = "views/txm/txm.lef"
 built = "build/handoff/txm.lef"
+
+[[rebuilt]]
+committed = "views/txm/txm_ss_late.lib"
+built = "build/handoff/txm_ss_late.lib"
+
+[[rebuilt]]
+committed = "views/txm/txm_ss_early.lib"
+built = "build/handoff/txm_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/txm/txm_tt_late.lib"
+built = "build/handoff/txm_tt_late.lib"
+
+[[rebuilt]]
+committed = "views/txm/txm_tt_early.lib"
+built = "build/handoff/txm_tt_early.lib"
+
+[[rebuilt]]
+committed = "views/txm/txm_ff_late.lib"
+built = "build/handoff/txm_ff_late.lib"
+
+[[rebuilt]]
+committed = "views/txm/txm_ff_early.lib"
+built = "build/handoff/txm_ff_early.lib"
+
+[[rebuilt]]
+committed = "views/txm/txm_func.sdc"
+built = "build/handoff/txm_func.sdc"
+
+[[rebuilt]]
+committed = "views/txm/txm_shift.sdc"
+built = "build/handoff/txm_shift.sdc"
+
+[[rebuilt]]
+committed = "views/txm/txm_chip.sdc"
+built = "build/handoff/txm_chip.sdc"
+
+[[rebuilt]]
+committed = "views/txm/vt_table.csv"
+built = "build/handoff/vt_table.csv"
