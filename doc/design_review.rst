@@ -495,8 +495,10 @@ Findings
        net list.
      - Two folders of this machine, one with a much longer path: the same
        DEF at every stage from the floorplan through ``4_cts``
-       (``runs/view-01-boundary.rst``); the route and the later stages not
-       yet compared
+       (``runs/view-01-boundary.rst``). Two builds of ce38248 in two folders
+       (release 1.2, ``scripts/repeat_compare.sh``): every database of both
+       levels byte for byte, the detailed route, the ECO and the Vt stage
+       included, and every view; closed
    * - 38
      - Outputs of a tile that drive a long top wire (the quadrant sums, the
        south-going wrap) read 5.1 to 7.9 ps apart through the characterized
@@ -566,7 +568,53 @@ Findings
      - The route stage routes every signal net over 60 um that drives a
        path with less than 150 ps of slack again on M4 to M7 before the
        detailed route (``flow/top/route.tcl``); the ECO routes its long nets
-       on M4 to M7 again after a retried route as well. Whether the ECO's
-       estimates then stay near the extraction is not known yet.
+       on M4 to M7 again after a retried route as well.
      - the route of 61a831b on N1's tree: X7 +54.5 ps, X6 +125.0 ps after
-       the detailed route (``runs/view-02-views.rst``); the ECO part open
+       the detailed route (``runs/view-02-views.rst``). Release 1.2's build:
+       X7 +20.7 ps on the global route's estimate, +166.6 ps once 43 long
+       nets were routed again on M4 to M7, +117.2 ps after the detailed
+       route; ECO round 1 read +145.7 ps after its repairs and +146.8 ps on
+       its own extraction after its route (the four loops within 7.1 ps);
+       closed
+   * - 43
+     - ``make signoff`` built the tile's database and its views with one
+       ``make -j3 tile-vt top-views``. The views' rule names the tile's
+       database by its absolute path and makes it by a make of its own, so
+       two makes ran the tile's synthesis into the same files at once: the
+       first start of release 1.2 stopped after 37 s on a Liberty file that
+       the other had renamed.
+     - medium
+     - The tile step runs ``make tile-vt`` and then ``make -j3 top-views``
+       (``scripts/signoff.sh``, ce38248).
+     - release 1.2: the tile step passed in both builds; closed
+   * - 44
+     - An ECO stage that finds nothing to change (rounds 2 and 3, the port
+       session, the last hold session) copies its input to its output, and
+       Tcl's ``file copy`` keeps the input's date. Make then reads the
+       output as older than the stage's other inputs (the input's
+       extraction, written after the database) and runs the stage again in
+       every later make, at that make's thread count: release 1.2's
+       hand-off step ran rounds 2 and 3 and the last hold session again at
+       2 threads. Each kept its input again, so no database changed; a stage
+       that found something at another thread count would have changed the
+       database under the checks.
+     - medium
+     - The copies are dated when they are made (``flow/top/eco.tcl``,
+       ``eco_hold.tcl``, ``eco_ports.tcl``, 698af3e).
+     - read in release 1.2's step logs (``build/signoff-logs/handoff.log``);
+       the fix not yet run in a whole build
+   * - 45
+     - The top's own sessions (ECO, Vt stage) read the worst setup at SS on
+       release 1.2's ``7_vt`` at +27.4 ps, where sign-off and flat timing
+       read +9.8 ps: ``core_rst_n`` into ``u_regfile.write_address[7]_reg``
+       (a clk input into the register clock's domain). Both count the input
+       budget from the same reference register (``dac_data[2449]_reg``),
+       whose clock arrives at 564.9 ps in sign-off's report and at 547.3 ps
+       in the top's session; the 17.6 ps is not traced. The ECO's setup
+       repair would not see a miss on such an input path up to that size.
+     - medium
+     - not fixed; sign-off and flat timing are the checks, and both pass.
+       Next: read the reference pin's arrival in both sessions (derates,
+       the clock's source latency) and give the ECO sign-off's.
+     - release 1.2's sign-off report (``timing/func/SS/setup.rpt``) and a
+       top session on the same ``7_vt``; open

@@ -13,14 +13,15 @@ Clocks
   block and the DAC interface to one clock latency, so the block's insertion
   delay (at most 600 ps from the pin to a core flop) is part of the chip's
   budget.
-- Clock latency from the ``clk`` pin, from the release 1.1 build:
+- Clock latency from the ``clk`` pin, from the release 1.2 build (commit
+  ce38248):
 
   ========  ===============================  ==============================
   Corner    Mean at the top's registers      Range over the hierarchy
   ========  ===============================  ==============================
-  SS        524 ps (register clock 517 ps)    492.7 to 575.5 ps
-  TT        405 ps (register clock 375 ps)    not measured
-  FF        337 ps (register clock 294 ps)    278.6 to 361.9 ps
+  SS        529 ps (register clock 538 ps)    509.1 to 582.4 ps
+  TT        411 ps (register clock 390 ps)    not measured
+  FF        344 ps (register clock 307 ps)    291.4 to 374.8 ps
   ========  ===============================  ==============================
 
   The means are sign-off's (its timing reports' register clock pins at
@@ -76,8 +77,8 @@ those straps is outside this budget.
 The timing views against the flat run
 -------------------------------------
 
-From the commit after release 1.1 on, the tile's timing views are
-characterized from the tile's own timing (``scripts/tile_views.tcl``):
+Since release 1.2 the tile's timing views are characterized from the
+tile's own timing (``scripts/tile_views.tcl``, one corner a session):
 setup and hold at each input over the clock pin's and the input's slew,
 clock to each output over the clock pin's slew and the load, with the late
 and the early path as two arcs that conditions on ``scan_in`` keep apart
@@ -85,8 +86,8 @@ and the early path as two arcs that conditions on ``scan_in`` keep apart
 ``scan_in`` constant would read one arc only). The checks at ``north_in``
 come in a pair conditioned on ``last_tile``, which the top ties in each
 copy. The top's constraints derate the output arcs by 5% each way, as any
-cell. Release 1.1 still used views from ``write_timing_model``, one number
-per check and one late arc per output, with a 9% early derate on the tile.
+cell. Release 1.1 used views from ``write_timing_model``, one number per
+check and one late arc per output, with a 9% early derate on the tile.
 
 Flat timing of the whole hierarchy (``make flat-timing``) reads both
 netlists and both extractions, with the nets that cross a tile pin joined
@@ -94,13 +95,10 @@ into one. It counts the port budgets from the same register as sign-off,
 the one nearest the mean arrival of the top's own registers
 (``scripts/flat_reference.tcl``). ``make view-compare`` sets the top's
 reading through the views beside flat timing for every class of path across
-a tile's edge. On release 1.1's top databases with the tile whose output
-drivers stand at their pins (build N1), all 132 comparisons lie within 5
-ps, the largest 2.6 ps (``runs/view-02-views.rst``). The views that release
-1.1 used part from flat timing by more than 5 ps in 76 of 120 func
-comparisons on its own databases. No whole build with the new tile and
-views has been signed off yet, so flat timing stays the reference for the
-paths between the tiles and the top.
+a tile's edge. On release 1.2's databases all 132 comparisons lie within 5
+ps, the largest 2.6 ps (``runs/release-1.2.rst``), and the top was closed
+through these views; the views that release 1.1 used part from flat timing
+by more than 5 ps in 76 of 120 func comparisons on its own databases.
 
 Hand-off views
 --------------
@@ -150,24 +148,23 @@ low, it has no path.
 ``make handoff-compare`` reads every port class at SS and FF through the
 views in a wrapper, as a chip would, and flat with both netlists and
 extractions in the same port context, in three contexts off the tables'
-grid. On release 1.1's databases with the views of commit 222d0fd (run
-View 02, ``runs/view-02-views.rst``):
+grid. On release 1.2's databases and views (``runs/release-1.2.rst``):
 
 ==================================  =========  =========  =========  =========
 Port class                          SS setup   SS hold    FF setup   FF hold
 ==================================  =========  =========  =========  =========
-clock to ``dac_data``               +0.1       -0.2       +0.1       -0.1
+clock to ``dac_data``               0.0        -0.2       +0.1       0.0
 clock to ``dac_valid``              +0.7       -0.7       +0.8       -0.7
-clock to ``s_axis_tready``          +0.1       -0.2       +0.1       +0.1
+clock to ``s_axis_tready``          +0.2       -0.2       +0.2       -0.1
 clock to AXI4-Lite outputs          +0.1       -0.2       +0.2       -0.1
-clock to ``scan_out``               +0.1       0.0        +0.1       -0.1
-stream inputs                       +0.7       -0.8       +0.3       -0.4
-AXI4-Lite inputs                    +0.9       -0.5       +0.6       -0.2
-``core_rst_n``                      +0.4       -0.4       +0.2       -0.2
-``reg_rst_n``                       +0.9       -0.8       +0.6       -0.5
-``reg_phase``                       +0.8       -0.6       +0.4       -0.3
-``scan_in``                         +2.3       +0.1       +1.3       -0.6
-``scan_en``                         +2.9       -0.5       +1.6       -0.3
+clock to ``scan_out``               +0.1       0.0        +0.3       -0.2
+stream inputs                       +0.7       -0.8       +0.4       -0.4
+AXI4-Lite inputs                    +0.9       -0.5       +0.6       +0.2
+``core_rst_n``                      +0.7       -0.8       +0.4       -0.3
+``reg_rst_n``                       +0.9       -0.9       +0.6       -0.5
+``reg_phase``                       +0.9       -0.6       -0.3       -0.3
+``scan_in``                         +1.6       -0.7       +1.1       -0.6
+``scan_en``                         +2.5       -0.5       +1.1       -0.3
 ==================================  =========  =========  =========  =========
 
 Each figure is the largest difference of the class over the three
@@ -175,14 +172,18 @@ contexts, view minus flat in ps (a positive one reads the view more
 optimistic).
 
 The views of release 1.1 (commit 3a915aa), one late ``write_timing_model``
-Liberty a corner, fail 140 of these 144 comparisons. The views named in
-this section are built by ``make handoff``; they are not committed except
-the abstract (``views/``).
+Liberty a corner, fail 140 of these 144 comparisons on release 1.1's
+databases. Release 1.2's Liberty views, resolved constraints, the chip's
+lines and the Vt table are committed under ``views/txm`` with the abstract;
+every sign-off run builds them again and compares. A second build of the
+same commit in another folder wrote them byte for byte. The netlists,
+extractions and GDS are not committed (49 to 164 MB each): ``make handoff``
+writes them.
 
 Not checked
 -----------
 
-- The top's IR drop (1.53% of the 2% share in release 1.1) is static, with ideal supplies at the M9
+- The top's IR drop (1.53% of the 2% share in release 1.2) is static, with ideal supplies at the M9
   straps. No dynamic drop was run.
 - The SRAMs are black boxes with a typical view only. Their timing is derated
   by 10% each way and their inside is not checked.

@@ -420,5 +420,12 @@ is listed in the README and the sign-off's pending list of that commit.
 Release 1.1 is commit 3a915aa: one ``make signoff`` of it from a fresh clone
 builds both levels from this RTL to GDS, and the sign-off of each gives
 SIGNOFF PASS; the project's checks of the hierarchy pass on its databases.
-The hand-off views and the integration notes' clock latencies come from that
-build. Release 1.0 is the earlier release.
+
+Release 1.2 is commit ce38248: one ``make signoff`` of it from a fresh clone
+builds both levels from this RTL to GDS, and the sign-off of each gives
+SIGNOFF PASS; the project's checks of the hierarchy pass on its databases,
+the comparisons of the tile's and the hand-off timing views with flat timing
+among them. A second build of the commit gives the same databases and views
+byte for byte. The committed views, the integration notes' clock latencies
+and the Vt report come from that build. The RTL is the same as in the
+earlier releases.

@@ -305,3 +305,14 @@ stage that measures them.
      - 0 after the route (both)
      - not read
      - View 02
+   * - R3
+     - release 1.2: tile and top from a fresh clone, ``make signoff``; build B of the same commit in another folder
+     - ce38248
+     - both levels to GDS, ``signoff run --release`` on each, checks, hand-off, both comparisons with flat timing (15 of 15 steps); build B through ``7_vt`` and the hand-off
+     - tile +2.9, top +9.8 (flat +9.8; loops X6 +163.5, X7 +145.1); X7 loop +117.2 after the route
+     - 0
+     - tile +4.7 FF; top +1.3 (FF +4.1) (flat +1.3 SS, +4.1 FF)
+     - 0
+     - top: 0 markers after the route, DRC passes; SIGNOFF PASS at both levels
+     - 4,002
+     - Release 1.2

@@ -1,57 +1,57 @@
 level,figure,unit,before,after
 tile,database,,7_eco,8_vt
-tile,cells,,27085,27085
-tile,slvt,,374,100
-tile,lvt,,26689,4264
-tile,rvt,,22,22721
-tile,slvt_share,%,1.38,0.37
-tile,lvt_share,%,98.54,15.74
-tile,rvt_share,%,0.08,83.89
-tile,leakage_tt,uW,32.8611,12.4242
-tile,setup_wns_ss_func,ps,-3.248,1.404
-tile,setup_tns_ss_func,ps,-3.248,0.000
-tile,hold_wns_ss_func,ps,11.713,11.511
-tile,hold_wns_ff_func,ps,4.723,4.715
-tile,setup_wns_ss_shift,ps,4805.524,4769.161
+tile,cells,,27068,27068
+tile,slvt,,380,104
+tile,lvt,,26666,4219
+tile,rvt,,22,22745
+tile,slvt_share,%,1.40,0.38
+tile,lvt_share,%,98.51,15.59
+tile,rvt_share,%,0.08,84.03
+tile,leakage_tt,uW,33.0318,12.5270
+tile,setup_wns_ss_func,ps,2.692,2.856
+tile,setup_tns_ss_func,ps,0.000,0.000
+tile,hold_wns_ss_func,ps,15.897,18.378
+tile,hold_wns_ff_func,ps,4.744,4.744
+tile,setup_wns_ss_shift,ps,4799.440,4763.060
 tile,setup_tns_ss_shift,ps,0.000,0.000
-tile,hold_wns_ss_shift,ps,11.713,11.511
-tile,hold_wns_ff_shift,ps,5.805,5.797
+tile,hold_wns_ss_shift,ps,15.897,18.378
+tile,hold_wns_ff_shift,ps,6.251,6.251
 top,database,,6_eco,7_vt
-top,cells,,26580,26580
-top,slvt,,203,124
-top,lvt,,26340,16432
-top,rvt,,37,10024
-top,slvt_share,%,0.76,0.47
-top,lvt_share,%,99.10,61.82
-top,rvt_share,%,0.14,37.71
-top,leakage_tt,uW,38.3885,28.4426
-top,setup_wns_ss_func,ps,27.748,27.756
+top,cells,,26629,26629
+top,slvt,,189,110
+top,lvt,,26403,16490
+top,rvt,,37,10029
+top,slvt_share,%,0.71,0.41
+top,lvt_share,%,99.15,61.92
+top,rvt_share,%,0.14,37.66
+top,leakage_tt,uW,38.4757,28.2051
+top,setup_wns_ss_func,ps,9.841,9.804
 top,setup_tns_ss_func,ps,0.000,0.000
-top,hold_wns_ss_func,ps,0.265,0.251
-top,hold_wns_ff_func,ps,2.507,2.272
-top,setup_wns_ss_shift,ps,4545.701,4568.574
+top,hold_wns_ss_func,ps,1.536,1.298
+top,hold_wns_ff_func,ps,4.248,4.057
+top,setup_wns_ss_shift,ps,4536.458,4536.458
 top,setup_tns_ss_shift,ps,0.000,0.000
-top,hold_wns_ss_shift,ps,11.584,11.569
-top,hold_wns_ff_shift,ps,2.507,2.272
+top,hold_wns_ss_shift,ps,13.288,15.033
+top,hold_wns_ff_shift,ps,4.248,4.057
 block,database,,7_eco + 6_eco,8_vt + 7_vt
-block,cells,,459940,459940
-block,slvt,,6187,1724
-block,lvt,,453364,84656
-block,rvt,,389,373560
-block,slvt_share,%,1.35,0.37
-block,lvt_share,%,98.57,18.41
-block,rvt_share,%,0.08,81.22
-block,leakage_tt,uW,1079.7654,742.8300
-block,setup_wns_ss_func,ps,-3.248,1.404
-block,setup_tns_ss_func,ps,-51.968,0.000
-block,hold_wns_ss_func,ps,0.265,0.251
-block,hold_wns_ff_func,ps,2.507,2.272
-block,setup_wns_ss_shift,ps,4545.701,4568.574
+block,cells,,459717,459717
+block,slvt,,6269,1774
+block,lvt,,453059,83994
+block,rvt,,389,373949
+block,slvt_share,%,1.36,0.39
+block,lvt_share,%,98.55,18.27
+block,rvt_share,%,0.08,81.34
+block,leakage_tt,uW,1082.5849,744.2374
+block,setup_wns_ss_func,ps,2.692,2.856
+block,setup_tns_ss_func,ps,0.000,0.000
+block,hold_wns_ss_func,ps,1.536,1.298
+block,hold_wns_ff_func,ps,4.248,4.057
+block,setup_wns_ss_shift,ps,4536.458,4536.458
 block,setup_tns_ss_shift,ps,0.000,0.000
-block,hold_wns_ss_shift,ps,11.584,11.511
-block,hold_wns_ff_shift,ps,2.507,2.272
+block,hold_wns_ss_shift,ps,13.288,15.033
+block,hold_wns_ff_shift,ps,4.248,4.057
 block,tiles,,16,16
 block,srams,,4,4
-block,leakage_tiles_tt,uW,525.7769,198.7874
-block,leakage_top_tt,uW,38.3885,28.4426
+block,leakage_tiles_tt,uW,528.5092,200.4323
+block,leakage_top_tt,uW,38.4757,28.2051
 block,leakage_srams_tt,uW,515.6000,515.6000

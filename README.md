@@ -10,105 +10,100 @@ samples per polarization per cycle (3,072 bits) to the DAC interface, on ASAP7
 at 1.0 GHz. Sixteen copies of one hardened tile (`txm_tile`) sit in two
 columns of the top (`txm`).
 
-<img src="runs/img/release-1.1-top.png" alt="routed top, release 1.1" height="300"> <img src="runs/img/tile-route.png" alt="routed tile" height="150">
+<img src="runs/img/release-1.2-top.png" alt="routed top, release 1.2" height="300"> <img src="runs/img/tile-route.png" alt="routed tile" height="150">
 
 ## Status
 
-**Release 1.1 is commit 3a915aa, and it is signed off at both levels.** One
-`make signoff` of it from a fresh clone into an empty folder built the tile
-and the top from the RTL to GDS, ran `signoff run --release` on each with
-the lock checked, and ran the project's checks, the hand-off views and the
-Vt report (record `runs/release-1.1.rst`). `txm_tile` gives SIGNOFF PASS
-(28 passed; `8_vt` is Tile 07 byte for byte) and `txm` SIGNOFF PASS
-(31 passed, lock included). The build's own top sign-off step was killed by the kernel for
-memory, since a second sign-off run had been started by hand beside it; its
-command was run again alone on the same databases and gave that verdict.
-So 12 of the 13 steps passed within the one command, and the thirteenth on
-its rerun. Flat timing, the clock report, the scan shift of the eight
-chains and the Vt mix pass on the release's databases. The first table's
-figures are from the release 1.1 build unless a row says otherwise; bench
-figures are from 19465f9.
+**Release 1.2 is commit ce38248, and it is signed off at both levels.** One
+`make signoff` of it from a fresh clone beside the lock's folder into an
+empty build folder passed all 15 of its steps within the one command
+(record `runs/release-1.2.rst`): `txm_tile` gives SIGNOFF PASS (29 passed,
+lock included) and `txm` SIGNOFF PASS (32 passed, lock, levels and record
+included); flat timing, the clock report, the comparison of the tile's views
+with flat timing, the comparison of the hand-off views with flat timing, the
+scan shift of the eight chains, the four-state run and the Vt mix pass on its
+databases. A second build of the same commit in another folder gave every
+database of both levels byte for byte, from synthesis through the detailed
+route, the ECO and the Vt stage, and every view. The first table's figures
+are from the release 1.2 build unless a row says otherwise; bench figures are
+from 19465f9.
 
-Release 1.0 (commit 761ec2f, `runs/release-1.0.rst`) is the earlier
-release; it is not signed off at the top. The runs between the two (Top 06
-to Top 09, `runs/top-0[6-9]-*.rst`) reworked the top's tree and ECO stages.
-
-**After release 1.1** the flow changed, and has not yet been built whole
-and signed off (records `runs/view-01-boundary.rst` and
-`runs/view-02-views.rst`; design review rows 35 to 42):
+What release 1.2 brings over release 1.1 (3a915aa, `runs/release-1.1.rst`):
 
 - The tile's timing views are characterized from the tile's own timing
-  (`scripts/tile_views.tcl`): setup and hold over the clock pin's and the
-  input's slew, with the checks at `north_in` in a pair conditioned on
-  `last_tile`; clock to output over the clock pin's slew and the load, the
-  late and the early path as two arcs. Each output's driver in the tile
-  stands at its pin (`flow/tile/ports.tcl`). `make view-compare` sets the
-  top's reading through the views beside flat timing for every class of
-  path across a tile's edge: on release 1.1's top databases with the tile of
-  build N1 (commit a1a2b33) and views of 401a61d, all 132 comparisons lie
-  within 5 ps (largest 2.6 ps); release 1.1's own views part in 76 of 120.
-  That tile alone gives SIGNOFF PASS (28 passed, setup +2.9 ps, hold
-  +4.7 ps).
+  (`scripts/tile_views.tcl`, one corner a session): setup and hold over the
+  clock pin's and the input's slew, with the checks at `north_in` in a pair
+  conditioned on `last_tile`; clock to output over the clock pin's slew and
+  the load, the late and the early path as two arcs. Each output's driver in
+  the tile stands at its pin (`flow/tile/ports.tcl`). `make view-compare`
+  sets the top's reading through the views beside flat timing for every
+  class of path across a tile's edge: 132 of 132 within 5 ps on the
+  release's databases, the largest 2.6 ps (release 1.1's views: 76 of 120
+  over). The ECO and the Vt stage read the boundary through these views,
+  with no fixed gap; the tree and the ECO's clock balance read the tile's
+  insertion from its view at each pin's slew.
 - The hand-off views are characterized the same way
   (`scripts/handoff_views.tcl`): a late and an early Liberty per corner,
   arcs on every port but seven (each named), the register clock's ports on
   `clk` with the chip's multicycles in `txm_chip.sdc`. `make
   handoff-compare` reads every port class through them as a chip would and
-  flat: on release 1.1's databases 144 of 144 comparisons within 5 ps at SS
-  and FF (largest 2.9 ps); release 1.1's views fail 140.
-- Flat timing counts the port budgets from sign-off's reference register
-  (`scripts/flat_reference.tcl`). The ECO and the Vt stage no longer add
-  fixed gaps of 30 and 40 ps, and the tree and the ECO's clock balance read
-  the tile's insertion from its view at each pin's slew.
-- The placement fences take their members in the order of their names: two
-  folders of this machine give the same top, DEF for DEF and log for log,
-  from the floorplan through the tree at 8 threads. The top's route, ECO and
-  Vt stage have not been run twice. The tile's whole flow, the detailed
-  route included, gives the same DEF at every stage in two folders at 6
-  threads (View 02); GDS files are now written without dates.
-- Build N1, the first whole build of this flow (commit a1a2b33), showed the
-  quadrant loop into X tile 7 met through the view at placement (+68.9 ps),
-  after the tree (+37.6 ps) and on the global route's estimate (+20.2 ps),
-  and missed by 104.2 ps after the detailed route, on two long nets that
-  the global route had put on M3. The route stage now routes long nets of
-  near-critical paths on M4 to M7 before the detailed route (commit
-  61a831b); run on N1's tree, it left the loop into X tile 7 at +54.5 ps
-  after the detailed route (X6 +125.0 ps). N1 itself ran without it, and its
-  ECO rounds read the loop met on their estimates and missed after their
-  routes (-9.3, -47.7 and -1.0 ps; design review row 42, open). N1 had not
-  left its ECO when this session ended; none of its checks ran.
-- The abstracts are committed (`views/`) and listed under `[[rebuilt]]` at
-  both levels; `make signoff` builds the tile's views with the tile and the
-  hand-off ahead of the top's sign-off, and has fifteen steps.
+  flat: 144 of 144 within 5 ps at SS and FF, the largest 2.5 ps.
+- The route stage routes long nets of near-critical paths on M4 to M7
+  before the detailed route; the routed top entered the ECO with the
+  quadrant loops met through the view (X tile 7 +117.2 ps; build N1 without
+  it: -104.2 ps).
+- The build repeats: the placement fences take their members in the order
+  of their names, GDS files carry no date, and the release's two builds gave
+  the same bytes at every stage. The released views, resolved constraints
+  and Vt table of both levels are committed (`views/`) and listed under
+  `[[rebuilt]]`; a sign-off run compares them with what it built.
+- `make signoff` has fifteen steps (the two comparisons and the hand-off
+  among them).
+
+Release 1.1 (3a915aa) and release 1.0 (761ec2f, `runs/release-1.0.rst`) are
+the earlier releases. The runs between them and this one are
+`runs/top-0[6-9]-*.rst`, `runs/view-01-boundary.rst` and
+`runs/view-02-views.rst`.
+
+After the release, one fault in the flow was fixed that the release's logs
+show and that changed no result (design review row 44, 698af3e): an ECO
+stage that keeps its input copied it with the input's date, so each later
+make ran ECO rounds 2 and 3 and the last hold session again at its own
+thread count (the hand-off step ran them at 2 threads; each kept its input
+again). The fix has not been built whole yet; `make signoff` of a later
+commit runs it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Samples per quadrature per polarization per cycle | 96 | 96 | bench `test=workload` |
 | Latency, frame-buffer read to output | 11 cycles at most | 10 | bench `test=workload` |
-| Bench, coverage, mutants (tile and top) | pass, 90%, 85%/70% | pass | `make ci`; release 1.1 sign-off |
-| Tile cells | about 22,000 (25 taps planned) | 24,833 at 19 taps | Tile 01, release 1.1 |
-| Tile die area | 5,800 um2 | 5,773 um2 | release 1.1 (= Tile 07) |
-| Tile routed setup and hold, sign-off | met at SS and FF | setup +1.4 ps SS, hold +4.7 ps FF | release 1.1 (= Tile 07) |
-| Tile clock insertion | 150 ps planned inside the tile | 210.4 ps at SS with the drive of its own constraints; 186.5 ps behind a 12 ps clock pin slew, as inside the top | Tile 07; View 01 |
-| Tile whole sign-off run | SIGNOFF PASS | SIGNOFF PASS on `8_vt` (28 passed, lock included) | release 1.1 |
-| Tile Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.4%, RVT 83.9% | release 1.1 |
-| Tile TT leakage, workload | reported | 12.4 uW (before Vt recovery 32.9 uW) | release 1.1, `runs/vt-report.rst` |
-| Tile IR drop at the top's landings | 1% (tile share of 3%) | 0.365% | release 1.1 |
-| Top outline | a rectangle about twice as tall as it is wide | 242.88 x 600.96 um, 2.47 to 1: **open**; the tile's 83.52 x 69.12 um, eight high in each column, sets the height | release 1.1 |
-| Top die area | 148,000 um2 | 145,961 um2 | release 1.1 |
-| Top routed setup, sign-off | met at SS | +27.8 ps (SS) | release 1.1 |
-| Top routed hold, sign-off | met at every corner | +0.3 ps (SS, clk to the register clock), +2.3 ps (FF) | release 1.1 |
-| Flat timing, func | met | SS: setup +21.5 ps, hold +0.3 ps; FF: hold +2.3 ps; loops to X6 +28.9 ps, X7 +31.7 ps, Y7 +145.2 ps (SS) | release 1.1 |
-| Flat timing, shift | met | SS: hold +11.6 ps; FF: hold +2.3 ps | release 1.1 |
-| Clock insertion and skew across the hierarchy | 600 ps, 100 ps, port registers 25 ps | SS: 575.5 ps, spread 82.8 ps, port registers 21.8 ps from their mean; FF: spread 83.3 ps with the register clock, port registers 16.8 ps | release 1.1 |
-| Top Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.5%, RVT 37.7% | release 1.1 |
-| Top equivalence, RTL comparison, grid, IR drop, LVS, DRC | pass | pass (IR drop 1.53% of 2%) | release 1.1 |
-| Top slew and capacitance, clock pin slew, sign-off | 320 ps, 60 ps at TT | pass | release 1.1 |
-| Top TT leakage of its own cells, workload | reported | 28.4 uW (before Vt recovery 38.4 uW) | release 1.1, `runs/vt-report.rst` |
-| Whole block TT leakage, workload | reported | 743 uW (before Vt recovery 1,080 uW) | release 1.1, `runs/vt-report.rst` |
-| Top power, workload | reported | 224.5 mW | release 1.1 |
-| Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (31 passed, lock included), cell area 3,996.7 um2 | release 1.1, step run again alone |
-| Scan chains of the top | eight chains through every flop | 7 x 4,721 and 4,720 flops on `7_vt`, shift clean | release 1.1 |
+| Bench, coverage, mutants (tile and top) | pass, 90%, 85%/70% | pass | `make ci`; release 1.2 sign-off |
+| Tile cells | about 22,000 (25 taps planned) | 24,833 at 19 taps | Tile 01, release 1.2 |
+| Tile die area | 5,800 um2 | 5,773 um2 | release 1.2 |
+| Tile routed setup and hold, sign-off | met at SS and FF | setup +2.9 ps SS, hold +4.7 ps FF | release 1.2 |
+| Tile clock insertion | 150 ps planned inside the tile | 185.1 ps mean at SS behind a 4 ps clock pin slew, 187.4 ps at 12 ps (the tile's insertion table) | release 1.2 |
+| Tile whole sign-off run | SIGNOFF PASS | SIGNOFF PASS on `8_vt` (29 passed, lock included) | release 1.2 |
+| Tile Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.4%, RVT 84.0% | release 1.2 |
+| Tile TT leakage, workload | reported | 12.5 uW (before Vt recovery 33.0 uW) | release 1.2, `runs/vt-report.rst` |
+| Tile IR drop at the top's landings | 1% (tile share of 3%) | 0.37% | release 1.2 |
+| Top outline | a rectangle about twice as tall as it is wide | 242.88 x 600.96 um, 2.47 to 1: **open**; the tile's 83.52 x 69.12 um, eight high in each column, sets the height | release 1.2 |
+| Top die area | 148,000 um2 | 145,961 um2 | release 1.2 |
+| Top routed setup, sign-off | met at SS | +9.8 ps (SS, `core_rst_n` into the register file) | release 1.2 |
+| Top routed hold, sign-off | met at every corner | +1.3 ps (SS), +4.1 ps (FF) | release 1.2 |
+| Flat timing, func | met | SS: setup +9.8 ps, hold +1.3 ps; FF: hold +4.1 ps; loops to X6 +163.5 ps, X7 +145.1 ps, Y6 +111.6 ps, Y7 +127.3 ps (SS) | release 1.2 |
+| Flat timing, shift | met | SS: hold +15.0 ps; FF: hold +4.1 ps | release 1.2 |
+| Tile view against flat timing, every boundary class | within 5 ps, setup SS, hold SS and FF | 132 of 132, largest 2.6 ps | release 1.2, `make view-compare` |
+| Hand-off views against flat timing, every port class | within 5 ps at SS and FF | 144 of 144, largest 2.5 ps | release 1.2, `make handoff-compare` |
+| Clock insertion and skew across the hierarchy | 600 ps, 100 ps, port registers 25 ps | SS: 509.1 to 582.4 ps, core spread 73.3 ps, port registers 24.7 ps from their mean; FF: 291.4 to 374.8 ps, spread 83.4 ps with the register clock | release 1.2 |
+| Top Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.4%, RVT 37.7% | release 1.2 |
+| Top equivalence, RTL comparison, grid, IR drop, LVS, DRC | pass | pass (IR drop 1.53% of 2%) | release 1.2 |
+| Top slew and capacitance, clock pin slew, sign-off | 320 ps, 60 ps at TT | pass | release 1.2 |
+| Top TT leakage of its own cells, workload | reported | 28.2 uW (before Vt recovery 38.5 uW) | release 1.2, `runs/vt-report.rst` |
+| Whole block TT leakage, workload | reported | 744 uW (before Vt recovery 1,083 uW) | release 1.2, `runs/vt-report.rst` |
+| Top power, workload | reported | 224.9 mW | release 1.2 |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (32 passed, lock included), cell area 4,002.1 um2 | release 1.2 |
+| Scan chains of the top | eight chains through every flop | 7 x 4,721 and 4,720 flops on `7_vt`, shift clean | release 1.2 |
+| Two builds of one commit | the same result | every database, netlist, extraction, GDS and view of both levels byte for byte (6 threads tile, 8 top) | release 1.2 and its build B |
 
 Closed: the specification and interface, the review table, the reference model,
 the RTL at full size (frozen at 0837e1a; the tile chains were linked in the RTL
@@ -116,22 +111,19 @@ afterwards, see the specification), both benches with coverage and mutants,
 the four-state check, the tile's flow to GDS with its Vt recovery, the top's
 flow to GDS with its ECO stage, the project's checks of the hierarchy (flat
 timing with the nets across tile pins joined, clock insertion and skew, scan
-trace and shift), the hand-off views and the Vt report, and release 1.1:
-SIGNOFF PASS at both levels from one clean build, with the project's checks
-passing on its databases.
+trace and shift), the timing views of the tile and of the hand-off against
+flat timing, the hand-off views and the Vt report, a build that repeats on
+this machine, and release 1.2: SIGNOFF PASS at both levels from one clean
+build, with the project's checks passing on its databases.
 Open: the outline's aspect ratio (2.47 to 1 against about 2 to 1, table
-above). The top's placement differs from one build folder to another (four
-builds of one flow, four placements: 37,082.4, 37,085.1, 37,083.3 and
-release 1.1's 37,081.4 um of displacement), so a rebuild of release 1.1 in
-another folder gives another top; the tile rebuilds byte for byte. The
-tile's timing view of release 1.1 reads paths into the tiles better than
-flat timing (76 of 120 boundary comparisons more than 5 ps apart on its
-databases); release 1.1's flow made up for it with fixed gaps, and flat
-timing is the check that passes there. The tile with its drivers at the
-pins and the views characterized since then agree with flat timing on
-release 1.1's top (132 of 132 within 5 ps), and so do the new hand-off
-views (144 of 144); neither has been built whole with a top closed on them
-yet, so no release carries them: release 1.2 is next. `signoff/pending` holds no row.
+above). The build has been repeated in two folders of this machine only, not
+on another machine. The fix of design review row 44 (dates of kept ECO
+stages) is not yet built whole. The top's own sessions read the worst setup
+at SS 17.6 ps better than sign-off and flat timing (+27.4 against +9.8 ps,
+`core_rst_n` into the register file: the same reference register's clock
+arrival reads 547.3 ps in the one and 564.9 ps in the other; row 45, not
+traced), so the ECO would not see a miss of that size on such a path.
+`signoff/pending` holds no row.
 
 ## Documents
 
@@ -164,7 +156,7 @@ signed off.
 | `make handoff` | GDS, LEF, late and early Liberty at SS, TT and FF, the chip's constraints for the block, netlists, SPEF, resolved SDC of both modes and the Vt table (`build/handoff`) |
 | `make handoff-compare` | every port class of the hand-off views read as a chip reads them and flat, at SS and FF (`build/handoff/compare/handoff_compare.rpt`); fails on a class more than 5 ps apart or missing |
 | `make vt-report` | Vt mix, TT leakage and slack of tile, top and the whole block before and after Vt recovery (`runs/vt-report.rst`) |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --release` on each, the project's checks (the comparisons of the tile's and the hand-off views with flat timing among them since release 1.1, 15 steps), the hand-off views and the Vt report (release 1.1: 4 h 55 min, tile 6 threads, top 8, signoff -j 8; release 1.0: 4 h 10 min) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --release` on each, the project's checks (the comparisons of the tile's and the hand-off views with flat timing among them, 15 steps), the hand-off views and the Vt report (release 1.2: 3 h 45 min, tile 6 threads, top 8, signoff -j 8; release 1.1: 4 h 55 min) |
 | `make tile-check top-check` | floorplan and scan targets on the placed databases |
 | `make fourstate` | four-state run of the top's control outputs after each reset |
 | `make scan-shift` | shift simulation through the placed tile's scan chain |
