@@ -79,6 +79,12 @@ tool's last lines::
       setup_slack_ns=0.009804 hold_slack_ns=0.001298 timed_endpoints=32496 exceptions=2 excepted_endpoints=0
     SIGNOFF PASS txm: 32 passed; not applicable: frozen, antenna
 
+``runs/signoff.csv`` is renewed from this build: after it, ``signoff run
+signoff/txm_tile.toml --record --only
+bench,size,design,placement,power,slack,constrained,exceptions,routing``
+and the same for ``signoff/txm.toml`` on the release databases wrote the
+tile's 12 figures and the top's 14.
+
 Setup +9.8 ps at SS (func; ``core_rst_n`` into
 ``u_regfile.write_address[7]_reg``, a clk input into the register clock's
 domain), hold +1.3 ps at SS and +4.1 ps at FF (func), +15.0 ps at SS in

@@ -1,27 +1,27 @@
 name,figure,value
 txm,bench_latency_cycles,10
 txm,bench_samples_per_cycle,96
-txm,cell_area_um2,3996.66
+txm,cell_area_um2,4002.08
 txm,core_area_um2,145819
 txm,die_area_um2,145961
 txm,excepted_endpoints,0
 txm,exceptions,2
-txm,hold_slack_ns,0.000251
+txm,hold_slack_ns,0.001298
 txm,period_ns,1
-txm,power_mw,224.508
-txm,setup_slack_ns,0.027756
+txm,power_mw,224.859
+txm,setup_slack_ns,0.009804
 txm,synth_cells,13926
 txm,timed_endpoints,32496
-txm,wire_length_um,755296
-txm_tile,cell_area_um2,3511.24
+txm,wire_length_um,755291
+txm_tile,cell_area_um2,3511.01
 txm_tile,core_area_um2,5606.77
 txm_tile,die_area_um2,5772.9
 txm_tile,excepted_endpoints,0
 txm_tile,exceptions,1
-txm_tile,hold_slack_ns,0.004715
+txm_tile,hold_slack_ns,0.004744
 txm_tile,period_ns,1
-txm_tile,power_mw,10.6773
-txm_tile,setup_slack_ns,0.001404
+txm_tile,power_mw,10.6976
+txm_tile,setup_slack_ns,0.002856
 txm_tile,synth_cells,24833
 txm_tile,timed_endpoints,8630
-txm_tile,wire_length_um,122290
+txm_tile,wire_length_um,122318
