@@ -12,13 +12,18 @@ suppress_message STA 1212
 open_top_stage $top_dir/$stage.odb {slow}
 set clock_tree [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 set ::clock_tree_built $clock_tree
+# The extraction before the SDC, which picks the port budgets' reference
+# register from the clock arrivals at hand, as sign-off does (design review
+# row 45).
+set spef $top_dir/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+}
 read_constraints $repo_dir/constraints/txm_func.sdc
 if {$clock_tree} {
   set_propagated_clock [all_clocks]
 }
-set spef $top_dir/$stage.spef
 if {[file exists $spef]} {
-  read_spef $spef
   set wires extracted
 } else {
   # The clock's estimate on M5 and M6, as the tree stage sizes it.

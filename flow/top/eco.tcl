@@ -44,11 +44,14 @@ proc unwired_nets {} {
 # constraints time the shift paths too, and the clock mux passes clk to the
 # register clock's flops as it does in shift mode. The SDC is read once,
 # since the port budgets' reference pins cannot be replaced in a session.
-read_constraints $repo_dir/constraints/txm_func.sdc
-set_propagated_clock [all_clocks]
+# The extraction comes first: the SDC picks the port budgets' reference
+# register from the clock arrivals that the session has when it is read, and
+# sign-off reads them with the extraction (design review row 45).
 foreach corner {slow fast} {
   read_spef -corner $corner $top_dir/$spef
 }
+read_constraints $repo_dir/constraints/txm_func.sdc
+set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # With both corners in one session the register clock's latency mixes them

@@ -19,9 +19,11 @@ set spef $::env(SPEF)
 suppress_message STA 1111
 open_top_stage $top_dir/$input.odb [list $corner]
 set ::clock_tree_built 1
+# The extraction before the SDC, which picks the port budgets' reference
+# register from the clock arrivals at hand, as sign-off does (row 45).
+read_spef $top_dir/$spef
 read_constraints $repo_dir/constraints/txm_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $top_dir/$spef
 set block [ord::get_db_block]
 source $flow_dir/top/balance.tcl
 set pad_delay 15.5

@@ -18,9 +18,11 @@ set output $::env(OUTPUT)
 suppress_message STA 1111
 open_top_stage $top_dir/$input.odb {fast}
 set ::clock_tree_built 1
+# The extraction before the SDC, which picks the port budgets' reference
+# register from the clock arrivals at hand, as sign-off does (row 45).
+read_spef $top_dir/$input.spef
 read_constraints $repo_dir/constraints/txm_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $top_dir/$input.spef
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_$primary_tag]
 if {$delay_master eq "NULL"} {

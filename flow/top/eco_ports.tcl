@@ -27,9 +27,11 @@ set output $::env(OUTPUT)
 suppress_message STA 1111
 open_top_stage $top_dir/$input.odb {slow}
 set ::clock_tree_built 1
+# The extraction before the SDC, which picks the port budgets' reference
+# register from the clock arrivals at hand, as sign-off does (row 45).
+read_spef $top_dir/$input.spef
 read_constraints $repo_dir/constraints/txm_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $top_dir/$input.spef
 set block [ord::get_db_block]
 source $flow_dir/top/balance.tcl
 puts "ECO: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps at SS before"

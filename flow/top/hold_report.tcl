@@ -8,9 +8,11 @@ set mode $::env(MODE)
 suppress_message STA 1111
 open_top_stage $top_dir/$stage.odb {fast}
 set ::clock_tree_built 1
+# The extraction before the SDC, which picks the port budgets' reference
+# register from the clock arrivals at hand, as sign-off does (row 45).
+read_spef $top_dir/$stage.spef
 read_constraints $repo_dir/constraints/txm_$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $top_dir/$stage.spef
 if {$mode eq "shift"} {
   suppress_message STA 1521
   set_logic_dc [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]

@@ -7,9 +7,11 @@ set input [expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "6_eco"}]
 suppress_message STA 1111
 open_top_stage $top_dir/$input.odb {slow}
 set ::clock_tree_built 1
+# The extraction before the SDC, which picks the port budgets' reference
+# register from the clock arrivals at hand, as sign-off does (row 45).
+read_spef $top_dir/$input.spef
 read_constraints $repo_dir/constraints/txm_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $top_dir/$input.spef
 set block [ord::get_db_block]
 source $flow_dir/top/boundary.tcl
 puts "Vt: quadrant loops into the last tiles: [loop_slack]"
