@@ -604,17 +604,20 @@ Findings
      - read in release 1.2's step logs (``build/signoff-logs/handoff.log``);
        the fix not yet run in a whole build
    * - 45
-     - The top's own sessions (ECO, Vt stage) read the worst setup at SS on
-       release 1.2's ``7_vt`` at +27.4 ps, where sign-off and flat timing
-       read +9.8 ps: ``core_rst_n`` into ``u_regfile.write_address[7]_reg``
-       (a clk input into the register clock's domain). Both count the input
-       budget from the same reference register (``dac_data[2449]_reg``),
-       whose clock arrives at 564.9 ps in sign-off's report and at 547.3 ps
-       in the top's session; the 17.6 ps is not traced. The ECO's setup
-       repair would not see a miss on such an input path up to that size.
+     - The top's own sessions (ECO, Vt stage, reports) read the worst setup
+       at SS on release 1.2's ``7_vt`` at +27.4 ps, where sign-off and flat
+       timing read +9.8 ps: ``core_rst_n`` into
+       ``u_regfile.write_address[7]_reg``. The SDC picks the port budgets'
+       reference register (nearest the mean clock arrival) when it is read,
+       and those sessions read it before the extraction: without the
+       wires they took ``south_in_x[10]_reg`` (547.3 ps late at SS with the
+       extraction), sign-off ``dac_data[2449]_reg`` (564.9 ps), so every
+       clk input read 17.6 ps better in the flow than at sign-off.
      - medium
-     - not fixed; sign-off and flat timing are the checks, and both pass.
-       Next: read the reference pin's arrival in both sessions (derates,
-       the clock's source latency) and give the ECO sign-off's.
-     - release 1.2's sign-off report (``timing/func/SS/setup.rpt``) and a
-       top session on the same ``7_vt``; open
+     - The top's sessions that read an extraction read it before the SDC
+       (``flow/top/eco*.tcl``, ``vt.tcl``, ``hold_report.tcl``,
+       ``scripts/loop_report.tcl``; 78cfd16). The
+       hand-off views already did.
+     - ``scripts/loop_report.tcl`` on release 1.2's ``7_vt`` with the fix:
+       setup +9.8 ps, the inputs' worst +18.1 ps (sign-off's figures). Not
+       yet run in a whole build

@@ -260,11 +260,15 @@ Repeats in a second folder             tile only                        both lev
 
 Nothing that release 1.1 passed fails here. The top's setup margin at SS is
 smaller (+9.8 against +27.8 ps), on a path from the ``core_rst_n`` input
-into the register file, which the top's own sessions read at +27.4 ps: the
-reference register's clock arrives 17.6 ps later in sign-off's report than
-in the top's session (design review row 45, open, not traced); the port
-registers lie closer to the plan's 25 ps limit (24.7 ps), after the port
-session gave four leaf drivers the SLVT flavor.
+into the register file, which the top's own sessions read at +27.4 ps: they
+read the SDC before the extraction, so the SDC took its port budgets'
+reference register from clock arrivals without wires
+(``south_in_x[10]_reg``, 547.3 ps with them) where sign-off takes
+``dac_data[2449]_reg`` (564.9 ps), and every clk input read 17.6 ps better
+in the flow than at sign-off (design review row 45; fixed after the release
+in 78cfd16, with which ``scripts/loop_report.tcl`` on this ``7_vt`` reads
+sign-off's +9.8 ps). The port registers lie closer to the plan's 25 ps limit
+(24.7 ps), after the port session gave four leaf drivers the SLVT flavor.
 
 Layout
 ------

@@ -65,13 +65,20 @@ the earlier releases. The runs between them and this one are
 `runs/top-0[6-9]-*.rst`, `runs/view-01-boundary.rst` and
 `runs/view-02-views.rst`.
 
-After the release, one fault in the flow was fixed that the release's logs
-show and that changed no result (design review row 44, 698af3e): an ECO
-stage that keeps its input copied it with the input's date, so each later
-make ran ECO rounds 2 and 3 and the last hold session again at its own
-thread count (the hand-off step ran them at 2 threads; each kept its input
-again). The fix has not been built whole yet; `make signoff` of a later
-commit runs it.
+After the release, two faults in the flow that the release's logs and
+reports show were fixed; neither changed a result of the release:
+
+- an ECO stage that keeps its input copied it with the input's date, so
+  each later make ran ECO rounds 2 and 3 and the last hold session again at
+  its own thread count (the hand-off step ran them at 2 threads; each kept
+  its input again; design review row 44, 698af3e);
+- the top's sessions read the SDC before the extraction, so the SDC took
+  its port budgets' reference register from clock arrivals without wires
+  and chose another one than sign-off: those sessions read every clk input
+  17.6 ps better than sign-off (row 45, 78cfd16).
+
+Neither fix has been built whole yet; `make signoff` of a later commit runs
+them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -117,12 +124,14 @@ this machine, and release 1.2: SIGNOFF PASS at both levels from one clean
 build, with the project's checks passing on its databases.
 Open: the outline's aspect ratio (2.47 to 1 against about 2 to 1, table
 above). The build has been repeated in two folders of this machine only, not
-on another machine. The fix of design review row 44 (dates of kept ECO
-stages) is not yet built whole. The top's own sessions read the worst setup
-at SS 17.6 ps better than sign-off and flat timing (+27.4 against +9.8 ps,
-`core_rst_n` into the register file: the same reference register's clock
-arrival reads 547.3 ps in the one and 564.9 ps in the other; row 45, not
-traced), so the ECO would not see a miss of that size on such a path.
+on another machine. The fixes of design review rows 44 and 45 are not yet built whole: kept
+ECO stages are dated when made (698af3e), and the top's sessions read the
+extraction before the SDC (78cfd16). Without the latter, release 1.2's own
+sessions took another reference register for the port budgets than
+sign-off and read the worst setup at SS 17.6 ps better (+27.4 against
++9.8 ps, `core_rst_n` into the register file), so the ECO would not have
+seen a miss of that size on an input path; sign-off and flat timing, which
+pass, read the budgets right.
 `signoff/pending` holds no row.
 
 ## Documents
@@ -157,6 +166,7 @@ signed off.
 | `make handoff-compare` | every port class of the hand-off views read as a chip reads them and flat, at SS and FF (`build/handoff/compare/handoff_compare.rpt`); fails on a class more than 5 ps apart or missing |
 | `make vt-report` | Vt mix, TT leakage and slack of tile, top and the whole block before and after Vt recovery (`runs/vt-report.rst`) |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run --release` on each, the project's checks (the comparisons of the tile's and the hand-off views with flat timing among them, 15 steps), the hand-off views and the Vt report (release 1.2: 3 h 45 min, tile 6 threads, top 8, signoff -j 8; release 1.1: 4 h 55 min) |
+| `scripts/repeat_compare.sh A B OUT` | compares one level's folders of two builds stage by stage: databases by bytes (else by DEF), netlists, extractions, GDS, views and masked logs (`OUT/compare.txt`); fails on any difference or missing file |
 | `make tile-check top-check` | floorplan and scan targets on the placed databases |
 | `make fourstate` | four-state run of the top's control outputs after each reset |
 | `make scan-shift` | shift simulation through the placed tile's scan chain |
