@@ -26,6 +26,12 @@ if [ "$(realpath build 2>/dev/null)" != "$(realpath "$build")" ]; then
     exit 1
 fi
 : > "$verdicts"
+# The commit that this build is made of, and the release name if one is
+# given (RELEASE=1.3 make signoff), for the reports that read the build.
+{ git rev-parse --short HEAD
+  git status --porcelain --untracked-files=no | grep -q . && echo "with uncommitted changes"
+} > "$logs/commit"
+if [ -n "${RELEASE:-}" ]; then echo "$RELEASE" > "$logs/release"; else rm -f "$logs/release"; fi
 
 step() {
     local name="$1"

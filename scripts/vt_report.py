@@ -43,6 +43,34 @@ constraints = Path(setting("CONSTRAINTS", "constraints"))
 work_dir = Path(setting("VT_REPORT_DIR", build / "vt-report"))
 report_file = Path(setting("REPORT", "runs/vt-report.rst"))
 csv_file = Path(setting("REPORT_CSV", report_file.with_suffix(".csv")))
+# What built the databases, as make signoff records it in the build folder.
+build_record = build / "signoff-logs"
+
+
+def provenance():
+    """One sentence on the build that made the databases and one on the
+    checkout that writes the report."""
+    commit_file = build_record / "commit"
+    release_file = build_record / "release"
+    if commit_file.exists():
+        commit = " ".join(commit_file.read_text().split())
+        release = release_file.read_text().strip() if release_file.exists() else ""
+        built = (f"The databases are those of the build of commit {commit}"
+                 + (f", release {release}," if release else "")
+                 + f" as ``make signoff`` recorded it in ``{commit_file}``.")
+    else:
+        built = (f"No build commit is recorded in ``{commit_file}``, so the commit that"
+                 " built the databases is not known to this report.")
+    try:
+        head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
+                              text=True, check=True).stdout.strip()
+        dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                               capture_output=True, text=True, check=True).stdout.strip()
+        written = (f"The report was written in a checkout of commit {head}"
+                   + (" with uncommitted changes." if dirty else "."))
+    except (OSError, subprocess.CalledProcessError):
+        written = "The checkout that wrote the report is not a git checkout."
+    return built + " " + written
 sessions_at_once = int(setting("SESSIONS", 4))
 session_threads = int(setting("SESSION_THREADS", 1))
 level_dirs = {"tile": tile_dir, "top": top_dir}
@@ -328,7 +356,7 @@ def write_report(found, levels, hashes, times, seconds):
         "=====================================================", "",
         paragraph(f"""Written by ``scripts/vt_report.py`` (``make vt-report``), with its
             figures in ``{csv_file.name}`` beside it. Do not edit it by hand; run the target
-            again."""), "",
+            again. {provenance()}"""), "",
         "Inputs", "------", "",
         simple_table(("Input", "File", "sha256", "Written"), rows), "",
         paragraph("""Every figure of a column comes from that column's database, each corner
