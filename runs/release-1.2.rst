@@ -222,7 +222,13 @@ The project's checks on the same databases
   run and the Vt mix at both levels, as in the table of steps.
 - Vt report (``runs/vt-report.rst``): whole block TT leakage 1,082.58 uW
   before Vt recovery, 744.24 uW after; tile 33.03 to 12.53 uW; top's own
-  cells 38.48 to 28.21 uW.
+  cells 38.48 to 28.21 uW. After the build, ``make vt-report`` was run again
+  on the same databases in a checkout of a6c68dc, whose script names the
+  build's commit in the report (from ``build/signoff-logs/commit``, which
+  ``make signoff`` writes since a6c68dc and which was written here by hand
+  from the release clone's ``HEAD``, ce38248, with ``release`` 1.2). Its
+  figures and ``runs/vt-report.csv`` came out the same as the build's own;
+  the committed report is that run's.
 
 The committed views
 -------------------

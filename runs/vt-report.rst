@@ -2,7 +2,10 @@ Vt report: tile and top before and after Vt recovery
 =====================================================
 
 Written by ``scripts/vt_report.py`` (``make vt-report``), with its figures in
-``vt-report.csv`` beside it. Do not edit it by hand; run the target again.
+``vt-report.csv`` beside it. Do not edit it by hand; run the target again. The
+databases are those of the build of commit ce38248, release 1.2, as ``make
+signoff`` recorded it in ``build/signoff-logs/commit``. The report was written
+in a checkout of commit a6c68dc.
 
 Inputs
 ------
@@ -15,17 +18,17 @@ tile before, extraction  build/txm_tile/7_eco.spef                     1d0bea34b
 tile after, database     build/txm_tile/8_vt.odb                       f1651114428a  2026-12-27 15:02 UTC
 tile after, extraction   build/txm_tile/8_vt.spef                      8a071b35bbaa  2026-12-27 15:02 UTC
 tile workload activity   build/signoff/txm_tile/activity/activity.tcl  2d3c22efa096  2026-12-27 15:10 UTC
-tile constraints         constraints/txm_tile_common.sdc               e63f7eb6ae75  2026-12-27 14:35 UTC
-tile constraints         constraints/txm_tile_func.sdc                 baef1528ef8b  2026-12-27 14:35 UTC
-tile constraints         constraints/txm_tile_shift.sdc                aa72c688fac8  2026-12-27 14:35 UTC
+tile constraints         constraints/txm_tile_common.sdc               e63f7eb6ae75  2026-12-27 18:40 UTC
+tile constraints         constraints/txm_tile_func.sdc                 baef1528ef8b  2026-12-27 18:40 UTC
+tile constraints         constraints/txm_tile_shift.sdc                aa72c688fac8  2026-12-27 18:40 UTC
 top before, database     build/txm/6_eco.odb                           4ef916aecb31  2026-12-27 17:20 UTC
 top before, extraction   build/txm/6_eco.spef                          57735c282674  2026-12-27 17:20 UTC
 top after, database      build/txm/7_vt.odb                            b3fb85caa798  2026-12-27 17:23 UTC
 top after, extraction    build/txm/7_vt.spef                           57735c282674  2026-12-27 17:23 UTC
 top workload activity    build/signoff/txm/activity/activity.tcl       9c65665649b8  2026-12-27 17:37 UTC
-top constraints          constraints/txm_common.sdc                    40b56324e495  2026-12-27 14:35 UTC
-top constraints          constraints/txm_func.sdc                      a2f172365971  2026-12-27 14:35 UTC
-top constraints          constraints/txm_shift.sdc                     704dd8eb168a  2026-12-27 14:35 UTC
+top constraints          constraints/txm_common.sdc                    40b56324e495  2026-12-27 18:40 UTC
+top constraints          constraints/txm_func.sdc                      a2f172365971  2026-12-27 18:40 UTC
+top constraints          constraints/txm_shift.sdc                     704dd8eb168a  2026-12-27 18:40 UTC
 tile view for the top    build/txm_tile/views/txm_tile.lef             906c938374d5  2026-12-27 15:07 UTC
 tile view for the top    build/txm_tile/views/txm_tile_ss.lib          ce63e7e60ef8  2026-12-27 15:07 UTC
 tile view for the top    build/txm_tile/views/txm_tile_tt.lib          9221ad8e1b3b  2026-12-27 15:07 UTC
@@ -124,5 +127,5 @@ Hold WNS at SS, shift (ps)           +13.3            +15.0
 Hold WNS at FF, shift (ps)           +4.2             +4.1
 ===================================  ===============  ===============
 
-The 20 sessions ran 4 at a time on 1 thread each and took 2.2 min in all, the
-longest (top_after_tt) 39 s.
+The 20 sessions ran 4 at a time on 1 thread each and took 2.5 min in all, the
+longest (top_after_tt) 46 s.
