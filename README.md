@@ -165,7 +165,7 @@ signed off.
 | `make handoff` | GDS, LEF, late and early Liberty at SS, TT and FF, the chip's constraints for the block, netlists, SPEF, resolved SDC of both modes and the Vt table (`build/handoff`) |
 | `make handoff-compare` | every port class of the hand-off views read as a chip reads them and flat, at SS and FF (`build/handoff/compare/handoff_compare.rpt`); fails on a class more than 5 ps apart or missing |
 | `make vt-report` | Vt mix, TT leakage and slack of tile, top and the whole block before and after Vt recovery (`runs/vt-report.rst`) |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --release` on each, the project's checks (the comparisons of the tile's and the hand-off views with flat timing among them, 15 steps), the hand-off views and the Vt report (release 1.2: 3 h 45 min, tile 6 threads, top 8, signoff -j 8; release 1.1: 4 h 55 min) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --release` on each, the project's checks (the comparisons of the tile's and the hand-off views with flat timing among them, 15 steps), the hand-off views and the Vt report (release 1.2: 3 h 45 min, tile 6 threads, top 8, signoff -j 8; release 1.1: 4 h 55 min); it records its commit, and `RELEASE=<name>` if given, in `build/signoff-logs` for the Vt report |
 | `scripts/repeat_compare.sh A B OUT` | compares one level's folders of two builds stage by stage: databases by bytes (else by DEF), netlists, extractions, GDS, views and masked logs (`OUT/compare.txt`); fails on any difference or missing file |
 | `make tile-check top-check` | floorplan and scan targets on the placed databases |
 | `make fourstate` | four-state run of the top's control outputs after each reset |
