@@ -19,8 +19,8 @@ The first start of the release, from the commit before (0016a4e), stopped
 after 37 s: its tile step ran ``make -j3 tile-vt top-views``, and both goals
 ran the tile's synthesis into the same files at once (a Liberty file was
 renamed under the other). ce38248 builds the views in a make of their own
-after the tile (design review row 43). Nothing else changed between the
-two.
+after the tile (design review row 43). The only other change between the
+two adds ``scripts/repeat_compare.sh``, which the build does not run.
 
 Every step's verdict and wall time, as ``scripts/signoff.sh`` wrote them to
 ``build/signoff-logs/verdicts``:
@@ -47,9 +47,11 @@ vt-report           PASS     132 s      ``runs/vt-report.rst`` and ``.csv``, com
 ==================  =======  =========  ==================================================
 
 The top's sign-off step ran in the background beside flat timing, the clock
-report and the two comparisons, as the script has it; nothing else ran on
-the machine then but build B's hand-off step (2 threads). All 15 steps
-passed within the one command, against 12 of 13 in release 1.1's.
+report and the two comparisons, as the script has it. Beside the build ran
+build B, a CI run (14:37 to 14:57), the loop reports of each stage (2
+threads each), the stage comparisons and two short ``signoff run --only
+rebuilt`` checks; none wrote into its folder. All 15 steps passed within
+the one command, against 12 of 13 in release 1.1's.
 
 Tile: SIGNOFF PASS
 ------------------
@@ -58,7 +60,7 @@ Tile: SIGNOFF PASS
 29 passed (the lock included); not applicable: frozen, macros, antenna,
 levels, faults. Setup +2.9 ps at SS, hold +4.7 ps at FF, IR drop 0.37% fed
 at the top's landings, power 10.70 mW, die 5,772.9 um2, cell area 3,511.0
-um2, wire 122,320 um. ``rebuilt`` compared the abstract, the one view that
+um2, wire 122,318 um. ``rebuilt`` compared the abstract, the one view that
 ce38248 lists. ``8_vt`` is build N1's tile (a1a2b33) byte for byte, the
 tile whose output drivers stand at their pins (View 02): three builds of one
 tile flow in three folders, one database.
