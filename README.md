@@ -55,8 +55,12 @@ What release 1.2 brings over release 1.1 (3a915aa, `runs/release-1.1.rst`):
 - The build repeats: the placement fences take their members in the order
   of their names, GDS files carry no date, and the release's two builds gave
   the same bytes at every stage. The released views, resolved constraints
-  and Vt table of both levels are committed (`views/`) and listed under
-  `[[rebuilt]]`; a sign-off run compares them with what it built.
+  and Vt table of both levels are committed (`views/`, from the release
+  build) and listed under `[[rebuilt]]`; a sign-off run compares them with
+  what it built. They were committed after the build, so the release's own
+  sign-off compared the abstracts only; `signoff run --only rebuilt` on its
+  databases passes with every entry (7 of 7 at the tile, 11 of 11 at the
+  top).
 - `make signoff` has fifteen steps (the two comparisons and the hand-off
   among them).
 
