@@ -19,14 +19,24 @@ Item                              Value
 ================================  =====================================
 Cells at synthesis (19 taps)      24,891, of which 2,033 flops
 Cell area at synthesis            3,120 um2, 3,254 um2 with scan flops
-Die                               83.52 x 69.12 um
+Die                               95.04 x 60.48 um
 Core margin                       0.54 um on every side
-Rows                              2 x 126 rows of 0.27 um
+Rows                              2 x 110 rows of 0.27 um
 Routing layers                    M1 to M5, signals and supply
 ================================  =====================================
 
-The width is a multiple of 0.96 um, so that a tile origin on that grid puts the
-tile's M5 straps under the top's M8 straps at the same points in every copy.
+The tile's shape is set by the top's outline, which must be about twice as tall
+as it is wide. Eight tiles stack in each column, and the strips beside the
+columns add 75.84 um to the width, so a tile of the first plan's shape (about
+1.2 to 1, built as 83.52 x 69.12 um until release 1.2) gave a top 2.47 times
+as tall as wide. The height is therefore fixed at 110 row pairs, 60.48 um, so
+that a tile and a row channel stack at twelve landing pitches (69.12 um), and
+the width is the largest multiple of 0.96 um that keeps the core at 58%
+(95.04 um, 58.3%). A tile origin on the 0.96 um grid puts the tile's M5 straps
+under the top's M8 straps at the same points in every copy. The die is
+5,748 um2 against the 5,800 um2 goal. One row pair fewer would need a channel
+of 3.42 um (the floorplan keeps at least 3.5 um) and one more would take the
+top past 2.1 to 1.
 
 Pins by edge:
 
@@ -40,12 +50,24 @@ Pins by edge:
   ``south_in``, and ``north_in`` likewise over ``south_out``, so stacked tiles
   join by straight wires across the channel.
 
+==============  ======  ================  ==========================
+Edge            Pins    Along the edge    Mean spacing
+==============  ======  ================  ==========================
+West (M4)       76      57.40 um          0.77 um (83.52 x 69.12: 0.88)
+East (M4)       193     57.40 um          0.30 um (0.34)
+North, south    30      91.96 um          3.2 um (2.8)
+==============  ======  ================  ==========================
+
+The wider tile moves the datapath's west-to-east spread up by 14%: at global
+route M4 carries 26.9% of its tracks against 20.4% at the first shape, M2
+64.6% against 61.0%, and no layer overflows (record Tile 08).
+
 Power grid. M1 and M2 rails follow the rows and join M5 straps of 0.12 um at a
 pitch of 5.76 um (VDD centred 1.452 um from the tile origin, VSS one width and
 spacing later). The M5 straps are the tile's supply pins. 5.76 um is a multiple
 of the M5, M7 and M9 track pitches, so every M8 strap of the top lands on a tile
 strap of its net at every 5.76 um. The tile's own IR run is fed only at those
-landing points.
+landing points: 17 straps of each net, with 187 VDD and 170 VSS landings.
 
 Top
 ---
@@ -60,18 +82,18 @@ SRAMs                  33.25       four ``fakeram7_256x256`` (33.25 x 84 um), tw
 Logic strip            25.31       input register, buffer control, framers beside
                                    their SRAMs, register file, divider, X
                                    accumulator at mid-height
-X column               83.52       tiles X0 (south) to X7
+X column               95.04       tiles X0 (south) to X7
 Column channel         4.80        Y accumulator at mid-height, facing the Y
                                    tiles' west pins
-Y column               83.52       tiles Y0 (south) to Y7
+Y column               95.04       tiles Y0 (south) to Y7
 Output strip           12.48       output registers by row
 =====================  ==========  ===============================================
 
-Rows of tiles are 5.76 um apart. The column channel and the row channels hold
+Rows of tiles are 8.64 um apart, at a pitch of 69.12 um. The column channel and the row channels hold
 the top's repeaters, and the floorplan check fails if any of them is more than
 half full after placement.
 
-The SRAM pairs sit against a 24 um gap at mid-height (y 288.48 to 312.48 um),
+The SRAM pairs sit against a 24 um gap at mid-height (y 264.00 to 288.00 um),
 X below and Y above, so that the buffer control between them and the framers
 beside them are close to all four. The X pair is mirrored and the Y pair turned
 by 180 degrees, so both face east with their control pins towards the gap.
@@ -82,9 +104,11 @@ land on the M4 tracks. The
 clock, the resets, ``reg_phase``, the scan ports and the AXI4-Lite port enter on
 the west edge in that gap, at two M6 tracks per pin. The stream pins are on M6 over the
 SRAMs. Each row's 384 sample pins leave on the east edge at that row's height.
-The outline follows from the tile: eight tiles at a pitch of 74.88 um (13
-landing pitches) give a height of 600.96 um, and the strips give a width of
-242.88 um, 2.47 times narrower than tall.
+The outline follows from the tile: eight tiles at a pitch of 69.12 um (12
+landing pitches) and 3.84 um margins give a height of 552.00 um, and the strips
+give a width of 265.92 um, so the top is 2.08 times as tall as it is wide
+(146,788 um2 against the 148,000 um2 goal). The SRAMs take 337 um of the
+west edge and the gap between them 24 um.
 
 Signals route on M1 to M7. Over the tiles the top routes east-west on M6 and
 north-south on M7, and its repeaters sit in the channels and strips, since
@@ -119,10 +143,12 @@ resets, ``last_tile``                  500 ps     reset copies beside each tile
   Driving the routed top's 30 fF, the ``qsum_out`` end needs its register in
   SLVT to stay within it.
   About 670 ps remain for the top's prefix logic and the wire to the farthest
-  tile and back, about 540 um for tile 7.
+  tile and back. Tile 7's ``qsum_out`` pins lie 219 um above the accumulators'
+  mid-height (235 um in the 2.47 to 1 outline), so about 440 um there and back.
 - North-going wrap. Tile 0's mapped register to tile 7's window register is
-  about 540 um of wire on M7 along the column, with repeaters in the channels.
-  It has the same 800 ps at each end as a neighbour link.
+  about 545 um of wire on M7 along the column pin to pin (593 um before), with
+  repeaters in the channels. It has the same 800 ps at each end as a neighbour
+  link.
 - South-going wrap. The wrap register at mid-column splits it into two hops
   of about 270 um.
 
@@ -130,7 +156,16 @@ The tile's output drivers are sized for the routed top's loads, one figure for
 each side from the worst extracted net of Top 04, rounded up: 45 fF on the
 samples, 30 fF on ``qsum_out``, 20 fF on the neighbour outputs and 10 fF on
 ``scan_out``. An X tile's samples cross the Y column on M6 and M7, where the top
-has no room for a repeater, so the tile's own driver carries about 41 fF there.
+has no room for a repeater, so the tile's own driver carries the whole
+crossing. From an X tile's east edge to the output strip is 100.9 um in this
+outline (89.4 um at 2.47 to 1). In release 1.2's extraction the X samples'
+worst net was 41.0 fF, and they carried 20.8 fF more than the Y samples at the
+median, 0.236 fF per um of crossing, so the 11.5 um more come to about 43.7 fF,
+still under the 45 fF that the tile is built for. The shorter column takes
+about 16 um off each end of the quadrant loop and the wraps, so their loads
+stay within 30 and 20 fF as before, or fall (the wraps' nets carried 26.9 to
+32.8 fF in release 1.2 and are timed through the tile's view at their own
+load).
 
 Clocking
 --------

@@ -31,9 +31,10 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
 # OUTLINE
+# About twice as tall as wide is taken as 1.9 to 2.1.
 set ratio [expr {$die_height / $die_width}]
 lappend notes [format "die %.2f x %.2f um, height %.2f times the width" $die_width $die_height $ratio]
-if {$ratio < 1.75 || $ratio > 2.75} {
+if {$ratio < 1.9 || $ratio > 2.1} {
   fault [format "outline is %.2f times as tall as wide, not about twice" $ratio]
 }
 

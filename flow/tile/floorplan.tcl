@@ -17,12 +17,14 @@ read_constraints $repo_dir/constraints/txm_tile_func.sdc
 replace_scan_flops
 
 # OUTLINE
-# The core holds the synthesized cell area, with scan flops, at 58%. Taps
-# and buffers come on top. The height is a whole number of row pairs, so
-# that both edges carry the same rail, and the width is a multiple of the
-# strap landing grid.
+# The core holds the synthesized cell area, with scan flops, at 58% or a
+# little more. Taps and buffers come on top. The height is 110 row pairs
+# (60.48 um with the margins), so that a tile and an 8.64 um row channel stack
+# at twelve landing pitches and the top comes out about twice as tall as it is
+# wide. The width is the largest multiple of the strap landing grid that keeps
+# the core at 58%.
 set utilization 0.58
-set aspect_ratio [expr {76.0 / 63.0}]
+set row_pairs 110
 set margin 0.54
 
 set block [ord::get_db_block]
@@ -33,11 +35,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set core_area [expr {$cell_area / $utilization}]
-set row_pairs [expr {round(sqrt($core_area / $aspect_ratio) / (2 * $row_height))}]
 set core_height [expr {2 * $row_pairs * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
-set die_width [expr {$tile_origin_grid * round(($sites * $site_width + 2 * $margin) / $tile_origin_grid)}]
+set die_width [expr {$tile_origin_grid * floor(($core_area / $core_height + 2 * $margin) / $tile_origin_grid)}]
 set core_sites [expr {int(($die_width - 2 * $margin) / $site_width)}]
 set core_right [expr {$margin + $core_sites * $site_width}]
 

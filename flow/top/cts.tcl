@@ -243,7 +243,10 @@ set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set root [buffer_at clkbuf_root $branch_buffer [to_dbu 4.0] $pin_y $clk_net]
 set middle_y [lindex [iterm_location [input_iterm [dict get $roots east]]] 1]
-set trunk [buffer_at clkbuf_trunk $branch_buffer [to_dbu 144.5] $middle_y [output_net $root]]
+set x_tile_box [[sta::sta_to_db_inst [lindex [tiles x] 0]] getBBox]
+set y_tile_box [[sta::sta_to_db_inst [lindex [tiles y] 0]] getBBox]
+set channel_x [expr {([$x_tile_box xMax] + [$y_tile_box xMin]) / 2}]
+set trunk [buffer_at clkbuf_trunk $branch_buffer $channel_x $middle_y [output_net $root]]
 foreach group {west x_tiles} {
   drive_from [dict get $roots $group] [output_net $root]
 }
