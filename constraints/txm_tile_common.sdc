@@ -43,10 +43,18 @@ set_output_delay {*}$outside -max 850 [get_ports qsum_out]
 set_output_delay {*}$outside -min 0 [get_ports qsum_out]
 
 # NEIGHBOUR TILES
+# The exchange registers along the north and south edges hang on long leaf
+# wires, which clock them early against the mean at SS and late at FF, and
+# in the 95 um wide tile their inputs' window between the 800 ps budget and a
+# 0 ps hold budget closed (previous[0]: 18.1 ps of setup at SS, -8.0 ps of
+# hold at FF). A neighbour's output register sits at its pin, and its
+# outputs change at least 64 ps after the mean at FF, so the link's hold
+# budget is split: outputs change no earlier than 20 ps after the mean, and
+# inputs are taken to arrive no earlier.
 set_input_delay {*}$outside -max 800 [get_ports {north_in south_in}]
-set_input_delay {*}$outside -min 0 [get_ports {north_in south_in}]
+set_input_delay {*}$outside -min 20 [get_ports {north_in south_in}]
 set_output_delay {*}$outside -max 800 [get_ports {north_out south_out}]
-set_output_delay {*}$outside -min 0 [get_ports {north_out south_out}]
+set_output_delay {*}$outside -min -20 [get_ports {north_out south_out}]
 
 # SAMPLES
 set_output_delay {*}$outside -max 700 [get_ports {samp_i samp_q}]

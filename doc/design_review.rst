@@ -621,3 +621,71 @@ Findings
      - ``scripts/loop_report.tcl`` on release 1.2's ``7_vt`` with the fix:
        setup +9.8 ps, the inputs' worst +18.1 ps (sign-off's figures). Not
        yet run in a whole build
+   * - 46
+     - The first plan's tile (83.52 x 69.12 um, about 1.2 to 1) stacks eight
+       high with 5.76 um channels to a top of 242.88 x 600.96 um, 2.47 times
+       as tall as wide, against about twice in the requirements (release
+       1.2). The floorplan check let 1.75 to 2.75 pass.
+     - high
+     - The tile is 110 row pairs tall (95.04 x 60.48 um) and stacks at a
+       pitch of twelve landing pitches with 8.64 um channels: 265.92 x
+       552.00 um, 2.08 to 1. The floorplan check holds the outline to 1.9
+       to 2.1; on release 1.2's placed top it fails.
+     - ``scripts/check_floorplan_top.tcl`` on Top 10's placement; the die
+       area goals of both levels at sign-off
+   * - 47
+     - In the wider tile the exchange registers along the north and south
+       edges hang on long leaf wires, which clock them early against the
+       tile's mean at SS and late at FF. With a hold budget of 0 ps on the
+       neighbour inputs, 65 register inputs came under 6 ps of hold at FF
+       after the first route, ``previous[0]`` at -8.0 ps with only 18.1 ps of
+       setup at SS, and shift mode at -2.3 ps stopped the Vt stage (Tile 08,
+       first run).
+     - high
+     - The neighbour link's hold budget is split at 20 ps: outputs change no
+       earlier than 20 ps after the mean (they change at least 64 ps after
+       it), inputs take that as their arrival. The tile's ECO reads hold at
+       FF on the extraction in a session of the fast corner for each mode
+       and mends what is under 6 ps where setup allows.
+     - Tile 08, second run; the tile's sign-off; flat timing of the
+       neighbour links at the top
+   * - 48
+     - The tile's own timing sessions with both corners loaded count the
+       port budgets from another register than sign-off's sessions of one
+       corner: on the first route of the 95 um tile the neighbour inputs
+       read +1.2 ps of hold at FF with both corners and -9.2 ps with the
+       fast corner alone.
+     - medium
+     - The ECO's hold step reads each mode in a session of the fast corner
+       alone.
+     - the tile's sign-off (Tile 08)
+   * - 49
+     - The X tiles' samples cross a wider Y column: 100.9 um from an X
+       tile's east edge to the output strip, against 89.4 um. At release
+       1.2's 0.236 fF per um the worst net comes to about 43.7 fF against
+       the 45 fF that the tile's drivers are sized for.
+     - medium
+     - None needed on the estimate; the extraction is read.
+     - the extraction of Top 10; flat timing of the samples
+   * - 50
+     - The clock trunk's repeater was placed at a fixed 144.5 um, the
+       column channel's centre in the first outline; in the new one that is
+       inside the X column.
+     - medium
+     - The repeater takes the centre between the two columns' tiles
+       (``flow/top/cts.tcl``).
+     - Top 10's tree stage and the clock report
+   * - 51
+     - Each row's 385 east pins have 59.48 um of edge instead of 68.12 um;
+       at two M6 tracks a pin they need 49.3 um.
+     - low
+     - None needed.
+     - Top 10's pin placement and routing
+   * - 52
+     - The die area goals leave little room: the tile is 5,748 um2 against
+       5,800 (rounding its width up to the 0.96 um grid would give 5,806),
+       the top 146,788 um2 against 148,000.
+     - low
+     - The tile's width is rounded down to the grid, so its core stays at
+       58% or a little more (58.3%).
+     - the die area goals at sign-off of both levels

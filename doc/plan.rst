@@ -133,11 +133,20 @@ Tile ports                             Outside    Path at the top
 =====================================  =========  ==================================
 ``sym_*``, ``coef_*``                  600 ps     framer or bus register to tile
 ``qsum_out`` and ``qoff_in``           850 ps     accumulator loop, both ways
-``north_out`` to ``south_in``          800 ps     neighbour, or the wraps
+``north_out`` to ``south_in``          800 ps     neighbour, or the wraps, and held at least 20 ps
 ``samp_i``, ``samp_q``                 700 ps     tile to the output strip, and held at least 45 ps
 resets, ``last_tile``                  500 ps     reset copies beside each tile
 =====================================  =========  ==================================
 
+- Neighbour links. The exchange registers sit along the north and south
+  edges on long leaf wires, so they are clocked early against the tile's mean
+  at SS and late at FF, and in the 95 um wide tile the neighbour inputs' window
+  closed between the 800 ps budget and a hold budget of 0 ps (``previous[0]``:
+  18.1 ps of setup at SS and -8.0 ps of hold at FF after the first route, record
+  Tile 08). The neighbour outputs change at least 64 ps after the mean at FF,
+  since their registers and drivers sit at the pins, so the link's hold budget
+  is split: the outputs must change no earlier than 20 ps after the mean, and
+  the inputs take them to arrive no earlier.
 - Quadrant loop. Of the 970 ps left after uncertainty, the tile takes about
   150 ps at each end (clock to output and port buffer, input buffer and setup).
   Driving the routed top's 30 fF, the ``qsum_out`` end needs its register in

@@ -394,19 +394,23 @@ from a report, a review finding or a failing test, named in its commit. One
 change followed: commit 622fb56 links the tile chains in the RTL (``scan_in[j]``
 to X tile ``j`` to Y tile ``j`` to ``scan_out[j]``), because the sign-off's
 equivalence check compared the tiles' ``scan_in`` pins, which the stitch had
-rewired (review finding 18). The outline is fixed with the freeze:
+rewired (review finding 18). The outline is fixed as follows, with the tile
+wider than tall so that the top is about twice as tall as it is wide (until
+release 1.2 the tile was 83.52 x 69.12 um and the top 242.88 x 600.96 um, 2.47
+to 1; review finding 46):
 
 =======================  =========================================================
 Item                     Size
 =======================  =========================================================
-Tile                     83.52 x 69.12 um, 58% of its core after placement
-Top                      242.88 x 600.96 um, 2.47 times as tall as wide
-Channels                 5.76 um between tile rows, 4.80 um between the columns
+Tile                     95.04 x 60.48 um, 58.3% of its core at the floorplan
+Top                      265.92 x 552.00 um, 2.08 times as tall as wide
+Channels                 8.64 um between tile rows, 4.80 um between the columns
 Strips                   logic strip 25.31 um, output strip 12.48 um
 =======================  =========================================================
 
 Both levels are placed and routed inside this outline, and the physical plan
-gives where each block stands within it.
+gives where each block stands within it. The RTL is unchanged by the new
+outline.
 
 Releases
 --------

@@ -71,9 +71,10 @@ close $handle
 file delete $segments
 
 # CAPACITY
-# The tracks that cross a gcell, less the adjustment. Supply shapes and
-# blockages are not taken off, so a gcell under a macro or a strap reads
-# emptier than the router sees it.
+# The tracks that cross a gcell, less the adjustment. Supply shapes, pins and
+# blockages are not taken off, and the router weighs each edge on its own, so
+# a gcell can read over 100% here where the router has no overflow. The
+# demand totals equal the route's own (printed for each layer).
 proc tracks_in {coordinates low high} {
   set count 0
   foreach coordinate $coordinates {
@@ -94,6 +95,15 @@ foreach layer $layers {
     set step $step_x
   }
   set capacity($layer) [expr {(1.0 - $adjustment) * [tracks_in $tracks [lindex $tracks 0] [expr {[lindex $tracks 0] + 100 * $step}]] / 100.0}]
+}
+
+foreach layer $layers {
+  set total 0
+  foreach key [array names edges $layer,*] {
+    incr total [llength $edges($key)]
+  }
+  puts [format "Congestion map: %s demand %d, capacity %.0f over %d gcells" $layer $total \
+    [expr {$capacity($layer) * $columns * $rows}] [expr {$columns * $rows}]]
 }
 
 # IMAGE

@@ -27,7 +27,10 @@ report_worst_slack -min -digits 1
 # stock flow, with scan_en freed and the same hold margin as after the tree.
 set hold_margin 10
 unset_case_analysis [get_ports scan_en]
-repair_design
+# As at the top, with margins: in the 95 um wide tile the extraction read a
+# 103-load net at 347 ps of slew at SS against the 320 ps limit, which this
+# repair had passed on the global route's wires.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 place_output_drivers_at_pins
 detailed_placement
