@@ -666,7 +666,8 @@ Findings
        the 45 fF that the tile's drivers are sized for.
      - medium
      - None needed on the estimate; the extraction is read.
-     - the extraction of Top 10; flat timing of the samples
+     - the extraction of Top 10 after ECO round 2: worst X sample net
+       44.8 fF (median 25.4 fF); flat timing of the samples not yet run
    * - 50
      - The clock trunk's repeater was placed at a fixed 144.5 um, the
        column channel's centre in the first outline; in the new one that is
@@ -689,3 +690,16 @@ Findings
      - The tile's width is rounded down to the grid, so its core stays at
        58% or a little more (58.3%).
      - the die area goals at sign-off of both levels
+   * - 53
+     - Each ECO round that edits anything runs a detailed route over the
+       whole top. In release 1.2 rounds 2 and 3 found nothing and kept their
+       input, so the cost did not show; at the new outline round 1's route
+       left -2.8 ps of hold at an SRAM input and round 2's -0.9 ps, and
+       round 2 took 57 minutes for one delay cell. A whole build then takes
+       some two hours more, which puts a clean ``make signoff`` near the end
+       of a working session.
+     - medium
+     - Not fixed, open. To be found: why the incremental route reroutes every net
+       (its first iteration reads thousands of violations on a clean
+       database), or a repair margin that leaves the later rounds nothing.
+     - Top 10

@@ -100,6 +100,27 @@ ps, the largest 2.6 ps (``runs/release-1.2.rst``), and the top was closed
 through these views; the views that release 1.1 used part from flat timing
 by more than 5 ps in 76 of 120 func comparisons on its own databases.
 
+Outline and pins
+----------------
+
+The macro is 265.92 x 552.00 um, 2.08 times as tall as it is wide, from the
+commit after release 1.2 that reshaped the tile (2177840; release 1.2's macro
+is 242.88 x 600.96 um). Its supply pins are the M9 straps over the whole die,
+and its signal pins lie on two edges:
+
+============  =============================================================
+Edge          Pins
+============  =============================================================
+West (M6)     ``s_axis_tdata``, ``tvalid`` and ``tready`` over the SRAMs (y
+              96.5 to 263 um and 289 to 455.5 um); ``clk``, ``reg_phase``,
+              the resets, ``scan_*`` and the
+              AXI4-Lite port in the gap between the SRAM pairs (y 264 to
+              288 um)
+East (M6)     ``dac_data`` and ``scan_out``, each row's 385 pins at that
+              row's height (rows of 60.48 um at a pitch of 69.12 um from
+              y 3.84 um); ``dac_valid`` at mid-height
+============  =============================================================
+
 Hand-off views
 --------------
 

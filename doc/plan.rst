@@ -183,9 +183,10 @@ The clock enters on the west edge at mid-height. Every core register of the
 hierarchy, the tiles' included, must lie within 100 ps of the others, no more
 than 600 ps from the pin, and the register clock's flops no more than 700 ps.
 We planned about 150 ps inside the tile and 300 to 350 ps in the top. The
-tile's built tree gives 214 ps at SS, because the tree builder balances its 22
-gated branches with delay buffers ahead of the ungated flops, which leaves
-about 385 ps for the top's tree.
+tile's built tree gives about 200 ps at SS (202.8 ps at 12 ps of pin slew in
+the 95.04 um wide tile, 187.4 ps in the first shape), because the tree builder
+balances its 22 gated branches with delay buffers ahead of the ungated flops,
+which leaves about 400 ps for the top's tree.
 
 The top's core tree is built by ``flow/top/cts.tcl`` rather than by the tree
 builder, whose macro tree clocked tiles 3 and 4 about 107 ps before tiles 0, 1,
@@ -212,9 +213,8 @@ channel at mid-height feeds the output strip, the channels and the Y column.
 
 The groups are balanced at SS by delay buffers ahead of their subtrees, counting
 for each tile clock pin the tile's mean insertion at that pin's slew, as the
-tile's view states it (186.5 ps at 12 ps of slew for the tile of record; the
-tile's own report gives 210.4 ps at the weaker drive that its constraints
-assume; release 1.1 and earlier counted 181.0 ps, read in release 1.0's
+tile's view states it (202.8 ps at 12 ps of slew for the tile of Tile 08;
+release 1.1 and earlier counted a fixed 181.0 ps, read in release 1.0's
 tiles), until all means lie within 12 ps. The
 SRAM clock pins join the nearest leaf of the logic strip, so they arrive with
 the core registers. The divider register and the scan clock mux hang on a tap

@@ -316,3 +316,25 @@ stage that measures them.
      - top: 0 markers after the route, DRC passes; SIGNOFF PASS at both levels
      - 4,002
      - Release 1.2
+   * - T8
+     - tile at 95.04 x 60.48 um, the neighbour links' hold budget split at 20 ps
+     - 2177840
+     - GDS, Vt stage, sign-off
+     - +5.3 (sign-off)
+     - 0
+     - +6.5 FF
+     - 0
+     - 0 markers; SIGNOFF PASS (28 passed, record renewed)
+     - 3,524
+     - Tile 08
+   * - P10
+     - top at 265.92 x 552.00 um (2.08 to 1) on the tile of Tile 08
+     - 2177840
+     - ECO round 3 (stopped there)
+     - loops X7 +189.4, Y7 +80.6 after round 2 (flow, through the views)
+     - not read
+     - -0.9 before round 3 (flow)
+     - 0
+     - 0 after the route and rounds 1 and 2; no sign-off run
+     - not read
+     - Top 10

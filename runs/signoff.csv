@@ -13,15 +13,15 @@ txm,setup_slack_ns,0.009804
 txm,synth_cells,13926
 txm,timed_endpoints,32496
 txm,wire_length_um,755291
-txm_tile,cell_area_um2,3511.01
-txm_tile,core_area_um2,5606.77
-txm_tile,die_area_um2,5772.9
+txm_tile,cell_area_um2,3523.62
+txm_tile,core_area_um2,5581.22
+txm_tile,die_area_um2,5748.02
 txm_tile,excepted_endpoints,0
 txm_tile,exceptions,1
-txm_tile,hold_slack_ns,0.004744
+txm_tile,hold_slack_ns,0.006489
 txm_tile,period_ns,1
-txm_tile,power_mw,10.6976
-txm_tile,setup_slack_ns,0.002856
+txm_tile,power_mw,10.7628
+txm_tile,setup_slack_ns,0.005301
 txm_tile,synth_cells,24833
 txm_tile,timed_endpoints,8630
-txm_tile,wire_length_um,122318
+txm_tile,wire_length_um,127519

@@ -1,0 +1,154 @@
+Top 10: the top at 265.92 x 552.00 um
+=====================================
+
+The top was built from its synthesized netlist around the tile of Tile 08,
+with ``make top-vt`` on 8 threads in the same build folder, from the
+floorplan through the ECO and the Vt stage (commit 2177840 for the flow; the
+floorplan's commit 302c942 is its parent). The floorplan script derives every
+strip from the tile's size, so the outline follows from the tile: eight tiles
+at a pitch of 69.12 um with 8.64 um channels and the strips of release 1.2
+give 265.92 x 552.00 um, 2.08 times as tall as wide (release 1.2: 242.88 x
+600.96 um, 2.47). Only the clock trunk's repeater had a fixed place, the
+column channel's centre of the first outline (144.5 um), which is inside the
+X column now; it takes the centre between the two columns' tiles (design
+review row 50).
+
+.. image:: img/top-10-place.png
+   :height: 300
+
+.. image:: img/top-10-congestion.png
+   :height: 300
+
+Left the placed top; right the route stage's first global route, drawn by
+``scripts/congestion_map.tcl`` from the tree stage's database (each gcell's
+fullest layer, white at 0%, yellow at 50%, red at 100% of the nominal tracks;
+the router's own capacity differs per edge, and it reports no overflow). The
+logic strip beside the SRAMs is the busiest region, as in release 1.2, and
+the Y column carries the X tiles' samples on M6.
+
+Floorplan and placement
+-----------------------
+
+``scripts/check_floorplan_top.tcl`` now holds the outline to 1.9 to 2.1; on
+release 1.2's placed top it fails::
+
+    Floorplan check failed:
+      outline is 2.47 times as tall as wide, not about twice
+
+On this one it passes: die 265.92 x 552.00 um, height 2.08 times the width;
+SRAM gap 264.00 to 288.02 um; logic strip 25.31 um, column channel 4.80 um,
+output strip 12.48 um; fullest channel 6% after placement (release 1.2: 7%).
+Each output fence is 11.40 x 60.48 um (1,152 cells, a quarter of its area).
+Each row's 385 east pins fit in 59.48 um of edge.
+
+The boundary at each stage, through the tile's views at SS, func mode
+(``scripts/loop_report.tcl``, which now also reads the wraps, the samples and
+the port registers):
+
+=============================  ============================  ============================
+Stage                          Release 1.2                   Top 10
+=============================  ============================  ============================
+Placement, loops X6 X7 Y6 Y7   +137.1 +67.3 +188.3 +142.9    +188.4 +121.2 +230.3 +173.8
+After the tree, loops          +93.4 +36.1 +144.7 +128.5     +149.3 +92.7 +189.7 +162.3
+After the tree, north wraps    X +169.0, Y +161.2            X +237.7, Y +253.1
+After the tree, samples        setup +611.6, hold +32.8      setup +610.5, hold +33.6
+After the tree, port regs      36.7 ps from their mean       28.8 ps from their mean
+After the tree, scan inputs    -6.6 (X tile 0)               -31.4 (X tile 0)
+Global route, loops (stage)    X7 +20.7, +166.6 after        X7 +72.5, +193.0 after
+                               43 long nets on M4 to M7      25 long nets on M4 to M7
+Detailed route, loops          +172.3 +117.2 +110.0 +126.7   +179.3 +137.6 +110.5 +82.3
+Detailed route, north wraps    X +314.4, Y +289.7            X +351.5, Y +371.6
+Detailed route, samples        setup +553.2, hold -1.9       setup +590.6, hold +10.2
+Detailed route, scan inputs    +16.9                         +28.0
+=============================  ============================  ============================
+
+The shorter column gives the loops and the north-going wraps 50 to 90 ps
+more at every stage before the detailed route. The one reading worse after
+the tree is the scan input of X tile 0: ``scan_in[0]`` enters at mid-height
+and runs about 230 um of wire to the tile's south-west corner, and the
+tile's setup arc there grew with its insertion. The route stage's repair
+took it to +28.0 ps. After the detailed route the Y loops read less than at
+the global route (Y7 +163.5 to +82.3 ps), more than in release 1.2 (+126.7),
+and still with 80 ps to spare.
+
+Global route
+------------
+
+===================  ==================  ==================
+Layer use            Release 1.2         Top 10
+===================  ==================  ==================
+M2                   15.3%               15.7%
+M3                   28.0%               25.4%
+M4                   13.9%               14.8%
+M5                   21.4%               19.8%
+M6                   9.5%                9.9%
+M7                   5.8%                5.2%
+Overflow             0                   0
+===================  ==================  ==================
+
+The detailed route ended with 0 violations after its iterations (5,681,
+1,050, 687, then 4, 4 and 0; release 1.2: 6,049, 999, 637, 11, 1, 1, 0).
+
+Clock tree
+----------
+
+The tree stage put 42 delay buffers in front of the groups (release 1.2: 40)
+and read the core mean at 512.3 ps (497.7), 14.6 ps later, which is the
+tile's longer tree (Tile 08). After the route the Y tiles came earliest, and
+the ECO's balance at SS took delay buffers out to bring the other groups to
+them: groups at 481.4 to 487.9 ps against release 1.2's 525.0 to 536.7 ps.
+
+ECO rounds
+----------
+
+The ECO's clock sessions (``6_eco_a`` at SS, ``6_eco_b`` at FF) balanced the
+groups as above, moved 7 stream input registers to a nearer leaf (port
+registers' mean 482.3 ps at SS), and brought the hold between ``clk`` and the
+register clock from -32.7 to +11.2 ps at SS and from -3.8 to +5.1 ps at FF.
+The rounds, each a session with both corners on the last extraction
+(``flow/top/eco.tcl``):
+
+=======  ==============  ====================================  ==================  ============
+Round    Hold before     Edits                                 Loops X6 X7 Y6 Y7   Wall time
+=======  ==============  ====================================  ==================  ============
+1        -15.5 ps        710 cells added, 22 drivers upsized,  +179.3 +166.2       2,831 s
+                         1,485 nets routed                     +110.5 +82.3
+2        -2.8 ps         1 delay cell, 2 nets routed           +179.8 +166.8       3,401 s
+                                                               +110.1 +81.8
+3        -0.9 ps         1 delay cell, 4 drivers upsized       +198.1 +189.4       running at
+                                                               +107.9 +80.6        the stop
+=======  ==============  ====================================  ==================  ============
+
+Round 1's repair reached +12.0 ps on its estimates, and its own route took
+the hold of ``u_buffer.beat[3]_reg`` into the SRAM ``u_sram_a_x`` (``wd_in[3]``,
+50 ps of hold required, the SRAM clocked 43.5 ps after the register at FF) to
+-2.8 ps. Round 2 mended it with one delay cell and its route left -0.9 ps
+elsewhere for round 3. In release 1.2 rounds 2 and 3 found nothing and kept
+their input (64 and 71 s). Each round that edits anything here runs a
+detailed route over the whole top: round 2 spent 57 minutes on two nets, its
+first iteration reading 6,041 violations that the later ones removed. That
+is what makes this build's top flow some two hours longer than release
+1.2's (design review row 53).
+
+What was not run
+----------------
+
+The session stopped while round 3's route ran. The rest of the top flow (the
+port session, the last hold session, the Vt stage), the hand-off views, the
+top's sign-off, flat timing, the clock report, both view comparisons, the
+scan shift of the top and the Vt report were not run on this outline. The
+top's figures after the tree above are the flow's own, read through the
+tile's views; none of them is a sign-off figure. The fixes of design review
+rows 44 and 45 are in this build's flow (the ECO's sessions read the
+extraction before the SDC); what they change against release 1.2's figures
+can only be said from a whole build.
+
+Loads on the tiles' outputs
+---------------------------
+
+On round 2's extraction (``6_eco_2.spef``) the X tiles' worst sample net
+carries 44.8 fF (median 25.4 fF; release 1.2: 41.0 and 24.7 fF), against the
+plan's estimate of 43.7 fF and the 45 fF that the tile's drivers are sized
+for. ``qsum_out`` nets carry up to 27.7 fF (31.7 fF in release 1.2) and the
+neighbour outputs up to 27.9 fF (32.8 fF), the shorter column taking some
+wire off both.

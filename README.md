@@ -14,6 +14,18 @@ columns of the top (`txm`).
 
 ## Status
 
+**The outline at about two to one is set but not yet closed or released.**
+From commit 2177840 the tile is 95.04 x 60.48 um and the top 265.92 x 552.00
+um, 2.08 times as tall as it is wide (physical plan; records
+`runs/tile-08-outline.rst` and `runs/top-10-outline.rst`). In a development
+build of 2177840 the tile gives SIGNOFF PASS (28 passed; setup +5.3 ps at SS,
+hold +6.5 ps at FF, die 5,748 um2), and the top was placed, routed clean and
+taken through two of its three ECO rounds (quadrant loops through the tile's
+views X7 +189.4 ps, Y7 +80.6 ps at SS), without a sign-off run yet. Release
+1.3 is the clean `make signoff` of this outline, which has not been run; until
+it is, release 1.2 below is the signed-off build, at the old outline, and the
+table below gives its figures.
+
 **Release 1.2 is commit ce38248, and it is signed off at both levels.** One
 `make signoff` of it from a fresh clone beside the lock's folder into an
 empty build folder passed all 15 of its steps within the one command
@@ -97,7 +109,7 @@ them.
 | Tile Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.4%, RVT 84.0% | release 1.2 |
 | Tile TT leakage, workload | reported | 12.5 uW (before Vt recovery 33.0 uW) | release 1.2, `runs/vt-report.rst` |
 | Tile IR drop at the top's landings | 1% (tile share of 3%) | 0.37% | release 1.2 |
-| Top outline | a rectangle about twice as tall as it is wide | 242.88 x 600.96 um, 2.47 to 1: **open**; the tile's 83.52 x 69.12 um, eight high in each column, sets the height | release 1.2 |
+| Top outline | a rectangle about twice as tall as it is wide | release 1.2: 242.88 x 600.96 um, 2.47 to 1. From 2177840 on: 265.92 x 552.00 um, **2.08 to 1**, with the tile at 95.04 x 60.48 um; **open** until a release is built at it | release 1.2; Top 10 (development build) |
 | Top die area | 148,000 um2 | 145,961 um2 | release 1.2 |
 | Top routed setup, sign-off | met at SS | +9.8 ps (SS, `core_rst_n` into the register file) | release 1.2 |
 | Top routed hold, sign-off | met at every corner | +1.3 ps (SS), +4.1 ps (FF) | release 1.2 |
@@ -126,11 +138,20 @@ trace and shift), the timing views of the tile and of the hand-off against
 flat timing, the hand-off views and the Vt report, a build that repeats on
 this machine, and release 1.2: SIGNOFF PASS at both levels from one clean
 build, with the project's checks passing on its databases.
-Open: the outline's aspect ratio (2.47 to 1 against about 2 to 1, table
-above). The build has been repeated in two folders of this machine only, not
-on another machine. The fixes of design review rows 44 and 45 are not yet built whole: kept
-ECO stages are dated when made (698af3e), and the top's sessions read the
-extraction before the SDC (78cfd16). Without the latter, release 1.2's own
+Open: the outline at about two to one has no release yet. From 2177840 the
+tile is 95.04 x 60.48 um and the top 265.92 x 552.00 um (2.08 to 1); the tile
+gives SIGNOFF PASS on it (Tile 08), and the top's development build stopped
+in its third ECO round (Top 10), so the top's sign-off, the project's checks
+of the hierarchy and the hand-off views have not been run at this outline.
+Its ECO rounds each run a detailed route over the whole top (57 minutes for
+one delay cell in round 2, design review row 53), which makes a whole build
+some two hours longer than release 1.2's. The committed tile views are those
+of Tile 08; the committed top views are still release 1.2's, so a sign-off
+of the top at the new outline fails `rebuilt` until they are built and
+committed again. The build has been repeated in two folders of this machine
+only, not on another machine. The fixes of design review rows 44 and 45 are
+not yet built whole: kept ECO stages are dated when made (698af3e), and the
+top's sessions read the extraction before the SDC (78cfd16). Without the latter, release 1.2's own
 sessions took another reference register for the port budgets than
 sign-off and read the worst setup at SS 17.6 ps better (+27.4 against
 +9.8 ps, `core_rst_n` into the register file), so the ECO would not have
