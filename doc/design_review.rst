@@ -696,7 +696,8 @@ Findings
        input, so the cost did not show; at the new outline round 1's route
        left -2.8 ps of hold at an SRAM input and round 2's -0.9 ps, and
        round 2 took 57 minutes for one delay cell. A whole build then takes
-       some two hours more, which puts a clean ``make signoff`` near the end
+       an hour and a half more (3 h 39 min to ``7_vt``), which puts a clean
+       ``make signoff`` near the end
        of a working session.
      - medium
      - Not fixed, open. To be found: why the incremental route reroutes every net

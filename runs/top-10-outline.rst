@@ -115,9 +115,19 @@ Round    Hold before     Edits                                 Loops X6 X7 Y6 Y7
                          1,485 nets routed                     +110.5 +82.3
 2        -2.8 ps         1 delay cell, 2 nets routed           +179.8 +166.8       3,401 s
                                                                +110.1 +81.8
-3        -0.9 ps         1 delay cell, 4 drivers upsized       +198.1 +189.4       running at
-                                                               +107.9 +80.6        the stop
+3        -0.9 ps         1 delay cell, 4 drivers upsized,      +198.1 +189.4       3,147 s
+                         10 nets routed                        +107.9 +80.6
 =======  ==============  ====================================  ==================  ============
+
+After round 3 the port session (``6_eco_4``) read setup +25.3 ps and hold
++6.2 ps at SS, the port registers within 16.2 ps of their mean (482.7 ps),
+the tiles' scan inputs at +69.1 ps and the loops as above, and changed
+nothing; the last hold session (``6_eco``) read +7.0 ps at FF with no
+register input under zero and kept its input. The Vt stage moved 10,029
+cells to RVT (38.0% of 26,387; SLVT 89 cells, 0.3%) and left setup at SS at
++25.2 ps, the loops unchanged (X7 +189.2, Y7 +80.6 ps); its hold reports at
+FF read +6.8 ps in func and shift mode. The top flow took 3 h 39 min from
+the floorplan to ``7_vt`` (release 1.2: 2 h 10 min).
 
 Round 1's repair reached +12.0 ps on its estimates, and its own route took
 the hold of ``u_buffer.beat[3]_reg`` into the SRAM ``u_sram_a_x`` (``wd_in[3]``,
@@ -127,21 +137,9 @@ elsewhere for round 3. In release 1.2 rounds 2 and 3 found nothing and kept
 their input (64 and 71 s). Each round that edits anything here runs a
 detailed route over the whole top: round 2 spent 57 minutes on two nets, its
 first iteration reading 6,041 violations that the later ones removed. That
-is what makes this build's top flow some two hours longer than release
+is what makes this build's top flow an hour and a half longer than release
 1.2's (design review row 53).
 
-What was not run
-----------------
-
-The session stopped while round 3's route ran. The rest of the top flow (the
-port session, the last hold session, the Vt stage), the hand-off views, the
-top's sign-off, flat timing, the clock report, both view comparisons, the
-scan shift of the top and the Vt report were not run on this outline. The
-top's figures after the tree above are the flow's own, read through the
-tile's views; none of them is a sign-off figure. The fixes of design review
-rows 44 and 45 are in this build's flow (the ECO's sessions read the
-extraction before the SDC); what they change against release 1.2's figures
-can only be said from a whole build.
 
 Loads on the tiles' outputs
 ---------------------------
@@ -152,3 +150,43 @@ plan's estimate of 43.7 fF and the 45 fF that the tile's drivers are sized
 for. ``qsum_out`` nets carry up to 27.7 fF (31.7 fF in release 1.2) and the
 neighbour outputs up to 27.9 fF (32.8 fF), the shorter column taking some
 wire off both.
+
+Checks on the final database
+----------------------------
+
+On ``7_vt`` and the tile's ``8_vt``, after ``make -j3 handoff`` (PASS, 377
+s; its views committed under ``views/txm/``), the steps of ``make signoff``
+were run one by one in the same folder (``/var/cache/o13-after.sh``, not
+committed: the hand-off, the top's sign-off with ``--record`` beside the
+checks of the hierarchy, as ``scripts/signoff.sh`` runs them):
+
+=====================  ===================================  ===================================
+Check                  Release 1.2                          Top 10
+=====================  ===================================  ===================================
+Flat timing, func SS   setup +9.8, hold +1.3 ps             setup +20.0, hold +6.2 ps
+Flat timing, func FF   hold +4.1 ps                         hold +6.8 ps
+Flat timing, shift     SS hold +15.0, FF hold +4.1 ps       SS hold +17.9, FF hold +6.8 ps
+Flat loops X6 X7       +163.5, +145.1 ps                    +196.6, +187.8 ps
+Flat loops Y6 Y7       +111.6, +127.3 ps                    +106.1, +78.3 ps
+Flat north wrap X      not tabled                           +356.0 ps
+Clock report, SS       509.1 to 582.4 ps, spread 73.3 ps    448.8 to 535.6 ps, spread 86.8 ps
+Clock report, FF       291.4 to 374.8 ps                    268.8 to 339.7 ps
+Port registers, SS     24.7 ps from their mean              16.3 ps from their mean (482.7)
+Vt mix, top            SLVT 0.4%, RVT 37.7%                 SLVT 0.3%, RVT 38.0%
+Scan shift, tile       2,034 flops clean                    2,034 flops clean
+=====================  ===================================  ===================================
+
+Flat timing passes in both modes at both corners, and the clock report
+passes at SS: the core lies 64 ps earlier than in release 1.2, since the
+ECO's balance brought the groups down to the Y tiles after the route, and
+its spread is 86.8 ps against the 100 ps limit (latest
+``u_reset.gen_tile[5].cfg_n_reg``, 535.6 ps, a reset copy in a channel).
+
+At the stop of the session the top's sign-off run (``signoff run
+signoff/txm.toml --record``) had passed lock, rebuilt (11 of 11 against the
+views committed from this build), size, design, structure, equivalence, rtl,
+crossings, bench, gatesim, coverage, grid, lvs, parasitics, electrical,
+corners, slack (36 of 36), placement, clocks, constrained, sdc, macros and
+power, and was still running DRC, IR drop and routing; ``make view-compare``,
+``make handoff-compare`` and the top's scan shift were running or queued.
+None of these is counted as passed here.

@@ -20,8 +20,9 @@ um, 2.08 times as tall as it is wide (physical plan; records
 `runs/tile-08-outline.rst` and `runs/top-10-outline.rst`). In a development
 build of 2177840 the tile gives SIGNOFF PASS (28 passed; setup +5.3 ps at SS,
 hold +6.5 ps at FF, die 5,748 um2), and the top was placed, routed clean and
-taken through two of its three ECO rounds (quadrant loops through the tile's
-views X7 +189.4 ps, Y7 +80.6 ps at SS), without a sign-off run yet. Release
+taken through its ECO and Vt stages to `7_vt` (the flow's own reading at SS:
+setup +25.2 ps, quadrant loops through the tile's views X7 +189.2 ps and Y7
++80.6 ps; hold +6.8 ps at FF; RVT 38.0%). Release
 1.3 is the clean `make signoff` of this outline, which has not been run; until
 it is, release 1.2 below is the signed-off build, at the old outline, and the
 table below gives its figures.
@@ -140,18 +141,17 @@ this machine, and release 1.2: SIGNOFF PASS at both levels from one clean
 build, with the project's checks passing on its databases.
 Open: the outline at about two to one has no release yet. From 2177840 the
 tile is 95.04 x 60.48 um and the top 265.92 x 552.00 um (2.08 to 1); the tile
-gives SIGNOFF PASS on it (Tile 08), and the top's development build stopped
-in its third ECO round (Top 10), so the top's sign-off, the project's checks
-of the hierarchy and the hand-off views have not been run at this outline.
+gives SIGNOFF PASS on it (Tile 08), and the top's development build reached
+`7_vt` (Top 10); what of the top's sign-off and the project's checks of the
+hierarchy ran on it is listed in Top 10.
 Its ECO rounds each run a detailed route over the whole top (57 minutes for
 one delay cell in round 2, design review row 53), which makes a whole build
-some two hours longer than release 1.2's. The committed tile views are those
-of Tile 08; the committed top views are still release 1.2's, so a sign-off
-of the top at the new outline fails `rebuilt` until they are built and
-committed again. The build has been repeated in two folders of this machine
-only, not on another machine. The fixes of design review rows 44 and 45 are
-not yet built whole: kept ECO stages are dated when made (698af3e), and the
-top's sessions read the extraction before the SDC (78cfd16). Without the latter, release 1.2's own
+an hour and a half longer than release 1.2's. The committed views of both levels are those of
+this development build, not of a release. The build has been repeated in two folders of this machine
+only, not on another machine. The fixes of design review rows 44 and 45 ran in
+that development build but not yet in a release build: kept ECO stages are
+dated when made (698af3e; the hand-off's make ran no ECO stage again), and
+the top's sessions read the extraction before the SDC (78cfd16). Without the latter, release 1.2's own
 sessions took another reference register for the port budgets than
 sign-off and read the worst setup at SS 17.6 ps better (+27.4 against
 +9.8 ps, `core_rst_n` into the register file), so the ECO would not have
