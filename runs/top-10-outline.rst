@@ -176,7 +176,9 @@ Vt mix, top            SLVT 0.4%, RVT 37.7%                 SLVT 0.3%, RVT 38.0%
 Scan shift, tile       2,034 flops clean                    2,034 flops clean
 =====================  ===================================  ===================================
 
-Flat timing passes in both modes at both corners, and the clock report
+The hand-off's make ran no ECO stage again (in release 1.2's build it ran
+rounds 2 and 3 and the last hold session again, design review row 44). Flat
+timing passes in both modes at both corners, and the clock report
 passes at SS: the core lies 64 ps earlier than in release 1.2, since the
 ECO's balance brought the groups down to the Y tiles after the route, and
 its spread is 86.8 ps against the 100 ps limit (latest
