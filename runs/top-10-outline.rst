@@ -184,11 +184,15 @@ ECO's balance brought the groups down to the Y tiles after the route, and
 its spread is 86.8 ps against the 100 ps limit (latest
 ``u_reset.gen_tile[5].cfg_n_reg``, 535.6 ps, a reset copy in a channel).
 
+``make view-compare`` passed as well: 132 of 132 comparisons of the tile's
+views with flat timing within 5 ps (release 1.2: 132 of 132).
+
 At the stop of the session the top's sign-off run (``signoff run
 signoff/txm.toml --record``) had passed lock, rebuilt (11 of 11 against the
 views committed from this build), size, design, structure, equivalence, rtl,
 crossings, bench, gatesim, coverage, grid, lvs, parasitics, electrical,
-corners, slack (36 of 36), placement, clocks, constrained, sdc, macros and
-power, and was still running DRC, IR drop and routing; ``make view-compare``,
-``make handoff-compare`` and the top's scan shift were running or queued.
-None of these is counted as passed here.
+corners, slack (36 of 36), placement, clocks, constrained, sdc, macros,
+power, mutants and IR drop (0.60% VDD, 0.57% VSS), and was still running DRC
+and routing; ``make handoff-compare`` and the top's scan shift were running
+or queued. None of these three is counted as passed here, and the run gave
+no verdict.
