@@ -700,7 +700,17 @@ Findings
        ``make signoff`` near the end
        of a working session.
      - medium
-     - Not fixed, open. To be found: why the incremental route reroutes every net
-       (its first iteration reads thousands of violations on a clean
-       database), or a repair margin that leaves the later rounds nothing.
-     - Top 10
+     - The later rounds mend first by flavor swaps of the same footprint,
+       pin shapes and metal, which need no new wire: a hold miss moves the
+       cells of its worst hold path to a slower flavor while each keeps
+       10 ps of setup and its loads the slew limit, and a driver of loads
+       over the slew limit moves to a faster one. A round that is left
+       with no miss, violator or marker writes its database with no route
+       (``flow/top/eco.tcl``). Why the incremental detailed route takes up
+       every net's guide is not found; a round that still inserts or
+       resizes a cell routes the whole top as before.
+     - Top 10's second round run again on its first round's database with
+       the new script: the SRAM input went from -2.8 to +2.7 ps by two swaps
+       (worst hold +0.5, setup +27.7 ps), written with no route in 105 s
+       against 3,401 s; the third round then kept its input (94 s). The
+       release 1.3 build

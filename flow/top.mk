@@ -136,7 +136,9 @@ $(TOP_DIR)/reports/%_func.rpt $(TOP_DIR)/reports/%_shift.rpt: $(TOP_DIR)/%.odb $
 # register clock at its corner. Then two rounds with both corners loaded
 # (eco.tcl), a session each: the first repairs slew, setup and hold with
 # delay cells and routes every change incrementally (6_eco_1); the second
-# reads the first one's extraction, repairs what still misses and reroutes
+# reads the first one's extraction and mends what still misses by flavor
+# swaps, which need no new wire, writing its result with no route when they
+# suffice (design review row 53); else it repairs what is left and reroutes
 # it and the nets of any routing marker, or keeps its input (6_eco_2); the
 # third does the same on the second's result (6_eco_3). A session at SS
 # mends the port paths (6_eco_4), and a last session at FF puts delay cells

@@ -196,3 +196,38 @@ power, mutants and IR drop (0.60% VDD, 0.57% VSS), and was still running DRC
 and routing; ``make handoff-compare`` and the top's scan shift were running
 or queued. None of these three is counted as passed here, and the run gave
 no verdict.
+
+Later rounds by flavor swaps (second pass)
+------------------------------------------
+
+The later ECO rounds now mend first by flavor swaps of the same footprint and
+metal, which need no new wire, and write their database with no route when
+that suffices (design review row 53). Top 10's databases through round 1
+(``6_eco_1``) were copied to another build folder and the stages after it run
+again with ``make top-vt`` (8 threads) and ``make -j3 handoff`` (2 threads),
+with the flow of the commit that brings this section:
+
+=================  ============================================  ==============  ==============
+Stage              Edits                                         Wall time       First pass
+=================  ============================================  ==============  ==============
+Round 2            ``wd_in[3]`` of ``u_sram_a_x`` -2.8 -> +2.7   97 s            3,401 s
+                   ps by two cells to a slower flavor; worst
+                   hold +0.5, setup +27.7 ps; no route
+Round 3            nothing misses, keeps its input               99 s            3,147 s
+Port session       nothing changes (setup +25.2, port            55 s            62 s
+                   registers 17.8 ps from their mean 482.3)
+Last hold session  +0.5 ps at FF, keeps its input                32 s            34 s
+Vt stage           10,031 cells to RVT (38.0%), SLVT 89;         144 s           164 s
+                   setup +25.0 ps; hold report at FF +2.4 ps
+=================  ============================================  ==============  ==============
+
+The loops after the Vt stage read X6 +179.7, X7 +166.8, Y6 +110.1, Y7 +81.8
+ps, those of round 1's route: the third round's upsized drivers that gave X7
++189.4 in the first pass are not made. The worst hold at FF is the SRAM input
+that round 2 mended (+2.4 ps). With this, the top flow from the floorplan to
+``7_vt`` comes to about 2 h 10 min (5_route 3,060 s and round 1 2,831 s
+are most of it). The hand-off views of this pass are committed under
+``views/txm/`` (the Liberty files, the func and shift SDC and the Vt table
+changed; the LEF and ``txm_chip.sdc`` came out the same bytes), so that the
+release build compares them. Flat timing, the clock report, the sign-off and
+the comparisons were not run on this pass; the release build runs them.

@@ -92,6 +92,145 @@ if {$round > 1} {
   puts "ECO: [llength $markers] nets of routing markers: $markers"
 }
 
+# Drivers of input pins over limit ps of slew at SS (the session's worst),
+# as a dict of driver name to 1.
+proc slew_drivers {limit} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return $drivers
+}
+
+# Worst slew in ps at SS over the loads of a cell's outputs.
+proc load_slew {name} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [sta::find_instance $name] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc write_outputs {} {
+  global top_dir output platform_dir
+  write_db $top_dir/$output.odb
+  write_def $top_dir/$output.def
+  write_verilog $top_dir/$output.v
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $top_dir/$output.spef
+}
+
+# LATER ROUNDS: FLAVOR SWAPS BEFORE ANY NEW WIRE
+# A round with an edit routes the whole top again: the detailed route takes
+# up every net's guide however few nets changed (Top 10: 47 to 57 minutes a
+# round; its second round added one delay cell for -2.8 ps of hold at an
+# SRAM input, its third mended -0.9 ps and four drivers over the slew limit
+# after the second's route, design review row 53). A later round therefore
+# first mends what it finds by flavor swaps, which keep the footprint, the
+# pin shapes and the metal (vt_twin), so that no wire changes and the
+# extraction it reads stays the layout's:
+# - an endpoint under 0 ps of hold at either corner moves the cells of its
+#   worst hold path, from its start, to a slower flavor (SL, L, R) until it
+#   has 1 ps, as long as each swapped cell keeps 10 ps of setup on its worst
+#   path and its loads stay within the slew limit; registers, clock cells,
+#   the port budgets' reference registers, SRAMs and tiles keep theirs;
+# - a driver of loads over the slew limit moves to a faster flavor (R, L,
+#   SL), as long as its worst hold path keeps 1 ps or what it had.
+# When no hold or setup miss, no slew or load violator and no routing marker
+# is left, the round writes the swapped database with no route. Whatever is
+# left goes on to the repair below, which inserts and resizes cells and
+# routes them; the swapped cells keep their wires there.
+set late_swaps {}
+if {$round > 1} {
+  source $flow_dir/vt_swap.tcl
+  set slew_limit 320
+  set faster {R {L SL} L {SL} SL {}}
+  set slower {SL {L R} L {R} R {}}
+  dict for {name found} [slew_drivers $slew_limit] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [string match clkbuf_* $name]} continue
+    set original [$inst getMaster]
+    if {[vt_tag [$original getName]] eq ""} continue
+    set hold_floor [expr {min(1.0, [vt_cell_slack $name min])}]
+    set mended 0
+    foreach tag [dict get $faster [vt_tag [$original getName]]] {
+      set twin [vt_twin $original $tag]
+      if {$twin eq ""} break
+      vt_swap $name $twin
+      if {[vt_cell_slack $name min] < $hold_floor} break
+      if {[load_slew $name] <= $slew_limit} {
+        set mended 1
+        break
+      }
+    }
+    if {$mended} {
+      dict set late_swaps $name [$original getName]
+      puts [format "ECO: %s %s -> %s, loads at %.1f ps" $name [$original getName] \
+        [[$inst getMaster] getName] [load_slew $name]]
+    } elseif {[$inst getMaster] ne $original} {
+      vt_swap $name $original
+    }
+  }
+  set clock_cells [vt_clock_cells]
+  set registers {}
+  foreach inst [all_registers -cells] {
+    dict set registers [vt_name $inst] 1
+  }
+  dict for {end found} [vt_late_ends min 0.0] {
+    lassign $found slack pins
+    set before [vt_pin_slack $end min]
+    foreach pin $pins {
+      if {[vt_pin_slack $end min] >= 1.0} break
+      if {[$pin instance] eq [sta::top_instance]} continue
+      set name [vt_name [$pin instance]]
+      if {[dict exists $registers $name] || [dict exists $clock_cells $name]} continue
+      set inst [$block findInst $name]
+      if {[vt_tag [[$inst getMaster] getName]] eq ""} continue
+      foreach tag [dict get $slower [vt_tag [[$inst getMaster] getName]]] {
+        if {[vt_pin_slack $end min] >= 1.0} break
+        set master [$inst getMaster]
+        set twin [vt_twin $master $tag]
+        if {$twin eq ""} break
+        vt_swap $name $twin
+        if {[vt_cell_slack $name max] < 10.0 || [load_slew $name] > $slew_limit} {
+          vt_swap $name $master
+          break
+        }
+        if {![dict exists $late_swaps $name]} {
+          dict set late_swaps $name [$master getName]
+        }
+      }
+    }
+    puts [format "ECO: %s hold %.1f -> %.1f ps by flavor swaps" $end $before [vt_pin_slack $end min]]
+  }
+  set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set electrical [vt_electrical_violators]
+  puts [format "ECO: %d cells swapped flavor; hold %.1f ps, setup %.1f ps, %d slew or load violators, %d markers" \
+    [dict size $late_swaps] $hold_after $setup_after [llength $electrical] [llength $markers]]
+  if {[dict size $late_swaps] && $hold_after >= 0.0 && $setup_after >= 0.0 && ![llength $electrical]
+      && ![llength $markers]} {
+    puts "ECO: round $round mended by flavor swaps alone, written with no route"
+    write_outputs
+    file copy -force $top_dir/reports/${input}_route_drc.rpt $top_dir/reports/${output}_route_drc.rpt
+    exit
+  }
+}
+
 # INCREMENTAL ROUTE
 set unwired [unwired_nets]
 remove_fillers
@@ -214,16 +353,7 @@ source $flow_dir/top/balance.tcl
 # here, on the extracted slews, and every tie cell's loads get tie cells of
 # their own beside them.
 set slew_limit [expr {$round == 1 ? 300 : 320}]
-set drivers {}
-foreach pin [get_pins -hierarchical * -filter "direction == input"] {
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $slew_limit} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {![llength $net]} continue
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-  }
-}
+set drivers [slew_drivers $slew_limit]
 set stronger {INVx1 INVx4 INVx2 INVx5 INVx3 INVx6 BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8
   BUFx12f BUFx16f BUFx16f BUFx24}
 set upsized 0
@@ -523,9 +653,4 @@ check_placement -verbose
 global_connect
 check_supply_pins
 
-write_db $top_dir/$output.odb
-write_def $top_dir/$output.def
-write_verilog $top_dir/$output.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $top_dir/$output.spef
+write_outputs
