@@ -231,3 +231,11 @@ are most of it). The hand-off views of this pass are committed under
 changed; the LEF and ``txm_chip.sdc`` came out the same bytes), so that the
 release build compares them. Flat timing, the clock report, the sign-off and
 the comparisons were not run on this pass; the release build runs them.
+
+The top's rows of ``runs/signoff.csv`` were renewed from this pass's
+``7_vt`` (``signoff run signoff/txm.toml --record --only
+bench,size,design,placement,slack,constrained,exceptions,routing``, then
+``--only power`` once the tile's sign-off report was in the build folder):
+setup +25.0 ps, hold +2.4 ps, power 225.6 mW, die 146,788 um2, cell area
+3,978.4 um2, wire 745,028 um; those checks passed. The whole sign-off of
+this pass was not run.
