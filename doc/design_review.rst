@@ -602,7 +602,7 @@ Findings
      - The copies are dated when they are made (``flow/top/eco.tcl``,
        ``eco_hold.tcl``, ``eco_ports.tcl``, 698af3e).
      - read in release 1.2's step logs (``build/signoff-logs/handoff.log``);
-       the fix not yet run in a whole build
+       release 1.3's build: its hand-off step ran no stage of the top again
    * - 45
      - The top's own sessions (ECO, Vt stage, reports) read the worst setup
        at SS on release 1.2's ``7_vt`` at +27.4 ps, where sign-off and flat
@@ -619,8 +619,8 @@ Findings
        ``scripts/loop_report.tcl``; 78cfd16). The
        hand-off views already did.
      - ``scripts/loop_report.tcl`` on release 1.2's ``7_vt`` with the fix:
-       setup +9.8 ps, the inputs' worst +18.1 ps (sign-off's figures). Not
-       yet run in a whole build
+       setup +9.8 ps, the inputs' worst +18.1 ps (sign-off's figures).
+       Release 1.3's build: the Vt stage and sign-off both read +25.0 ps
    * - 46
      - The first plan's tile (83.52 x 69.12 um, about 1.2 to 1) stacks eight
        high with 5.76 um channels to a top of 242.88 x 600.96 um, 2.47 times
@@ -631,8 +631,9 @@ Findings
        pitch of twelve landing pitches with 8.64 um channels: 265.92 x
        552.00 um, 2.08 to 1. The floorplan check holds the outline to 1.9
        to 2.1; on release 1.2's placed top it fails.
-     - ``scripts/check_floorplan_top.tcl`` on Top 10's placement; the die
-       area goals of both levels at sign-off
+     - ``scripts/check_floorplan_top.tcl`` on Top 10's placement and on
+       release 1.3's (2.08); the die area goals of both levels at release
+       1.3's sign-off
    * - 47
      - In the wider tile the exchange registers along the north and south
        edges hang on long leaf wires, which clock them early against the
@@ -667,7 +668,9 @@ Findings
      - medium
      - None needed on the estimate; the extraction is read.
      - the extraction of Top 10 after ECO round 2: worst X sample net
-       44.8 fF (median 25.4 fF); flat timing of the samples not yet run
+       44.8 fF (median 25.4 fF); flat timing of release 1.3: samples into
+       the output strip setup +491.8 ps (X) at SS, hold +10.8 ps (X) and
+       +11.0 ps (Y) at FF
    * - 50
      - The clock trunk's repeater was placed at a fixed 144.5 um, the
        column channel's centre in the first outline; in the new one that is
@@ -675,13 +678,15 @@ Findings
      - medium
      - The repeater takes the centre between the two columns' tiles
        (``flow/top/cts.tcl``).
-     - Top 10's tree stage and the clock report
+     - Top 10's tree stage and the clock report; release 1.3's clock
+       report
    * - 51
      - Each row's 385 east pins have 59.48 um of edge instead of 68.12 um;
        at two M6 tracks a pin they need 49.3 um.
      - low
      - None needed.
-     - Top 10's pin placement and routing
+     - Top 10's pin placement and routing; release 1.3's DRC and routing
+       checks
    * - 52
      - The die area goals leave little room: the tile is 5,748 um2 against
        5,800 (rounding its width up to the 0.96 um grid would give 5,806),
@@ -713,4 +718,5 @@ Findings
        the new script: the SRAM input went from -2.8 to +2.7 ps by two swaps
        (worst hold +0.5, setup +27.7 ps), written with no route in 105 s
        against 3,401 s; the third round then kept its input (94 s). The
-       release 1.3 build
+       release 1.3 build: rounds 2 and 3 in 70 and 80 s, the top flow 2 h 3
+       min (release 1.2: 2 h 10 min)

@@ -13,15 +13,15 @@ Clocks
   block and the DAC interface to one clock latency, so the block's insertion
   delay (at most 600 ps from the pin to a core flop) is part of the chip's
   budget.
-- Clock latency from the ``clk`` pin, from the release 1.2 build (commit
-  ce38248):
+- Clock latency from the ``clk`` pin, from the release 1.3 build (commit
+  a4ddfb1):
 
   ========  ===============================  ==============================
   Corner    Mean at the top's registers      Range over the hierarchy
   ========  ===============================  ==============================
-  SS        529 ps (register clock 538 ps)    509.1 to 582.4 ps
-  TT        411 ps (register clock 390 ps)    not measured
-  FF        344 ps (register clock 307 ps)    291.4 to 374.8 ps
+  SS        483 ps (register clock 505 ps)    446.9 to 534.4 ps
+  TT        372 ps (register clock 363 ps)    not measured
+  FF        310 ps (register clock 284 ps)    268.7 to 338.1 ps
   ========  ===============================  ==============================
 
   The means are sign-off's (its timing reports' register clock pins at
@@ -95,16 +95,17 @@ into one. It counts the port budgets from the same register as sign-off,
 the one nearest the mean arrival of the top's own registers
 (``scripts/flat_reference.tcl``). ``make view-compare`` sets the top's
 reading through the views beside flat timing for every class of path across
-a tile's edge. On release 1.2's databases all 132 comparisons lie within 5
-ps, the largest 2.6 ps (``runs/release-1.2.rst``), and the top was closed
+a tile's edge. On release 1.3's databases all 132 comparisons lie within 5
+ps, the largest 4.2 ps (hold at SS in func mode, scan out of the Y tiles;
+``runs/release-1.3.rst``; release 1.2: 2.6 ps), and the top was closed
 through these views; the views that release 1.1 used part from flat timing
 by more than 5 ps in 76 of 120 func comparisons on its own databases.
 
 Outline and pins
 ----------------
 
-The macro is 265.92 x 552.00 um, 2.08 times as tall as it is wide, from the
-commit after release 1.2 that reshaped the tile (2177840; release 1.2's macro
+The macro is 265.92 x 552.00 um, 2.08 times as tall as it is wide, from
+release 1.3 (a4ddfb1; the tile was reshaped in 2177840; release 1.2's macro
 is 242.88 x 600.96 um). Its supply pins are the M9 straps over the whole die,
 and its signal pins lie on two edges:
 
@@ -169,23 +170,23 @@ low, it has no path.
 ``make handoff-compare`` reads every port class at SS and FF through the
 views in a wrapper, as a chip would, and flat with both netlists and
 extractions in the same port context, in three contexts off the tables'
-grid. On release 1.2's databases and views (``runs/release-1.2.rst``):
+grid. On release 1.3's databases and views (``runs/release-1.3.rst``):
 
 ==================================  =========  =========  =========  =========
 Port class                          SS setup   SS hold    FF setup   FF hold
 ==================================  =========  =========  =========  =========
-clock to ``dac_data``               0.0        -0.2       +0.1       0.0
-clock to ``dac_valid``              +0.7       -0.7       +0.8       -0.7
-clock to ``s_axis_tready``          +0.2       -0.2       +0.2       -0.1
-clock to AXI4-Lite outputs          +0.1       -0.2       +0.2       -0.1
-clock to ``scan_out``               +0.1       0.0        +0.3       -0.2
-stream inputs                       +0.7       -0.8       +0.4       -0.4
-AXI4-Lite inputs                    +0.9       -0.5       +0.6       +0.2
+clock to ``dac_data``               0.0        -0.2       +0.2       0.0
+clock to ``dac_valid``              0.0        -0.2       +0.1       -0.1
+clock to ``s_axis_tready``          +0.1       -0.2       +0.2       +0.1
+clock to AXI4-Lite outputs          +0.6       -0.3       +0.6       -0.2
+clock to ``scan_out``               +0.1       +0.8       +0.1       0.0
+stream inputs                       +0.6       -0.6       +0.3       -0.4
+AXI4-Lite inputs                    +0.9       -0.5       +0.6       -0.3
 ``core_rst_n``                      +0.7       -0.8       +0.4       -0.3
 ``reg_rst_n``                       +0.9       -0.9       +0.6       -0.5
-``reg_phase``                       +0.9       -0.6       -0.3       -0.3
-``scan_in``                         +1.6       -0.7       +1.1       -0.6
-``scan_en``                         +2.5       -0.5       +1.1       -0.3
+``reg_phase``                       +0.8       -0.5       +0.3       -0.3
+``scan_in``                         +2.0       -0.5       +1.5       -0.8
+``scan_en``                         +2.8       -0.5       +1.7       -0.2
 ==================================  =========  =========  =========  =========
 
 Each figure is the largest difference of the class over the three
@@ -194,7 +195,7 @@ optimistic).
 
 The views of release 1.1 (commit 3a915aa), one late ``write_timing_model``
 Liberty a corner, fail 140 of these 144 comparisons on release 1.1's
-databases. Release 1.2's Liberty views, resolved constraints, the chip's
+databases. Release 1.3's Liberty views, resolved constraints, the chip's
 lines and the Vt table are committed under ``views/txm`` with the abstract;
 every sign-off run builds them again and compares. A second build of the
 same commit in another folder wrote them byte for byte. The netlists,
@@ -204,7 +205,7 @@ writes them.
 Not checked
 -----------
 
-- The top's IR drop (1.53% of the 2% share in release 1.2) is static, with ideal supplies at the M9
+- The top's IR drop (1.33% of the 2% share in release 1.3) is static, with ideal supplies at the M9
   straps. No dynamic drop was run.
 - The SRAMs are black boxes with a typical view only. Their timing is derated
   by 10% each way and their inside is not checked.

@@ -57,24 +57,24 @@ Registers
 Addresses are byte addresses. Accesses are whole words and ``wstrb`` is
 ignored. Reserved bits read 0 and ignore writes.
 
-=======  ============  ======  ==========  ===================================================
-Offset   Name          Bits    Reset       Use
-=======  ============  ======  ==========  ===================================================
-0x000    CTRL          [0]     0           ENABLE: the line may run
-                       [1]     0           APPLY: write 1 to request a swap, reads 1 until every
-                                           tile has switched; writing 0 has no effect
-0x004    SHIFT         [3:0]   0           shadow rounding shift
-0x008    STATUS        [0]     0           RUNNING (read only)
-                       [15:8]  0           UNDERRUNS, idle superframes sent, wraps at 256
-                                           (read only)
-0x00C    PRBS_SEED     [14:0]  0x7FFF      X seed
-                       [30:16] 0x7FFF      Y seed
-0x040    COEF k        [9:0]   0           shadow coefficient ``h[k]``, signed, at 0x040 + 4 k
-                                           for k = 0 to 18
-0x100    TRAIN_X w     [31:0]  0           X training entries 8 w to 8 w + 7, entry 8 w + e in
-                                           bits [4 e + 3 : 4 e], at 0x100 + 4 w, w = 0 to 7
-0x120    TRAIN_Y w     [31:0]  0           Y training entries, at 0x120 + 4 w
-=======  ============  ======  ==========  ===================================================
+=======  ============  =======  ==========  ===================================================
+Offset   Name          Bits     Reset       Use
+=======  ============  =======  ==========  ===================================================
+0x000    CTRL          [0]      0           ENABLE: the line may run
+                       [1]      0           APPLY: write 1 to request a swap, reads 1 until every
+                                            tile has switched; writing 0 has no effect
+0x004    SHIFT         [3:0]    0           shadow rounding shift
+0x008    STATUS        [0]      0           RUNNING (read only)
+                       [15:8]   0           UNDERRUNS, idle superframes sent, wraps at 256
+                                            (read only)
+0x00C    PRBS_SEED     [14:0]   0x7FFF      X seed
+                       [30:16]  0x7FFF      Y seed
+0x040    COEF k        [9:0]    0           shadow coefficient ``h[k]``, signed, at 0x040 + 4 k
+                                            for k = 0 to 18
+0x100    TRAIN_X w     [31:0]   0           X training entries 8 w to 8 w + 7, entry 8 w + e in
+                                            bits [4 e + 3 : 4 e], at 0x100 + 4 w, w = 0 to 7
+0x120    TRAIN_Y w     [31:0]   0           Y training entries, at 0x120 + 4 w
+=======  ============  =======  ==========  ===================================================
 
 COEF reads return the shadow value, sign-extended to 32 bits. SHIFT, COEF,
 TRAIN and PRBS_SEED reads return what was last written. STATUS is written by

@@ -108,7 +108,9 @@ The outline follows from the tile: eight tiles at a pitch of 69.12 um (12
 landing pitches) and 3.84 um margins give a height of 552.00 um, and the strips
 give a width of 265.92 um, so the top is 2.08 times as tall as it is wide
 (146,788 um2 against the 148,000 um2 goal). The SRAMs take 337 um of the
-west edge and the gap between them 24 um.
+west edge and the gap between them 24 um. Release 1.3 (a4ddfb1,
+``runs/release-1.3.rst``) is built at this outline and measures it so: the
+floorplan check reads 2.08 to 1 on its placed top.
 
 Signals route on M1 to M7. Over the tiles the top routes east-west on M6 and
 north-south on M7, and its repeaters sit in the channels and strips, since
@@ -286,4 +288,6 @@ Level    Before (SLVT / RVT)     After (SLVT / RVT)      Record
 =======  ======================  ======================  ==================
 Tile     1.4% / 0.1%             0.4% / 83.8%            Tile 06
 Top      0.6% / 0.1%             0.4% / 37.1%            Top 04
+Tile     not read                0.4% / 84.4%            release 1.3
+Top      not read                0.3% / 38.0%            release 1.3
 =======  ======================  ======================  ==================

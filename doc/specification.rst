@@ -410,7 +410,7 @@ Strips                   logic strip 25.31 um, output strip 12.48 um
 
 Both levels are placed and routed inside this outline, and the physical plan
 gives where each block stands within it. The RTL is unchanged by the new
-outline.
+outline. Release 1.3 is the first release built at it.
 
 Releases
 --------
@@ -433,3 +433,13 @@ among them. A second build of the commit gives the same databases and views
 byte for byte. The committed views, the integration notes' clock latencies
 and the Vt report come from that build. The RTL is the same as in the
 earlier releases.
+
+Release 1.3 is commit a4ddfb1: the outline of this section, 265.92 x 552.00
+um and 2.08 times as tall as wide, with the tile at 95.04 x 60.48 um. One
+``make signoff`` of it from a fresh clone builds both levels from this RTL
+to GDS, and the sign-off of each gives SIGNOFF PASS; the project's checks of
+the hierarchy pass on its databases, the comparisons of the tile's and the
+hand-off timing views with flat timing among them. A second build of the
+commit gives the same databases and views byte for byte. The committed
+views, the integration notes' clock latencies and the Vt report come from
+that build. The RTL is the same as in the earlier releases.

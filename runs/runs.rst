@@ -338,3 +338,25 @@ stage that measures them.
      - 0 after the route and rounds 1 and 2; no sign-off run
      - not read
      - Top 10
+   * - P10b
+     - top, Top 10's databases to ECO round 1, later rounds by flavor swaps
+     - 2c9de6c
+     - ECO rounds 2 and 3, ports, hold, Vt stage, hand-off
+     - +25.0 (flow), loops X7 +166.8, Y7 +81.8
+     - 0
+     - +2.4 FF (flow's hold report)
+     - 0
+     - no route in rounds 2 and 3 (97 and 99 s); no sign-off run, ``--record --only`` of the figures' checks passed
+     - 3,978
+     - Top 10 (second pass)
+   * - R4
+     - both levels at 2.08 to 1, release 1.3
+     - a4ddfb1
+     - both levels to GDS, ``signoff run --release`` on each, checks, hand-off, both comparisons with flat timing (15 of 15 steps); build B through ``7_vt`` and the hand-off
+     - tile +5.3, top +25.0 (flat +20.0; loops X6 +178.0, X7 +165.4, Y6 +108.3, Y7 +79.5)
+     - 0
+     - tile +6.5 FF; top +9.2 SS, +2.4 FF (flat +9.2 SS, +2.4 FF)
+     - 0
+     - top: 0 markers after the route, DRC passes; SIGNOFF PASS at both levels
+     - 3,978
+     - Release 1.3

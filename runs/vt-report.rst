@@ -3,9 +3,9 @@ Vt report: tile and top before and after Vt recovery
 
 Written by ``scripts/vt_report.py`` (``make vt-report``), with its figures in
 ``vt-report.csv`` beside it. Do not edit it by hand; run the target again. The
-databases are those of the build of commit ce38248, release 1.2, as ``make
+databases are those of the build of commit a4ddfb1, release 1.3, as ``make
 signoff`` recorded it in ``build/signoff-logs/commit``. The report was written
-in a checkout of commit a6c68dc.
+in a checkout of commit a4ddfb1.
 
 Inputs
 ------
@@ -13,26 +13,26 @@ Inputs
 =======================  ============================================  ============  ====================
 Input                    File                                          sha256        Written
 =======================  ============================================  ============  ====================
-tile before, database    build/txm_tile/7_eco.odb                      746b308030fb  2026-12-27 14:57 UTC
-tile before, extraction  build/txm_tile/7_eco.spef                     1d0bea34be94  2026-12-27 14:57 UTC
-tile after, database     build/txm_tile/8_vt.odb                       f1651114428a  2026-12-27 15:02 UTC
-tile after, extraction   build/txm_tile/8_vt.spef                      8a071b35bbaa  2026-12-27 15:02 UTC
-tile workload activity   build/signoff/txm_tile/activity/activity.tcl  2d3c22efa096  2026-12-27 15:10 UTC
-tile constraints         constraints/txm_tile_common.sdc               e63f7eb6ae75  2026-12-27 18:40 UTC
-tile constraints         constraints/txm_tile_func.sdc                 baef1528ef8b  2026-12-27 18:40 UTC
-tile constraints         constraints/txm_tile_shift.sdc                aa72c688fac8  2026-12-27 18:40 UTC
-top before, database     build/txm/6_eco.odb                           4ef916aecb31  2026-12-27 17:20 UTC
-top before, extraction   build/txm/6_eco.spef                          57735c282674  2026-12-27 17:20 UTC
-top after, database      build/txm/7_vt.odb                            b3fb85caa798  2026-12-27 17:23 UTC
-top after, extraction    build/txm/7_vt.spef                           57735c282674  2026-12-27 17:23 UTC
-top workload activity    build/signoff/txm/activity/activity.tcl       9c65665649b8  2026-12-27 17:37 UTC
-top constraints          constraints/txm_common.sdc                    40b56324e495  2026-12-27 18:40 UTC
-top constraints          constraints/txm_func.sdc                      a2f172365971  2026-12-27 18:40 UTC
-top constraints          constraints/txm_shift.sdc                     704dd8eb168a  2026-12-27 18:40 UTC
-tile view for the top    build/txm_tile/views/txm_tile.lef             906c938374d5  2026-12-27 15:07 UTC
-tile view for the top    build/txm_tile/views/txm_tile_ss.lib          ce63e7e60ef8  2026-12-27 15:07 UTC
-tile view for the top    build/txm_tile/views/txm_tile_tt.lib          9221ad8e1b3b  2026-12-27 15:07 UTC
-tile view for the top    build/txm_tile/views/txm_tile_ff.lib          fc2153daa7a0  2026-12-27 15:07 UTC
+tile before, database    build/txm_tile/7_eco.odb                      166a8d2da572  2026-12-28 03:19 UTC
+tile before, extraction  build/txm_tile/7_eco.spef                     7e54acc95ea4  2026-12-28 03:19 UTC
+tile after, database     build/txm_tile/8_vt.odb                       839f3650029a  2026-12-28 03:23 UTC
+tile after, extraction   build/txm_tile/8_vt.spef                      cd6ae8dddb10  2026-12-28 03:23 UTC
+tile workload activity   build/signoff/txm_tile/activity/activity.tcl  a4435eadd37a  2026-12-28 03:29 UTC
+tile constraints         constraints/txm_tile_common.sdc               30223f689425  2026-12-28 02:46 UTC
+tile constraints         constraints/txm_tile_func.sdc                 baef1528ef8b  2026-12-28 02:46 UTC
+tile constraints         constraints/txm_tile_shift.sdc                aa72c688fac8  2026-12-28 02:46 UTC
+top before, database     build/txm/6_eco.odb                           d62715a41b05  2026-12-28 05:32 UTC
+top before, extraction   build/txm/6_eco.spef                          b576f884dcb5  2026-12-28 05:32 UTC
+top after, database      build/txm/7_vt.odb                            6fa285f601e8  2026-12-28 05:34 UTC
+top after, extraction    build/txm/7_vt.spef                           b576f884dcb5  2026-12-28 05:34 UTC
+top workload activity    build/signoff/txm/activity/activity.tcl       b4bfb34ac39b  2026-12-28 05:46 UTC
+top constraints          constraints/txm_common.sdc                    40b56324e495  2026-12-28 02:46 UTC
+top constraints          constraints/txm_func.sdc                      a2f172365971  2026-12-28 02:46 UTC
+top constraints          constraints/txm_shift.sdc                     704dd8eb168a  2026-12-28 02:46 UTC
+tile view for the top    build/txm_tile/views/txm_tile.lef             baf196d8c4c2  2026-12-28 03:27 UTC
+tile view for the top    build/txm_tile/views/txm_tile_ss.lib          ca4cd138b1ef  2026-12-28 03:27 UTC
+tile view for the top    build/txm_tile/views/txm_tile_tt.lib          e49ad1585fdc  2026-12-28 03:27 UTC
+tile view for the top    build/txm_tile/views/txm_tile_ff.lib          33dafc27fa20  2026-12-28 03:27 UTC
 =======================  ============================================  ============  ====================
 
 Every figure of a column comes from that column's database, each corner and
@@ -64,19 +64,19 @@ Tile
 Figure                       Before          After
 ===========================  ==============  ==============
 Database                     7_eco           8_vt
-Cells                        27,068          27,068
-SLVT                         380 (1.4%)      104 (0.4%)
-LVT                          26,666 (98.5%)  4,219 (15.6%)
-RVT                          22 (0.1%)       22,745 (84.0%)
-Leakage at TT (uW)           33.03           12.53
-Setup WNS at SS, func (ps)   +2.7            +2.9
-Setup TNS at SS, func (ps)   0               0
-Hold WNS at SS, func (ps)    +15.9           +18.4
-Hold WNS at FF, func (ps)    +4.7            +4.7
-Setup WNS at SS, shift (ps)  +4,799.4        +4,763.1
+Cells                        27,207          27,207
+SLVT                         375 (1.4%)      100 (0.4%)
+LVT                          26,810 (98.5%)  4,153 (15.3%)
+RVT                          22 (0.1%)       22,954 (84.4%)
+Leakage at TT (uW)           33.19           12.45
+Setup WNS at SS, func (ps)   -8.5            +5.3
+Setup TNS at SS, func (ps)   -18.4           0
+Hold WNS at SS, func (ps)    +14.9           +14.9
+Hold WNS at FF, func (ps)    +6.5            +6.5
+Setup WNS at SS, shift (ps)  +4,779.6        +4,735.4
 Setup TNS at SS, shift (ps)  0               0
-Hold WNS at SS, shift (ps)   +15.9           +18.4
-Hold WNS at FF, shift (ps)   +6.3            +6.3
+Hold WNS at SS, shift (ps)   +14.9           +14.9
+Hold WNS at FF, shift (ps)   +6.5            +6.5
 ===========================  ==============  ==============
 
 Top's own cells
@@ -86,19 +86,19 @@ Top's own cells
 Figure                       Before          After
 ===========================  ==============  ==============
 Database                     6_eco           7_vt
-Cells                        26,629          26,629
-SLVT                         189 (0.7%)      110 (0.4%)
-LVT                          26,403 (99.2%)  16,490 (61.9%)
-RVT                          37 (0.1%)       10,029 (37.7%)
-Leakage at TT (uW)           38.48           28.21
-Setup WNS at SS, func (ps)   +9.8            +9.8
+Cells                        26,385          26,385
+SLVT                         187 (0.7%)      89 (0.3%)
+LVT                          26,159 (99.1%)  16,265 (61.6%)
+RVT                          39 (0.1%)       10,031 (38.0%)
+Leakage at TT (uW)           38.43           28.09
+Setup WNS at SS, func (ps)   +25.2           +25.0
 Setup TNS at SS, func (ps)   0               0
-Hold WNS at SS, func (ps)    +1.5            +1.3
-Hold WNS at FF, func (ps)    +4.2            +4.1
-Setup WNS at SS, shift (ps)  +4,536.5        +4,536.5
+Hold WNS at SS, func (ps)    +9.2            +9.2
+Hold WNS at FF, func (ps)    +0.5            +2.4
+Setup WNS at SS, shift (ps)  +4,562.4        +4,562.4
 Setup TNS at SS, shift (ps)  0               0
-Hold WNS at SS, shift (ps)   +13.3           +15.0
-Hold WNS at FF, shift (ps)   +4.2            +4.1
+Hold WNS at SS, shift (ps)   +15.7           +24.5
+Hold WNS at FF, shift (ps)   +0.5            +2.4
 ===========================  ==============  ==============
 
 Whole block
@@ -109,23 +109,23 @@ Figure                               Before           After
 ===================================  ===============  ===============
 Database                             7_eco + 6_eco    8_vt + 7_vt
 Tiles / SRAMs                        16 / 4           16 / 4
-Cells                                459,717          459,717
-SLVT                                 6,269 (1.4%)     1,774 (0.4%)
-LVT                                  453,059 (98.6%)  83,994 (18.3%)
-RVT                                  389 (0.1%)       373,949 (81.3%)
-Leakage at TT, 16 tiles (uW)         528.51           200.43
-Leakage at TT, top's own cells (uW)  38.48            28.21
+Cells                                461,697          461,697
+SLVT                                 6,187 (1.3%)     1,689 (0.4%)
+LVT                                  455,119 (98.6%)  82,713 (17.9%)
+RVT                                  391 (0.1%)       377,295 (81.7%)
+Leakage at TT, 16 tiles (uW)         530.98           199.22
+Leakage at TT, top's own cells (uW)  38.43            28.09
 Leakage at TT, 4 SRAMs (uW)          515.60           515.60
-Leakage at TT (uW)                   1,082.58         744.24
-Setup WNS at SS, func (ps)           +2.7             +2.9
-Setup TNS at SS, func (ps)           0                0
-Hold WNS at SS, func (ps)            +1.5             +1.3
-Hold WNS at FF, func (ps)            +4.2             +4.1
-Setup WNS at SS, shift (ps)          +4,536.5         +4,536.5
+Leakage at TT (uW)                   1,085.01         742.91
+Setup WNS at SS, func (ps)           -8.5             +5.3
+Setup TNS at SS, func (ps)           -294.7           0
+Hold WNS at SS, func (ps)            +9.2             +9.2
+Hold WNS at FF, func (ps)            +0.5             +2.4
+Setup WNS at SS, shift (ps)          +4,562.4         +4,562.4
 Setup TNS at SS, shift (ps)          0                0
-Hold WNS at SS, shift (ps)           +13.3            +15.0
-Hold WNS at FF, shift (ps)           +4.2             +4.1
+Hold WNS at SS, shift (ps)           +14.9            +14.9
+Hold WNS at FF, shift (ps)           +0.5             +2.4
 ===================================  ===============  ===============
 
-The 20 sessions ran 4 at a time on 1 thread each and took 2.5 min in all, the
-longest (top_after_tt) 46 s.
+The 20 sessions ran 4 at a time on 1 thread each and took 3.1 min in all, the
+longest (top_before_tt) 64 s.
