@@ -51,9 +51,10 @@ vt-report           PASS     185 s      ``runs/vt-report.rst`` and ``.csv``, com
 
 The top's sign-off step ran in the background beside flat timing, the clock
 report and the two comparisons, as the script has it. Beside the build ran
-build B and, once each level of both builds was done, the comparison of the
-two builds (``scripts/repeat_compare.sh``) and a picture of the layout; none
-wrote into the release's folder.
+build B, a CI run of a4ddfb1 (02:47 to 03:08) and, once each level of both builds
+was done, the comparison of the two builds (``scripts/repeat_compare.sh``),
+a picture of the layout and, after the tile's steps, the tile's ``--record``
+run below; none wrote into the release's build folder.
 
 Tile: SIGNOFF PASS
 ------------------
@@ -89,6 +90,14 @@ at SS, +14.6 ps at TT and +2.4 ps at FF (func), shift +25.2 / +9.4 / +2.4
 ps; IR drop 1.33% of the 2% share (VSS; VDD 1.20%); power 225.6 mW; die
 146,788 um2; cell area 3,978.4 um2; wire 745,028 um; DRC 0 violations on
 303 of the die's 1,512 windows (the tool's sample); 2,221 s.
+
+``runs/signoff.csv``: after the build, ``signoff run signoff/txm_tile.toml
+--record --only
+bench,size,design,placement,power,slack,constrained,exceptions,routing`` and
+the same for ``signoff/txm.toml``, each into a folder of its own, on the
+release's databases wrote the tile's 12 figures and the top's 14; they are
+the values already committed (from Tile 08 and Top 10's second pass, the
+same databases), so the file came out unchanged.
 
 The IR drop reads 1.20% and 1.33% here, where the development sign-off of
 Top 10's first pass read 0.60% and 0.57% on a database that differs only

@@ -239,3 +239,8 @@ bench,size,design,placement,slack,constrained,exceptions,routing``, then
 setup +25.0 ps, hold +2.4 ps, power 225.6 mW, die 146,788 um2, cell area
 3,978.4 um2, wire 745,028 um; those checks passed. The whole sign-off of
 this pass was not run.
+
+The two checks that the first pass's sign-off had not finished were run
+again on its ``7_vt`` alone, into a folder of their own (``signoff run
+signoff/txm.toml --only drc,routing``): ``PASS routing 6 of 6`` and ``PASS
+drc 3 of 3`` (303 of the die's 1,512 windows, the tool's sample; 1,932 s).
