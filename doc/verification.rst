@@ -141,5 +141,6 @@ Not verified
   placed top and prove every register. ``qoff_x[1]`` is also proved on the
   routed netlist of Top 04 once its X tiles take ``scan_in`` as the RTL does,
   so the undecided point came from the differences and not from synthesis.
-  The top has not been routed again in the new order. Gate-level simulation of
-  the top passes.
+  Release 1.3's sign-off passes both checks on its routed top, built in the
+  new order (equiv 6 of 6, rtl 6 of 6, ``runs/release-1.3.rst``). Gate-level simulation of the top
+  passes.
