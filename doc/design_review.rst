@@ -720,3 +720,25 @@ Findings
        against 3,401 s; the third round then kept its input (94 s). The
        release 1.3 build: rounds 2 and 3 in 70 and 80 s, the top flow 2 h 3
        min (release 1.2: 2 h 10 min)
+   * - 54
+     - The route stage moves to M4 to M7 only the long nets of paths under
+       150 ps of slack at global route. The Y quadrant loop read +163.5 ps
+       into Y tile 7 there, so its three long nets stayed with the router's
+       choice, which in release 1.3 was M3 (``qsum_y[0]`` 129.2 um,
+       ``net3703`` 89.7 um and ``net3702`` 94.3 um, where release 1.2's
+       ``qsum_y[0]`` ran 140.7 um on M5). On M3 the extraction reads those
+       nets 43.8, 6.7 and 15.0 ps slower than the estimate after the tree,
+       the first one's buffer input at 264 ps of slew; the capture clock of
+       Y tile 7 comes 11 ps earlier against the launch than estimated. The
+       loop fell from +162.3 ps (after the tree) to +82.3 ps (after the
+       detailed route), and flat timing reads +79.5 ps.
+     - low
+     - None in the flow. The threshold is set so that a path above it can
+       lose what the estimate misses on long M3 wires and still meet: build
+       N1's X loop lost 124 ps on two such nets, this Y loop 80 ps on three.
+       The margin of a path above the threshold depends on the router's
+       layer choice, and is read at every stage.
+     - release 1.3's route stage log (loops at global route) and
+       ``6_final``: the worst path into Y tile 7 at ``4_cts`` and
+       ``6_final`` read side by side with the layers of its nets, after the
+       release; flat timing of release 1.3

@@ -101,9 +101,16 @@ same databases), so the file came out unchanged.
 
 The IR drop reads 1.20% and 1.33% here, where the development sign-off of
 Top 10's first pass read 0.60% and 0.57% on a database that differs only
-by the later ECO rounds' edits; that run had the old tile's sign-off report
-in its build folder. The cause of the difference was not traced; the
-release's figure is below the 2% share, and release 1.2 read 1.53%.
+by the later ECO rounds' edits. The cause is in that run's inputs, not in
+the layout: its drop script (``ir/VDD.tcl`` of that run) gives each of the
+sixteen tiles 0.0 W, and the analysis there totals 53.4 mW against 226 mW
+here, where each tile carries the 10.76 mW of the tile's sign-off report.
+That run's build folder held the old tile's sign-off report, not one of
+the new tile, and the tiles entered the drop at 0 W (the check levels,
+which judges that report, is not among the checks that run passed); its
+0.60% and 0.57% are not readings of the design. Read from the two
+runs' drop scripts and logs after the release; the release's figure is
+below the 2% share, and release 1.2 read 1.53%.
 
 The databases of the top flow
 -----------------------------
@@ -157,7 +164,14 @@ Flat timing of ``7_vt``                        +178.0 (+163.5)   +165.4 (+145.1)
 The X loops gain 14 to 20 ps on release 1.2 and the Y loops lose 3 to 48
 ps: after the detailed route the Y column's last tiles read less than at
 global route (Y7 +163.5 to +82.3 ps), as Top 10 found; they stay 79.5 ps
-above zero flat. Flat, the wraps are met by at least 370.5 ps (north) and
+above zero flat. The cause, read after the release on ``4_cts`` and
+``6_final`` of this build: at +163.5 ps the loop was above the route
+stage's 150 ps threshold, so its long nets kept the router's layers, and
+these were M3 (``qsum_y[0]`` 129.2 um, ``net3703`` 89.7 um, ``net3702``
+94.3 um; release 1.2's ``qsum_y[0]`` ran on M5). Extracted, the three nets
+read 43.8, 6.7 and 15.0 ps slower than after the tree, the buffer behind
+``qsum_y[0]`` 12.6 ps slower at 264 ps of input slew, and Y tile 7's
+capture clock 10.8 ps earlier against the launch (design review row 54). Flat, the wraps are met by at least 370.5 ps (north) and
 482.5 ps (south into tile 0), and the samples into the output strip by
 +491.8 ps (X) and +529.3 ps (Y) of setup at SS, hold +10.8 and +11.0 ps at
 FF.

@@ -192,7 +192,9 @@ signoff/txm.toml --record``) had passed lock, rebuilt (11 of 11 against the
 views committed from this build), size, design, structure, equivalence, rtl,
 crossings, bench, gatesim, coverage, grid, lvs, parasitics, electrical,
 corners, slack (36 of 36), placement, clocks, constrained, sdc, macros,
-power, mutants and IR drop (0.60% VDD, 0.57% VSS), and was still running DRC
+power, mutants and IR drop (0.60% VDD, 0.57% VSS; a reading with every
+tile at 0 W, since the build folder held no sign-off report of the new
+tile: see the record of release 1.3), and was still running DRC
 and routing; ``make handoff-compare`` and the top's scan shift were running
 or queued. None of these three is counted as passed here, and the run gave
 no verdict.

@@ -108,9 +108,12 @@ Open:
   still routes the whole top (about 50 minutes). In release 1.3 the later
   rounds needed flavor swaps only.
 - The top's Y quadrant loops have less margin than in release 1.2 (flat Y7
-  +79.5 ps against +127.3 ps): after the detailed route the Y column's last
-  tiles read about 80 ps less than at global route. They are met; the cause
-  in the route is not traced.
+  +79.5 ps against +127.3 ps). Traced after the release (design review row
+  54): the loop read +163.5 ps at global route, above the route stage's
+  150 ps threshold for moving long nets to M4 to M7, and the router put its
+  three long nets on M3, which the extraction reads 65.5 ps slower (78.1 ps
+  with the buffer behind the first). The margin of a path above that
+  threshold depends on the router's layer choice; the flow is unchanged.
 - The worst hold at FF is +2.4 ps at an SRAM input (`wd_in[3]` of
   `u_sram_a_x`), which needs 50 ps of hold by its model; timing through the
   SRAMs rests on their typical-only model and is an estimate.
