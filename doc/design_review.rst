@@ -711,9 +711,13 @@ Findings
        10 ps of setup and its loads the slew limit, and a driver of loads
        over the slew limit moves to a faster one. A round that is left
        with no miss, violator or marker writes its database with no route
-       (``flow/top/eco.tcl``). Why the incremental detailed route takes up
-       every net's guide is not found; a round that still inserts or
-       resizes a cell routes the whole top as before.
+       (``flow/top/eco.tcl``). A round that still inserts or resizes a
+       cell routes the whole top as before. The guides are not the cause
+       (Top 11): with only 21 nets keeping theirs, the router still swept
+       the whole die in its first two iterations (16 and 18 minutes, against
+       24 and 21 with every net's) and left 90 markers it could not mend;
+       a shorter route would need the router to see only the region of the
+       change, which was not tried.
      - Top 10's second round run again on its first round's database with
        the new script: the SRAM input went from -2.8 to +2.7 ps by two swaps
        (worst hold +0.5, setup +27.7 ps), written with no route in 105 s
@@ -738,7 +742,6 @@ Findings
        N1's X loop lost 124 ps on two such nets, this Y loop 80 ps on three.
        The margin of a path above the threshold depends on the router's
        layer choice, and is read at every stage.
-     - release 1.3's route stage log (loops at global route) and
-       ``6_final``: the worst path into Y tile 7 at ``4_cts`` and
-       ``6_final`` read side by side with the layers of its nets, after the
-       release; flat timing of release 1.3
+     - Top 11 (release 1.3's route stage log, and the worst path into Y
+       tile 7 at ``4_cts`` and ``6_final`` read side by side with the
+       layers of its nets, after the release); flat timing of release 1.3

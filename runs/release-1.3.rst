@@ -171,7 +171,8 @@ these were M3 (``qsum_y[0]`` 129.2 um, ``net3703`` 89.7 um, ``net3702``
 94.3 um; release 1.2's ``qsum_y[0]`` ran on M5). Extracted, the three nets
 read 43.8, 6.7 and 15.0 ps slower than after the tree, the buffer behind
 ``qsum_y[0]`` 12.6 ps slower at 264 ps of input slew, and Y tile 7's
-capture clock 10.8 ps earlier against the launch (design review row 54). Flat, the wraps are met by at least 370.5 ps (north) and
+capture clock 10.8 ps earlier against the launch (design review row 54,
+record Top 11). Flat, the wraps are met by at least 370.5 ps (north) and
 482.5 ps (south into tile 0), and the samples into the output strip by
 +491.8 ps (X) and +529.3 ps (Y) of setup at SS, hold +10.8 and +11.0 ps at
 FF.

@@ -360,3 +360,14 @@ stage that measures them.
      - top: 0 markers after the route, DRC passes; SIGNOFF PASS at both levels
      - 3,978
      - Release 1.3
+   * - P11
+     - top, probes on release 1.3's databases
+     - a4ddfb1 (databases); probes in ``runs/probes``
+     - none built: path reading at ``4_cts`` and ``6_final``; an incremental detailed route of ``6_eco_1`` with 21 nets guided, stopped in its fifth iteration
+     - loop Y7 +162.3 (``4_cts``), +82.3 (``6_final``)
+     - not read
+     - not read
+     - not read
+     - 90 markers left by the probe's route (not a database of the build)
+     - 3,978 (release)
+     - Top 11

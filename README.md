@@ -103,17 +103,20 @@ Open:
 
 - The build has been repeated in two folders of this machine only, not on
   another machine.
-- Why the ECO's incremental detailed route takes up every net's guide is not
-  found (design review row 53): a later round that inserts or resizes a cell
-  still routes the whole top (about 50 minutes). In release 1.3 the later
-  rounds needed flavor swaps only.
+- An ECO round that inserts or resizes a cell still routes the whole top
+  (about 50 minutes; design review row 53). In release 1.3 the later rounds
+  needed flavor swaps only. Probed after the release
+  (`runs/top-11-probes.rst`): the router's first two iterations sweep the
+  whole die however few nets keep their guides, so clearing the others' guides
+  does not shorten it; routing only the region of a change was not tried.
 - The top's Y quadrant loops have less margin than in release 1.2 (flat Y7
-  +79.5 ps against +127.3 ps). Traced after the release (design review row
-  54): the loop read +163.5 ps at global route, above the route stage's
-  150 ps threshold for moving long nets to M4 to M7, and the router put its
-  three long nets on M3, which the extraction reads 65.5 ps slower (78.1 ps
-  with the buffer behind the first). The margin of a path above that
-  threshold depends on the router's layer choice; the flow is unchanged.
+  +79.5 ps against +127.3 ps). Traced after the release (design review row 54,
+  `runs/top-11-probes.rst`): the loop read +163.5 ps at global route, above
+  the route stage's 150 ps threshold for moving long nets to M4 to M7, and the
+  router put its three long nets on M3, which the extraction reads 65.5 ps
+  slower (78.1 ps with the buffer behind the first). The margin of a path
+  above that threshold depends on the router's layer choice; the flow is
+  unchanged.
 - The worst hold at FF is +2.4 ps at an SRAM input (`wd_in[3]` of
   `u_sram_a_x`), which needs 50 ps of hold by its model; timing through the
   SRAMs rests on their typical-only model and is an estimate.
