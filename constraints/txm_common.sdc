@@ -1,10 +1,10 @@
 # CLOCKS
 create_clock -name clk -period $clock_period [get_ports clk]
 if {!$shifting} {
-  # The register clock is clk divided by two in u_divider and selected by the
-  # clock mux. It is defined on the mux output, since a clock on the divider
-  # flop itself stops the tree builder.
-  create_generated_clock -name reg_clk -source [get_ports clk] -divide_by 2 \
+  # The register clock is clk passed by u_divider's clock gate in every other
+  # cycle, high for clk's high half, and selected by the clock mux. It is
+  # defined on the mux output, where the tree builder starts its tree.
+  create_generated_clock -name reg_clk -source [get_ports clk] -edges {1 2 5} \
     [get_pins u_reg_clock_mux.u_mux/Y]
 }
 set_clock_uncertainty -setup 30 [all_clocks]

@@ -50,6 +50,7 @@ module txm
   txm_clock_divider u_divider (
     .clk         (clk),
     .reg_phase   (reg_phase),
+    .scan_mode   (scan_mode),
     .divided_clk (divided_clk)
   );
 
@@ -70,7 +71,6 @@ module txm
   logic [2*TILES-1:0] tile_cfg_reset_n;
   logic [1:0]         framer_cfg_reset_n;
   logic               bus_cfg_reset_n;
-  logic               core_sampled_n;
   logic               reset_busy;
 
   txm_reset u_reset (
@@ -87,7 +87,6 @@ module txm
     .tile_cfg_reset_n   (tile_cfg_reset_n),
     .framer_cfg_reset_n (framer_cfg_reset_n),
     .bus_cfg_reset_n    (bus_cfg_reset_n),
-    .core_sampled_n     (core_sampled_n),
     .reset_busy         (reset_busy)
   );
 
@@ -108,7 +107,6 @@ module txm
   txm_regfile u_regfile (
     .reg_clk            (reg_clk),
     .rst_n              (reg_reset_n),
-    .core_sampled_n     (core_sampled_n),
     .reset_busy         (reset_busy),
     .scan_en            (scan_en),
     .s_axil_awaddr      (s_axil_awaddr),
@@ -152,6 +150,7 @@ module txm
   txm_frame_buffer u_buffer (
     .clk           (clk),
     .rst_n         (buffer_reset_n),
+    .core_rst_n    (core_rst_n),
     .enable        (enable),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),

@@ -4,6 +4,7 @@ module txm_frame_buffer
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        core_rst_n,   // the core reset port, ahead of rst_n's pipeline
   input  logic                        enable,
 
   input  logic [8*DATA_SYMBOLS-1:0]   s_axis_tdata,
@@ -88,8 +89,10 @@ module txm_frame_buffer
       else if (accept)
         fill <= fill + 8'd1;
       // Ready rises one cycle ahead of the release, so that a bank gets 257
-      // accepting edges for its 255 beats.
-      s_axis_tready <= enable & !(fill_done & !other_free & !release_next);
+      // accepting edges for its 255 beats. The port's core reset closes it
+      // right after the edge that samples the reset, while rst_n is still in
+      // its pipeline, so that no beat is taken that the reset would lose.
+      s_axis_tready <= core_rst_n & enable & !(fill_done & !other_free & !release_next);
     end
   end
 

@@ -4,7 +4,6 @@ module txm_regfile
 (
   input  logic                        reg_clk,
   input  logic                        rst_n,
-  input  logic                        core_sampled_n,
   input  logic                        reset_busy,
   input  logic                        scan_en,
 
@@ -205,14 +204,10 @@ module txm_regfile
   end
 
   // WRITE RESPONSE
-  // Either reset alone keeps a pending response, so that it is still given. Both
-  // together clear it, which sets a known state at power-up.
-  logic clear_responses;
-
-  assign clear_responses = !rst_n & !core_sampled_n;
-
+  // The register reset clears a pending response, as AXI asks of a slave in
+  // reset. A core reset alone keeps it, so that it is still given.
   always_ff @(posedge reg_clk) begin
-    if (clear_responses)
+    if (!rst_n)
       s_axil_bvalid <= 1'b0;
     else if (write_ready)
       s_axil_bvalid <= 1'b1;
@@ -260,7 +255,7 @@ module txm_regfile
   end
 
   always_ff @(posedge reg_clk) begin
-    if (clear_responses)
+    if (!rst_n)
       s_axil_rvalid <= 1'b0;
     else if (read_ready)
       s_axil_rvalid <= 1'b1;

@@ -18,7 +18,6 @@ module txm_reset
   output logic [1:0]           framer_cfg_reset_n, // swap flags, X then Y
   output logic                 bus_cfg_reset_n,    // coefficient bus
 
-  output logic                 core_sampled_n,     // port register of core_rst_n
   output logic                 reset_busy
 );
 
@@ -27,6 +26,7 @@ module txm_reset
   // so that no single flop drives the reset of the whole block. Each copy is a
   // register of its own, because synthesis folds the bits of one register that
   // share an input.
+  logic            core_sampled_n;   // port register of core_rst_n
   logic            core_pipe_n;
   (* keep *) logic core_buffer_n;
   (* keep *) logic core_output_n;

@@ -69,15 +69,15 @@ proc clock_latencies {pin} {
   return $latencies
 }
 
-# The divider register sits on an early tap ahead of the clock mux, so the
-# registers that feed a generated clock's source pin are no sinks of the tree.
-# Clock gates are not registers here.
+# The divider's clock gate sits on an early tap ahead of the clock mux and
+# feeds the register clock's source pin. Clock gates are not registers here,
+# so it is no sink of the tree.
 set generators {}
 foreach clock [all_clocks] {
   if {![get_property $clock is_generated]} continue
-  foreach start [get_fanin -to [get_property $clock sources] -startpoints_only -flat] {
-    if {![get_property $start is_port]} {
-      dict set generators [get_full_name [get_cells -of_objects $start]] 1
+  foreach cell [get_fanin -to [get_property $clock sources] -only_cells -flat] {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      dict set generators [get_full_name $cell] 1
     }
   }
 }
@@ -94,7 +94,7 @@ foreach pin [concat [sta::all_registers -clock_pins] $sram_pins] {
   }
 }
 if {![dict size $generators]} {
-  error "no register feeds the register clock's source pin"
+  error "no clock gate feeds the register clock's source pin"
 }
 
 sta::find_timing

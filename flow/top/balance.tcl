@@ -171,13 +171,14 @@ proc balance_moves {arrivals pad_delay} {
 }
 
 # REGISTER CLOCK
-# The divider register and the clock mux's clk input hang on one tap net,
+# The divider's clock gate and the clock mux's clk input hang on one tap net,
 # the output of cts.tcl's tap buffer, whose input net it chose so that the
 # register clock's flops land at the core registers' mean through the
 # divider. The groups' delay buffers leave the
 # tap behind, and in shift mode the mux passes clk without the divider's
-# clock-to-output and inverter, which put the register clock's flops about
-# 50 ps (FF) ahead of the core in shift mode in Top 05. Both are mended with
+# clock gate, which put the register clock's flops ahead of the core in
+# shift mode (by about 50 ps at FF in Top 05, behind a divider register's
+# clock-to-output and inverter). Both are mended with
 # delay buffers in front of pins at the pins' end of the tap net: the
 # divider and the mux's clk input together (clkbuf_pad_regs_N), then the
 # mux's clk input alone (clkbuf_pad_shift_N).
@@ -216,44 +217,16 @@ proc balance_pad_pins {iterms master name {location {}}} {
   return [list $net $output]
 }
 
-# The register clock's pins at the tap: the divider register's clock pin and
-# the mux's clk input (A1), as cts.tcl finds them.
+# The register clock's pins at the tap: the divider's clock gate's clock pin
+# and the mux's clk input (A1), as cts.tcl finds them.
 proc register_clock_pins {} {
   set block [ord::get_db_block]
   set mux [$block findInst u_reg_clock_mux.u_mux]
   if {$mux eq "NULL"} {
     error "u_reg_clock_mux.u_mux is missing"
   }
-  set divider [lindex [registers_driving [get_pins u_reg_clock_mux.u_mux/B1]] 0]
-  if {$divider eq ""} {
-    error "no register drives u_reg_clock_mux.u_mux/B1"
-  }
+  set divider [register_clock_gate]
   return [list [[sta::sta_to_db_inst $divider] findITerm CLK] [$mux findITerm A1]]
-}
-
-# The late data arrival at a pin at one corner, in ps. A session of one
-# corner names it default.
-proc data_arrival {pin corner} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  set latest {}
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) } [$path tag] -> found]} continue
-    set time [$path arrival]
-    if {![dict exists $latest $found] || $time > [dict get $latest $found]} {
-      dict set latest $found $time
-    }
-  }
-  $paths finish
-  if {[dict size $latest] == 1} {
-    return [expr {[lindex $latest 1] * 1e12}]
-  }
-  if {![dict exists $latest $corner]} {
-    error "$pin has no rising arrival at the $corner corner"
-  }
-  return [expr {[dict get $latest $corner] * 1e12}]
 }
 
 # PORT REGISTERS

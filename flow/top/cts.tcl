@@ -120,10 +120,10 @@ proc build_tree {name sinks} {
 # SINKS
 # The core registers split into the west group (logic strip), the east group
 # (output strip) and the channel group (the channels between the tiles).
-# The SRAMs join a leaf of the west tree afterwards, and the divider register
-# and the clock mux an earlier net, so neither takes part in the split.
+# The SRAMs join a leaf of the west tree afterwards, and the register clock's
+# gate and the clock mux an earlier net, so neither takes part in the split.
 set clk_net [$block findNet clk]
-set divider [lindex [registers_driving [get_pins u_reg_clock_mux.u_mux/B1]] 0]
+set divider [register_clock_gate]
 set divider_iterm [[sta::sta_to_db_inst $divider] findITerm CLK]
 set mux_iterm [[$block findInst u_reg_clock_mux.u_mux] findITerm A1]
 set early_clocks [list $divider_iterm $mux_iterm]
@@ -392,8 +392,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REGISTER CLOCK TAP
-# The register clock registers trail the divider by its clock-to-output, the
-# inverter, the mux and their own tree. The divider and the mux hang on a tap
+# The register clock registers trail the divider's clock gate by the gate,
+# the mux and their own tree. The gate and the mux hang on a tap
 # buffer of their own between the divider and the mux, and the buffer's input
 # takes the net of the tree within 60 um of the divider that, through the
 # buffer and its wire, brings those registers nearest to the core mean.

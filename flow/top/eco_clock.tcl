@@ -365,12 +365,12 @@ if {$corner eq "slow"} {
   }
 } else {
   # SHIFT MODE'S REGISTER CLOCK
-  # In shift mode the mux passes clk without the divider's clock-to-output
-  # and inverter, about 60 ps at FF, which put the register clock's flops
-  # ahead of the core in shift mode (hold -70.0 ps at FF shift in Top 05).
+  # In shift mode the mux passes clk without the divider's clock gate, which
+  # puts the register clock's flops ahead of the core in shift mode (hold
+  # -70.0 ps at FF shift in Top 05, behind a divider register).
   # The mux's clk input alone takes the delay buffers that bring it level
   # with the divided clock at the mux at FF, where hold is judged.
-  set lag_fast [expr {[data_arrival $mux_divided fast] - [balance_arrival $mux_clock fast]}]
+  set lag_fast [expr {[balance_arrival $mux_divided fast] - [balance_arrival $mux_clock fast]}]
   set pad_fast [pad_delay_at fast]
   set shift_pads [expr {max(0, int(round($lag_fast / $pad_fast)))}]
   puts [format "ECO: the mux's clk input lags the divided clock by %.1f ps at FF, %d delay buffers of %.1f ps" \
@@ -385,7 +385,7 @@ if {$corner eq "slow"} {
   set_dont_touch [get_nets clknet_*]
   reread_extraction
   puts [format "ECO: at FF the mux's clk input %.1f ps, the divided clock %.1f ps" \
-    [balance_arrival $mux_clock fast] [data_arrival $mux_divided fast]]
+    [balance_arrival $mux_clock fast] [balance_arrival $mux_divided fast]]
 }
 
 # HOLD BETWEEN CLK AND THE REGISTER CLOCK

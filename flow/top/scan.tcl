@@ -34,18 +34,11 @@ proc drive_input {iterm net} {
 proc stitch_top_chains {output_fences buffer_cell} {
   set block [ord::get_db_block]
 
-  # The divider register hangs on an early tap of the clock tree, some 350 ps
-  # ahead of every other register, so no neighbour in a chain could meet hold
-  # against it. It stays off the chains, its scan input fed from its own
-  # output, and is observed through the register clock.
-  set divider [sta::sta_to_db_inst [lindex [registers_driving [get_pins u_reg_clock_mux.u_mux/B1]] 0]]
-  drive_input [$divider findITerm SI] [[$divider findITerm QN] getNet]
-
   # Output registers by row, and the top's other flops in eight bands by height.
   set rows {}
   set others {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || $inst eq $divider} continue
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set group [$inst getGroup]
     set row [expr {$group eq "NULL" ? -1 : [lsearch -exact $output_fences [$group getName]]}]
     if {$row >= 0} {

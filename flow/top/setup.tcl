@@ -124,6 +124,21 @@ proc tile_pins {column row pattern} {
   return $pins
 }
 
+# The register clock's gate: the kit clock gate (u_divider.u_gate) whose
+# output drives the clock mux's divided input.
+proc register_clock_gate {} {
+  set drivers [get_pins -of_objects [get_nets -of_objects [get_pins u_reg_clock_mux.u_mux/B1]] \
+    -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    error "u_reg_clock_mux.u_mux/B1 has [llength $drivers] drivers"
+  }
+  set gate [get_cells -of_objects $drivers]
+  if {![string match ICG* [get_property $gate ref_name]]} {
+    error "u_reg_clock_mux.u_mux/B1 is driven by [get_full_name $gate], not by a clock gate"
+  }
+  return $gate
+}
+
 proc registers_driving {pins} {
   set cells {}
   foreach start [get_fanin -to $pins -startpoints_only -flat] {

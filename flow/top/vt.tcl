@@ -56,10 +56,9 @@ puts "Vt: before $before, setup WNS $worst_before ps, $electrical_before slew or
 # their clock pins load the tree and move the mean arrival that the port
 # budgets count from.
 set clock_cells [vt_clock_cells]
-# The register clock is defined at the clock mux's output, so the divider's
-# inverter in front of the mux times as data. Top 07's Vt stage moved it to
-# RVT, which made the register clock later at every corner; the cells in
-# front of a generated clock's source keep their flavor too.
+# The register clock is defined at the clock mux's output, and the cells in
+# front of it keep their flavor too: Top 07's Vt stage moved an inverter
+# there to RVT, which made the register clock later at every corner.
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     if {[get_property $source is_port]} continue

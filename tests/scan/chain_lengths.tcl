@@ -127,15 +127,6 @@ dict for {name inner} $block_dbs {
 }
 
 # EVERY STATE CELL ON EXACTLY ONE CHAIN
-# A scan flop whose scan input is its own output is held off the chains on
-# purpose: the register clock's divider, which hangs on an early tap of the
-# clock tree.
-proc held_off {inst} {
-  set input [$inst findITerm SI]
-  set output [$inst findITerm QN]
-  return [expr {$input ne "NULL" && $output ne "NULL" && [$input getNet] ne "NULL"
-                && [$input getNet] eq [$output getNet]}]
-}
 
 proc state_cells {block prefix} {
   set cells {}
@@ -146,7 +137,7 @@ proc state_cells {block prefix} {
       if {[dict exists $::block_dbs $name]} {
         lappend cells {*}[state_cells [dict get $::block_dbs $name] "$prefix[$inst getName]/"]
       }
-    } elseif {[is_state $master] && ![held_off $inst]} {
+    } elseif {[is_state $master]} {
       lappend cells [list "$prefix[$inst getName]" [is_scan_flop $master]]
     }
   }

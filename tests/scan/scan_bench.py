@@ -18,19 +18,14 @@ def read_modules(paths):
 
 
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 
 
-# A flop whose scan input is its own output is held off the chains on
-# purpose (the register clock's divider), so it is not counted.
 def count_flops(modules, name, counts):
     if name not in counts:
         counts[name] = 0
-        for cell, _, body in INSTANCE.findall(modules[name]):
+        for cell, _, _ in INSTANCE.findall(modules[name]):
             if cell.startswith("SDFH"):
-                pins = dict(CONNECTION.findall(body))
-                if pins.get("SI") is None or pins.get("SI") != pins.get("QN"):
-                    counts[name] += 1
+                counts[name] += 1
             elif cell in modules:
                 counts[name] += count_flops(modules, cell, counts)
     return counts[name]
