@@ -55,10 +55,10 @@ Findings
        underrun about one superframe in five. Counting the input register late
        shrinks the write window to 256 cycles.
      - medium
-     - Tolerance stated as one idle cycle per superframe on average and two
-       within a bank's 257-cycle write window. ``s_axis_tready`` counts the
-       beat in the input register and rises after the last read of the
-       released bank.
+     - Tolerance stated per run of write windows: at most n + 1 idle cycles
+       in n consecutive windows, n where the run begins with the first window
+       after the line starts. ``s_axis_tready`` counts the beat in the input
+       register and rises after the last read of the released bank.
      - bench: gaps at the tolerance and one beyond it
    * - 5
      - One copy edge for coefficients and shift gives one cycle with the old
@@ -147,7 +147,7 @@ Findings
        window. ``reg_phase`` also had no input delay.
      - medium
      - ``reg_phase`` goes into a port register balanced with the others, whose
-       inverse feeds the early divider register and keeps the phase.
+       inverse enables the divider's early clock gate and keeps the phase.
        ``reg_phase`` has a 500 ps input budget.
      - sign-off clocks check at the port registers on the routed top (Top
        04): passes; bench register accesses through every run

@@ -33,6 +33,13 @@ Clocks
   core cycle before each rising edge of the master's register clock. The block
   then clocks its AXI4-Lite port on the same edges as the master. The divider
   needs no reset, so ``reg_phase`` must toggle whenever ``clk`` runs.
+- The chip's master may be timed on ``clk`` or on its own register clock, a
+  clock generated from ``clk`` divided by two that rises with ``clk`` on the
+  edges that ``reg_phase`` marks. The multicycles of ``txm_chip.sdc`` count
+  periods of ``clk`` at the block's pins (setup and hold at the capturing end
+  for inputs, at the launching end for outputs), so they give the real
+  relation in both cases: launch at a register edge, capture at the next one
+  2 ns later, hold against the launch edge.
 - There is no clock-domain crossing at the boundary. Every input and output is
   timed on ``clk`` or on the register clock, as the interface's Ports table
   gives.
@@ -48,9 +55,10 @@ line at the next superframe boundary and keeps the buffered beats.
 Stream and samples
 ------------------
 
-- The encoder may stall the block only through ``s_axis_tready``. Within the
-  stated gap tolerance (one idle cycle per superframe on average, two within a
-  bank's write window) the line never underruns.
+- The encoder may stall the block only through ``s_axis_tready``. The line
+  never underruns if no run of n consecutive write windows holds more than
+  n + 1 idle cycles, or more than n where the run begins with the first window
+  after the line starts (*Tyrone-TXM specification*, Line start and stop).
 - ``dac_valid`` is high in every cycle of a running line. The DAC interface
   has no back-pressure.
 
@@ -62,8 +70,7 @@ Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 100 MHz. Chain
 of the top logic's flops, and the output registers of row ``j`` come last. Hold
 ``scan_mode`` high for the whole test session. It puts the register domain on
 ``clk``. ``scan_en`` selects shift and enables every clock gate. Every flop is
-on a chain except the register clock's divider, which hangs on an early tap of
-the clock tree and shifts into itself.
+on a chain.
 
 Power
 -----

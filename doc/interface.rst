@@ -55,7 +55,8 @@ Registers
 ---------
 
 Addresses are byte addresses. Accesses are whole words and ``wstrb`` is
-ignored. Reserved bits read 0 and ignore writes.
+ignored. An access with address bits [1:0] not zero gets SLVERR, with read
+data 0, and changes nothing. Reserved bits read 0 and ignore writes.
 
 =======  ============  =======  ==========  ===================================================
 Offset   Name          Bits     Reset       Use
@@ -78,12 +79,19 @@ Offset   Name          Bits     Reset       Use
 
 COEF reads return the shadow value, sign-extended to 32 bits. SHIFT, COEF,
 TRAIN and PRBS_SEED reads return what was last written. STATUS is written by
-the core and reads back its value at the edge that accepts the read. An access
-to any other address gets SLVERR, with read data 0, and changes nothing.
+the core and reads back its value at the edge that accepts the read. A STATUS
+read accepted two or more core cycles after the edge at which the line starts
+or stops, or an idle superframe begins, sees that change, and one accepted
+before that edge does not. A write to STATUS gets OKAY and changes nothing. An
+access to any other address gets SLVERR, with read data 0, and changes
+nothing.
 
 Transfers
 ---------
 
+- When nothing blocks a request, its ready rises at the first ``reg_clk``
+  edge that sees its valids, and ``bvalid`` or ``rvalid`` rises at the
+  accepting edge.
 - A write is accepted at the first edge at which both ``awvalid`` and
   ``wvalid`` are high and the port is ready. ``awready`` and ``wready`` rise
   together, for that edge only. The register takes the new value at that edge.
@@ -93,10 +101,13 @@ Transfers
   ``rready``.
 - One write and one read may be outstanding at a time. A new write is not
   accepted while ``bvalid`` is high, and a new read not while ``rvalid`` is high.
-- No request is accepted while either reset is active behind the port, that is
-  from the edge at which ``reg_rst_n`` or ``core_rst_n`` is sampled low until
-  the register domain has left both resets. A response that is pending when a
-  reset starts is still given.
+- No request is accepted after the first rising edge of ``reg_clk`` at or
+  after the edge at which ``reg_rst_n`` or ``core_rst_n`` is sampled low, until
+  the register domain has left both resets. A request accepted at that first
+  edge counts as accepted before the reset.
+- A response pending when a core reset starts is still given. The register
+  reset clears ``bvalid`` and ``rvalid``, so a response still pending then is
+  not given.
 
 Where requests meet
 -------------------
@@ -111,8 +122,10 @@ Write of a TRAIN word at the training edge        the training cycle sends the o
                                                   the new one
 Write of a TRAIN word before the training edge    the training cycle sends the new word
 Write of PRBS_SEED                                the next training cycle loads the new seed
-ENABLE cleared and set again before a training    the line does not stop
-edge
+APPLY or PRBS_SEED written at a training edge     takes effect at the next training edge, as a TRAIN word
+                                                  written there does
+Swap pending at the edge at which the line stops  carried by that edge's cycle
+ENABLE cleared and set before a training edge     the line does not stop
 ENABLE cleared during a superframe                the superframe completes and the line stops at the next
                                                   training edge
 Core reset during an APPLY                        the swap completes, because its flags are configuration
@@ -133,16 +146,16 @@ Timing budgets
 
 All budgets count from the mean clock arrival at the registers on port paths.
 
-=====================================  ==========  ========================
-Ports                                  Clock       Budget outside the block
-=====================================  ==========  ========================
-``s_axis_tdata``, ``s_axis_tvalid``    ``clk``     input 450 ps
-``s_axis_tready``                      ``clk``     output 450 ps
-``dac_data``, ``dac_valid``            ``clk``     output 500 ps
-``s_axil_*`` inputs and outputs        ``reg_clk`` 800 ps each way
-``reg_phase``, ``core_rst_n``          ``clk``     input 500 ps
-``reg_rst_n``                          ``reg_clk`` input 800 ps
-=====================================  ==========  ========================
+=====================================  ===========  ========================
+Ports                                  Clock        Budget outside the block
+=====================================  ===========  ========================
+``s_axis_tdata``, ``s_axis_tvalid``    ``clk``      input 450 ps
+``s_axis_tready``                      ``clk``      output 450 ps
+``dac_data``, ``dac_valid``            ``clk``      output 500 ps
+``s_axil_*`` inputs and outputs        ``reg_clk``  800 ps each way
+``reg_phase``, ``core_rst_n``          ``clk``      input 500 ps
+``reg_rst_n``                          ``reg_clk``  input 800 ps
+=====================================  ===========  ========================
 
 Tile ports
 ----------

@@ -219,7 +219,7 @@ tile's view states it (202.8 ps at 12 ps of slew for the tile of Tile 08;
 release 1.1 and earlier counted a fixed 181.0 ps, read in release 1.0's
 tiles), until all means lie within 12 ps. The
 SRAM clock pins join the nearest leaf of the logic strip, so they arrive with
-the core registers. The divider register and the scan clock mux hang on a tap
+the core registers. The divider's clock gate and the scan clock mux hang on a tap
 buffer of their own between them, whose input takes the net of the core tree
 (within 60 um) that, through the buffer and its wire, brings the register
 clock's flops nearest the core mean, about 160 ps from the pin; the tree

@@ -123,13 +123,14 @@ edge plus ``b``, and its symbols are framed one edge later as cycle ``b + 1``.
 The bank becomes free at the edge that reads word 254.
 
 Ready. ``s_axis_tready`` is a register, set at every edge. It is high after an
-edge when the core datapath is out of reset, ENABLE was set before the edge,
-and, counting a beat accepted at that edge, either the writer owns a bank with
-room for another beat or the writer waits and the next edge reads word 254 of
-the other bank. When the writer was waiting, ``s_axis_tready`` therefore rises
-in the cycle that ends with the last read of the released bank. A bank thus has
-257 accepting edges for its 255 beats, from its own release edge to the release
-edge of the other bank, both included.
+edge when ``core_rst_n`` is high at that edge, the core datapath is out of
+reset, ENABLE was set before the edge, and, counting a beat accepted at that
+edge, either the writer owns a bank with room for another beat or the writer
+waits and the next edge reads word 254 of the other bank. When the writer was
+waiting, ``s_axis_tready`` therefore rises in the cycle that ends with the last
+read of the released bank. A bank's write window runs from its own release edge
+to the release edge of the other bank, both included. A bank has 257 accepting
+edges for its 255 beats, 256 for the first bank written after the line starts.
 
 Line start and stop
 -------------------
@@ -152,11 +153,11 @@ with a full bank, oldest bank first. A register reset alone clears ENABLE, so it
 stops the line in the same way and keeps the banks.
 
 Encoder gaps. The line takes 255 beats in every 256 cycles. An encoder that is
-always valid is throttled by ``s_axis_tready``. The encoder may leave at most one
-idle cycle per superframe on average (``s_axis_tvalid`` low while
-``s_axis_tready`` is high), and at most two within any bank's 257-cycle write
-window. Within this, the line never underruns. Beyond it, an idle superframe is
-sent and nothing is dropped.
+always valid is throttled by ``s_axis_tready``. The line never underruns if no
+run of n consecutive write windows holds more than n + 1 idle cycles
+(``s_axis_tvalid`` low while ``s_axis_tready`` is high), or more than n where
+the run begins with the first window after the line starts. Beyond that, an
+idle superframe can be sent, and nothing is dropped.
 
 Shaper
 ------
@@ -186,7 +187,8 @@ carried by the first cycle of the next superframe (at its training edge), or by
 the next framed cycle if the line is stopped. Output cycle ``n`` uses the set
 that is active for it: the new coefficients and the new shift both start with
 the output cycle that carries the swap, so no output cycle mixes two sets. APPLY
-reads 1 until every tile has switched. While it does, writes to SHIFT and COEF
+reads 1 until every tile has switched. APPLY reads 0 again at most 12 core
+cycles after the edge that frames the cycle carrying the swap. While it reads 1, writes to SHIFT and COEF
 are refused with SLVERR and change nothing.
 
 Latency
@@ -255,12 +257,16 @@ register file. Its phase comes from ``reg_phase``, which the chip drives from
 the divider of its own AXI4-Lite master, high in the core cycle before each
 rising edge of the master's register clock.
 
-``reg_phase`` is sampled by a port register on ``clk``, whose inverse feeds the
-divider register one edge later. The divider thus keeps the master's phase,
-needs no reset and cannot fall out of phase. The divider and the scan clock mux
-sit on an early tap of the core tree, so that the register-clock flops are
-clocked with the core flops. Every path between the two clocks is synchronous
-and timed, and the block has no clock-domain crossing.
+``reg_phase`` is sampled by a port register on ``clk``, whose inverse enables a
+clock gate on ``clk``. The gate passes the clock pulse that follows each cycle
+in which the port register holds 0, so ``reg_clk`` rises on those edges of
+``clk`` itself and is high for ``clk``'s high half. The divider thus keeps the
+master's phase, needs no reset and cannot fall out of phase. The gate and the
+scan clock mux sit on an early tap of the core tree, so that the register-clock
+flops are clocked with the core flops. Every path between the two clocks is
+synchronous and timed, and the block has no clock-domain crossing. A
+register-clock flop that reads a core flop takes the value held before their
+common edge, in simulation of the RTL as in the netlist.
 
 Coefficient and shift writes go into the register file and, over a broadcast
 bus registered in the core domain (``coef_addr``, ``coef_data``, ``coef_we``),
@@ -303,6 +309,14 @@ The minimum lengths cover the port register, the reset pipelines (three core
 edges to the tiles) and, for ``reg_rst_n``, a rising edge of ``reg_clk`` in any
 phase. A shorter pulse may be missed.
 
+- The register file takes its reset values at the ``reg_clk`` edge after the
+  one that samples ``reg_rst_n`` low.
+- ``dac_valid`` falls at the third core edge after the edge that samples
+  ``core_rst_n`` low, and ``s_axis_tready`` can rise again from the third core
+  edge after the edge that samples its release.
+- A reset asserted again after a release that its port register has sampled
+  acts as a new reset.
+
 - A core reset alone empties both banks, stops the line, clears the quadrant
   state and the underrun count, and holds ``s_axis_tready`` and ``dac_valid``
   low. The register file, the coefficients in use and ENABLE are kept, so after
@@ -313,7 +327,8 @@ phase. A shorter pulse may be missed.
   launched during the reset and for 16 cycles after it may use either set.
 - The AXI4-Lite port accepts no request while either reset is active in the
   logic behind it (``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``
-  low), and nothing is lost from a request accepted before.
+  low), and a request accepted before is carried out. The register reset
+  clears a response still pending (*Tyrone-TXM interface*, Transfers).
 
 The coefficients in use are thus always reset together with the register file,
 so a readback always matches the set in use once an APPLY has completed.
@@ -322,7 +337,8 @@ Scan
 ----
 
 Every flop is a scan flop. ``scan_mode`` selects ``clk`` for the register
-domain, so that every chain shifts on ``clk``. ``scan_en`` selects shift and is
+domain and opens the divider's clock gate, so that every chain shifts on
+``clk``. ``scan_en`` selects shift and is
 the clock gates' test enable. Each tile has one chain. Top chain ``j`` runs from
 ``scan_in[j]`` through X tile ``j`` and Y tile ``j``, then through the top
 logic's share of flops and the output registers of row ``j``, to
@@ -330,9 +346,10 @@ logic's share of flops and the output registers of row ``j``, to
 flops are stitched in after placement. ASAP7 scan flops have no asynchronous
 reset, which the synchronous resets allow.
 
-Clock gates (ICG cells behind a wrapper) serve the coefficient banks, the
-register file and the training tables. Each gate's enable includes the reset of
-its registers, so that gated registers see the synchronous reset.
+Clock gates (ICG cells) serve the coefficient banks, the register file, the
+training tables and the register clock's divider. The enable of each gate in
+front of the coefficient, register file and training registers includes their
+reset, so that they see the synchronous reset.
 
 Structure
 ---------

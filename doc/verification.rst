@@ -112,8 +112,7 @@ on all sixteen copies, and each ends in a PASS or FAIL line (``flow/hier.mk``).
 - ``tests/scan/chain_lengths.tcl`` traces the eight top chains through the
   tiles' databases and fails on a fork, a break, a loop or a flop on no chain
   or on two. It also fails unless chain ``j`` starts with X tile ``j`` followed
-  directly by Y tile ``j``, as the RTL connects them. The divider register,
-  whose scan input is its own output, is held off the chains on purpose.
+  directly by Y tile ``j``, as the RTL connects them.
   ``scripts/scan_shift.sh`` then shifts a pattern through every chain at its
   traced length. A broken link (``tests/scan/break_link.tcl``) made both fail.
 
