@@ -93,10 +93,15 @@ $(HANDOFF_DIR)/vt_table.csv: $(TOP_DIR)/$(TOP_FINAL_STAGE).gds $(TILE_DIR)/$(TIL
 # early views in a wrapper (scripts/handoff_compare.tcl, READING=chip) and
 # read flat through both netlists and extractions (READING=flat), in the
 # same port context; scripts/handoff_compare.py fails where a class parts by
-# more than 5 ps or is missing. Like the other checks it takes its inputs as
-# they stand and never starts the flow. Other views can be named per corner
-# (HANDOFF_LATE_ss, HANDOFF_EARLY_ss, ...) with a folder of their own
-# (HANDOFF_COMPARE_DIR); the flat readings stay in the hand-off folder.
+# more than 5 ps or is missing. The chip is read twice, with its AXI4-Lite
+# master on clk and on its own register clock (MASTER_CLOCK=reg_clk), since
+# txm_chip.sdc's multicycles must give the same relations on either. The
+# reading on reg_clk is compared with flat timing and, in master_clocks.rpt,
+# with the reading on clk, which needs no flat timing. Like the other checks
+# it takes its inputs as they stand and never starts the flow. Other views
+# can be named per corner (HANDOFF_LATE_ss, HANDOFF_EARLY_ss, ...) with a
+# folder of their own (HANDOFF_COMPARE_DIR); the flat readings stay in the
+# hand-off folder.
 HANDOFF_COMPARE_DIR ?= $(HANDOFF_DIR)/compare
 HANDOFF_FLAT_DIR := $(HANDOFF_DIR)/compare
 HANDOFF_CHIP_SDC ?= $(HANDOFF_DIR)/txm_chip.sdc
@@ -107,7 +112,7 @@ HANDOFF_LATE_ff ?= $(HANDOFF_DIR)/txm_ff_late.lib
 HANDOFF_EARLY_ff ?= $(HANDOFF_DIR)/txm_ff_early.lib
 HANDOFF_STA := sta -no_init -exit -threads $(THREADS)
 
-handoff-compare: $(HANDOFF_COMPARE_DIR)/handoff_compare.passed
+handoff-compare: $(HANDOFF_COMPARE_DIR)/master_clocks.passed $(HANDOFF_COMPARE_DIR)/handoff_compare.passed
 	@cat $^
 
 $(eval $(call stamp_rule,handoff_flat,scripts/handoff_compare.tcl flow/common.tcl flow/top/setup.tcl $(HIER_SDC) \
@@ -129,11 +134,28 @@ $(HANDOFF_COMPARE_DIR)/chip_%.rows: $(call stamp,handoff_chip)
 	  || { tail -5 $(basename $@).log; exit 1; }
 	mv $@.new $@
 
+$(HANDOFF_COMPARE_DIR)/reg_clk_%.rows: $(call stamp,handoff_chip)
+	@mkdir -p $(@D)
+	$(HIER_ENV) READING=chip MASTER_CLOCK=reg_clk CORNER=$(VIEW_CORNER_$*) ROWS=$@.new LATE_LIB=$(HANDOFF_LATE_$*) \
+	  EARLY_LIB=$(HANDOFF_EARLY_$*) CHIP_SDC=$(HANDOFF_CHIP_SDC) \
+	  $(HANDOFF_TIMED) $(HANDOFF_STA) scripts/handoff_compare.tcl > $(basename $@).log 2>&1 \
+	  || { tail -5 $(basename $@).log; exit 1; }
+	mv $@.new $@
+
+$(eval $(call stamp_rule,handoff_table,scripts/handoff_compare.py))
+$(HANDOFF_COMPARE_DIR)/master_clocks.passed: $(foreach corner,ss ff,$(HANDOFF_COMPARE_DIR)/reg_clk_$(corner).rows \
+    $(HANDOFF_COMPARE_DIR)/chip_$(corner).rows) $(call stamp,handoff_table)
+	@rm -f $@
+	python3 scripts/handoff_compare.py $(HANDOFF_COMPARE_DIR)/master_clocks.rpt \
+	  $(foreach corner,ss ff,$(VIEW_CORNER_$(corner)):$(HANDOFF_COMPARE_DIR)/reg_clk_$(corner).rows:$(HANDOFF_COMPARE_DIR)/chip_$(corner).rows)
+	grep -h '^HANDOFFCOMPARE PASS' $(HANDOFF_COMPARE_DIR)/master_clocks.rpt > $@
+
 $(HANDOFF_COMPARE_DIR)/handoff_compare.passed: $(foreach corner,ss ff,$(HANDOFF_COMPARE_DIR)/chip_$(corner).rows \
-    $(HANDOFF_FLAT_DIR)/flat_$(corner).rows) scripts/handoff_compare.py
+    $(HANDOFF_COMPARE_DIR)/reg_clk_$(corner).rows $(HANDOFF_FLAT_DIR)/flat_$(corner).rows) $(call stamp,handoff_table)
 	@rm -f $@
 	python3 scripts/handoff_compare.py $(HANDOFF_COMPARE_DIR)/handoff_compare.rpt \
-	  $(foreach corner,ss ff,$(VIEW_CORNER_$(corner)):$(HANDOFF_COMPARE_DIR)/chip_$(corner).rows:$(HANDOFF_FLAT_DIR)/flat_$(corner).rows)
+	  $(foreach corner,ss ff,$(VIEW_CORNER_$(corner)):$(HANDOFF_COMPARE_DIR)/chip_$(corner).rows:$(HANDOFF_FLAT_DIR)/flat_$(corner).rows) \
+	  $(foreach corner,ss ff,$(VIEW_CORNER_$(corner)):$(HANDOFF_COMPARE_DIR)/reg_clk_$(corner).rows:$(HANDOFF_FLAT_DIR)/flat_$(corner).rows)
 	grep -h '^HANDOFFCOMPARE PASS' $(HANDOFF_COMPARE_DIR)/handoff_compare.rpt > $@
 
 # VT REPORT

@@ -2,29 +2,46 @@
 """Sets the chip's reading of txm through its hand-off views beside flat
 timing of the block, port class by port class, and fails where they part.
 
-    handoff_compare.py OUT.rpt CORNER:CHIP_ROWS:FLAT_ROWS ...
+    handoff_compare.py OUT.rpt CORNER:CHIP_ROWS:REFERENCE_ROWS ...
 
 Each ROWS file comes from scripts/handoff_compare.tcl: a comment line naming
 its reading and corner, then one line a context and class, tab-separated:
 context, its clk slew/input slew/load, class, worst setup slack, worst hold
-slack (ps, or NA where no path was found) and the worst paths' ends. Setup
-and hold are compared at every corner given. A row that one reading has and
-the other has not, a slack that is NA, or two slacks more than the
+slack (ps, or NA where no path was found) and the worst paths' ends. The
+chip reads txm with its AXI4-Lite master on clk or on its own register clock
+(reg_clk), and each chip reading is set beside flat timing or, for reg_clk,
+beside the chip's reading on clk. Setup and hold are compared at every
+corner given, one table for each pair of readings. A row that one reading
+has and the other has not, a slack that is NA, or two slacks more than the
 tolerance apart, fails.
 """
 import sys
 
 TOLERANCE_PS = 5.0
 
+# Header line and column
+READINGS = {
+    "flat": ("# flat reading, {corner} corner", "Flat"),
+    "chip": ("# chip reading, {corner} corner", "Chip"),
+    "reg_clk": ("# chip reading, {corner} corner, master on reg_clk", "Reg clk"),
+}
+PAIRS = {
+    ("chip", "flat"): "The chip's master on clk, against flat timing",
+    ("reg_clk", "flat"): "The chip's master on reg_clk, against flat timing",
+    ("reg_clk", "chip"): "The chip's master on reg_clk, against its master on clk",
+}
 
-def read_rows(path, reading, corner):
+
+def read_rows(path, corner):
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
         raise SystemExit(f"HANDOFFCOMPARE FAIL: {path} cannot be read ({error.strerror})")
-    if not lines or lines[0] != f"# {reading} reading, {corner} corner":
-        raise SystemExit(f"HANDOFFCOMPARE FAIL: {path} is not the {reading} reading at {corner}")
+    readings = [reading for reading, (header, _) in READINGS.items()
+                if lines and lines[0] == header.format(corner=corner)]
+    if not readings:
+        raise SystemExit(f"HANDOFFCOMPARE FAIL: {path} is no reading at {corner}")
     rows = {}
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split("\t")
@@ -46,7 +63,7 @@ def read_rows(path, reading, corner):
         rows[key] = (point, slacks[0], slacks[1], ends)
     if not rows:
         raise SystemExit(f"HANDOFFCOMPARE FAIL: {path} holds no class")
-    return rows
+    return readings[0], rows
 
 
 def slack_text(value):
@@ -57,40 +74,64 @@ def main():
     if len(sys.argv) < 3:
         raise SystemExit(__doc__)
     report = sys.argv[1]
-    lines = [f"Hand-off views: the chip's reading through the views against flat timing of txm "
-             f"(slack in ps; difference = chip - flat; tolerance {TOLERANCE_PS:.0f} ps)",
-             "Context: clk slew ps / input slew ps / output load fF", ""]
-    lines.append(f"{'Corner':6} {'Context':12} {'Check':5} {'Class':28} {'Chip':>8} {'Flat':>8} {'Diff':>7}")
+
+    # READINGS
+    tables = {}
+    for spec in sys.argv[2:]:
+        fields = spec.split(":")
+        if len(fields) != 3:
+            raise SystemExit(f"HANDOFFCOMPARE FAIL: {spec!r} is not CORNER:CHIP_ROWS:REFERENCE_ROWS")
+        corner, chip_path, reference_path = fields
+        chip_reading, chip = read_rows(chip_path, corner)
+        reference_reading, reference = read_rows(reference_path, corner)
+        pair = (chip_reading, reference_reading)
+        if pair not in PAIRS:
+            raise SystemExit(f"HANDOFFCOMPARE FAIL: {chip_path} and {reference_path} are the {chip_reading} "
+                             f"and {reference_reading} readings, which are not compared")
+        tables.setdefault(pair, []).append((corner, chip, reference))
+
+    # TABLES
+    lines = [f"Hand-off views: the chip's readings through the views against flat timing of txm "
+             f"(slack in ps; difference = chip - reference; tolerance {TOLERANCE_PS:.0f} ps)",
+             "Context: clk slew ps / input slew ps / output load fF"]
     misses = []
     compared = 0
-    for spec in sys.argv[2:]:
-        corner, chip_path, flat_path = spec.split(":")
-        chip = read_rows(chip_path, "chip", corner)
-        flat = read_rows(flat_path, "flat", corner)
-        for key in sorted(set(chip) ^ set(flat)):
-            misses.append(f"{corner} context {key[0]} {key[1]}: in the {'chip' if key in chip else 'flat'} reading only")
-        for key in [key for key in flat if key in chip]:
-            context, name = key
-            point = f"{context} {flat[key][0]}"
-            if chip[key][0] != flat[key][0]:
-                misses.append(f"{corner} context {context}: the readings ran at {chip[key][0]} and {flat[key][0]}")
-            for check, index in (("setup", 1), ("hold", 2)):
-                chip_slack = chip[key][index]
-                flat_slack = flat[key][index]
-                compared += 1
-                if chip_slack is None or flat_slack is None:
-                    misses.append(f"{corner} {check} {name} ({context}): no path in the "
-                                  f"{'chip' if chip_slack is None else 'flat'} reading")
-                    lines.append(f"{corner:6} {point:12} {check:5} {name:28} {slack_text(chip_slack):>8} "
-                                 f"{slack_text(flat_slack):>8} {'':>7}  missing")
-                    continue
-                difference = chip_slack - flat_slack
-                mark = ""
-                if abs(difference) > TOLERANCE_PS:
-                    mark = "  over"
-                    misses.append(f"{corner} {check} {name} ({context}): {difference:+.1f} ps")
-                lines.append(f"{corner:6} {point:12} {check:5} {name:28} {chip_slack:8.1f} "
-                             f"{flat_slack:8.1f} {difference:+7.1f}{mark}")
+    for pair in [pair for pair in PAIRS if pair in tables]:
+        chip_reading, reference_reading = pair
+        chip_column = READINGS[chip_reading][1]
+        reference_column = READINGS[reference_reading][1]
+        prefix = "" if pair == ("chip", "flat") else f"{chip_reading} against {reference_reading}: "
+        lines += ["", PAIRS[pair]]
+        lines.append(f"{'Corner':6} {'Context':12} {'Check':5} {'Class':28} {chip_column:>8} "
+                     f"{reference_column:>8} {'Diff':>7}")
+        for corner, chip, reference in tables[pair]:
+            for key in sorted(set(chip) ^ set(reference)):
+                only = chip_reading if key in chip else reference_reading
+                misses.append(f"{prefix}{corner} context {key[0]} {key[1]}: in the {only} reading only")
+            for key in [key for key in reference if key in chip]:
+                context, name = key
+                point = f"{context} {reference[key][0]}"
+                if chip[key][0] != reference[key][0]:
+                    misses.append(f"{prefix}{corner} context {context}: the readings ran at {chip[key][0]} "
+                                  f"and {reference[key][0]}")
+                for check, index in (("setup", 1), ("hold", 2)):
+                    chip_slack = chip[key][index]
+                    reference_slack = reference[key][index]
+                    compared += 1
+                    if chip_slack is None or reference_slack is None:
+                        empty = chip_reading if chip_slack is None else reference_reading
+                        misses.append(f"{prefix}{corner} {check} {name} ({context}): no path in the {empty} reading")
+                        lines.append(f"{corner:6} {point:12} {check:5} {name:28} {slack_text(chip_slack):>8} "
+                                     f"{slack_text(reference_slack):>8} {'':>7}  missing")
+                        continue
+                    difference = chip_slack - reference_slack
+                    mark = ""
+                    if abs(difference) > TOLERANCE_PS:
+                        mark = "  over"
+                        misses.append(f"{prefix}{corner} {check} {name} ({context}): {difference:+.1f} ps")
+                    lines.append(f"{corner:6} {point:12} {check:5} {name:28} {chip_slack:8.1f} "
+                                 f"{reference_slack:8.1f} {difference:+7.1f}{mark}")
+
     lines.append("")
     if misses:
         lines.append(f"HANDOFFCOMPARE FAIL: {len(misses)} of {compared} comparisons over {TOLERANCE_PS:.0f} ps "

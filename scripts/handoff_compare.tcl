@@ -4,6 +4,13 @@ set reading $::env(READING)
 set corner $::env(CORNER)
 set rows_file $::env(ROWS)
 file mkdir [file dirname $rows_file]
+set master_clock [expr {[info exists ::env(MASTER_CLOCK)] ? $::env(MASTER_CLOCK) : "clk"}]
+if {$master_clock ni {clk reg_clk}} {
+  error "MASTER_CLOCK is clk or reg_clk, not $master_clock"
+}
+if {$master_clock ne "clk" && $reading ne "chip"} {
+  error "MASTER_CLOCK=$master_clock needs the chip reading, since flat timing takes its port clocks from txm_func.sdc"
+}
 
 # Contexts: clk slew, input slew (ps) and output load (fF), none of them on
 # a grid point of the views' tables.
@@ -33,7 +40,7 @@ set classes {
 proc data_inputs {} {
   set ports {}
   foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk VDD VSS}} {
+    if {[get_full_name $port] ni {clk master_reg_clk VDD VSS}} {
       lappend ports $port
     }
   }
@@ -112,7 +119,10 @@ proc read_flat {} {
 # The hand-off views alone, late with -max and early with -min, in a wrapper
 # that brings every pin of txm out to a port of its own. The chip derates
 # its cells by 5% and reads txm_chip.sdc, which takes txm out of it.
-proc write_wrapper {file} {
+# With MASTER_CLOCK=reg_clk the chip's AXI4-Lite master is timed on its own
+# register clock instead of clk. That clock is clk divided by two and rises
+# with clk on the edges that reg_phase marks (integration notes, Clocks).
+proc write_wrapper {file extra_inputs} {
   set cell [lindex [get_lib_cells */txm] 0]
   set buses {}
   set singles {}
@@ -140,8 +150,11 @@ proc write_wrapper {file} {
     lappend declarations "  [dict get $directions $name] $range$name;"
   }
   set handle [open $file w]
-  puts $handle "module txm_chip ([join $ports {, }]);"
+  puts $handle "module txm_chip ([join [concat $ports $extra_inputs] {, }]);"
   puts $handle [join $declarations \n]
+  foreach name $extra_inputs {
+    puts $handle "  input $name;"
+  }
   puts $handle "  txm u_txm ([join [lmap name $ports {string cat . $name ( $name )}] {, }]);"
   puts $handle "endmodule"
   close $handle
@@ -151,13 +164,24 @@ proc read_chip {} {
   read_liberty -max $::env(LATE_LIB)
   read_liberty -min $::env(EARLY_LIB)
   set wrapper [file rootname $::rows_file].v
-  write_wrapper $wrapper
+  write_wrapper $wrapper [expr {$::master_clock eq "reg_clk" ? "master_reg_clk" : ""}]
   read_verilog $wrapper
   link_design txm_chip
   create_clock -name clk -period 1000 [get_ports clk]
+  if {$::master_clock eq "reg_clk"} {
+    # The wrapper has no divider, so the register clock is defined on a port
+    # of its own that clk does not reach, and message 1062, which says so, is
+    # suppressed.
+    suppress_msg 1062
+    create_generated_clock -name reg_clk -source [get_ports clk] -divide_by 2 [get_ports master_reg_clk]
+  }
   set_propagated_clock [all_clocks]
   set_input_delay 0 -clock clk [data_inputs]
   set_output_delay 0 -clock clk [all_outputs]
+  if {$::master_clock eq "reg_clk"} {
+    set_input_delay 0 -clock reg_clk [get_ports {s_axil_* reg_rst_n} -filter "direction == input"]
+    set_output_delay 0 -clock reg_clk [get_ports s_axil_* -filter "direction == output"]
+  }
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
   source $::env(CHIP_SDC)
@@ -216,13 +240,16 @@ foreach {context values} $contexts {
   }
 }
 
-# The two views for hold and setup, seen at one output.
+# The two views for hold and setup, seen at one output, and the edges that
+# txm_chip.sdc's multicycles give a register clock input and output.
 if {$reading eq "chip"} {
   report_checks -path_delay min_max -to [get_ports dac_valid] -format full -digits 1
+  report_checks -path_delay min -from [get_ports s_axil_arvalid] -format full -digits 1
+  report_checks -path_delay min_max -to [get_ports s_axil_rvalid] -format full -digits 1
 }
 
 set file [open $rows_file w]
-puts $file "# $reading reading, $corner corner"
+puts $file "# $reading reading, $corner corner[expr {$master_clock eq "clk" ? "" : ", master on $master_clock"}]"
 foreach row $rows {
   puts $file [join $row \t]
 }
