@@ -69,7 +69,9 @@
       "+test=apply",
       "+test=enable",
       "+test=axil",
-      "+test=rounding"
+      "+test=rounding",
+      "+test=power_up",
+      "+test=reset_timing"
     ]
   },
   "spec": "doc/specification.rst",

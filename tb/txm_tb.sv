@@ -137,6 +137,8 @@ module txm_tb;
   int reg_rst_from = 0;
   int reg_rst_to = -1;
   int core_rst_to = -1;
+  bit core_port_hist[8];            // core_rst_n before each edge, by edge modulo 8
+  bit reg_port_hist[8];             // reg_rst_n likewise
 
   // FRAME BUFFER
   logic [BEAT_BITS-1:0] bank_mem[2][BANK_BEATS];
@@ -194,6 +196,8 @@ module txm_tb;
   int   release_skip_to = NEVER;
   int   reg_alt_set = 0;            // set in use before a register reset
   int   reg_alt_until = -1;
+  int   axil_judge_from = 16;       // first register clock edge at which the AXI4-Lite port is judged
+  bit   ready_shut = 1'b1;          // s_axis_tready must be low after the last edge
 
   // FILTER TAP TABLE
   int   tap_index[SAMPLES][(TAPS + 2) / 3];
@@ -426,7 +430,6 @@ module txm_tb;
       core_rst_to = e;
       release_skip_from = e;
       release_skip_to = e + 17;
-      if (follow_to < e + 8) follow_to = e + 8;
       if (apply_state == APPLY_ISSUED && apply_done_at == NEVER) apply_done_at = e + APPLY_DONE + 8;
     end
 
@@ -590,9 +593,30 @@ module txm_tb;
   bit          last_bvalid = 1'b0;
   bit          last_rvalid = 1'b0;
   logic [31:0] last_rdata = '0;
+  bit          port_predicted = 1'b0;
+  bit          want_awready = 1'b0;
+  bit          want_arready = 1'b0;
+  bit          want_bvalid = 1'b0;
+  bit          want_rvalid = 1'b0;
 
   function automatic bit port_blocked(int e);
     return (core_rst && e >= core_rst_from + 4) || (reg_rst && e >= reg_rst_from + 4);
+  endfunction
+
+  function automatic bit core_port(int e);
+    return e >= 0 && core_port_hist[e % 8];
+  endfunction
+
+  function automatic bit reg_port(int e);
+    return e >= 0 && reg_port_hist[e % 8];
+  endfunction
+
+  // Requests wait for both raw ports, the core pipeline (port register and two
+  // stages on clk) and the configuration pipeline (port register on reg_clk and
+  // two stages on clk). This is the busy term in the cycle before register edge e.
+  function automatic bit port_busy(int e);
+    return !(core_port(e) && core_port(e - 1) && core_port(e - 2) && core_port(e - 3)
+             && reg_port(e) && reg_port(e - 2) && reg_port(e - 4));
   endfunction
 
   function automatic response_t config_response(int e);
@@ -609,18 +633,51 @@ module txm_tb;
     endcase
   endfunction
 
+  // where the port's state comes from, for messages
+  function automatic string release_note(int e);
+    string text = "";
+    if (reg_rst_from > 0 && e - reg_rst_from <= 8 && e >= reg_rst_from)
+      text = $sformatf(", %0d edges after the register reset was sampled", e - reg_rst_from);
+    else if (reg_rst_to > 0 && e - reg_rst_to <= 8 && e >= reg_rst_to)
+      text = $sformatf(", %0d edges after the register reset's release was sampled", e - reg_rst_to);
+    if (core_rst_to >= 0 && e - core_rst_to <= 8 && e >= core_rst_to)
+      text = {text, $sformatf(", %0d edges after the core reset's release was sampled", e - core_rst_to)};
+    return text;
+  endfunction
+
   function automatic void axil_monitor(int e);
     bit aw, ar;
+    bit response_reset;
     write_taken = 1'b0;
     read_taken = 1'b0;
     write_answered = 1'b0;
     read_answered = 1'b0;
     if (e % 2 != 0) return;
-    if (e < 16) begin
+    if (e < axil_judge_from) begin
       last_bvalid = 1'b0;
       last_rvalid = 1'b0;
+      port_predicted = 1'b0;
       return;
     end
+
+    // readies and valids, register edge by register edge
+    if (port_predicted) begin
+      if (s_axil_awready !== want_awready || s_axil_wready !== want_awready)
+        fail($sformatf("s_axil_awready and s_axil_wready expected %0d, seen %b and %b%s", want_awready,
+                       s_axil_awready, s_axil_wready, release_note(e)));
+      if (s_axil_arready !== want_arready)
+        fail($sformatf("s_axil_arready expected %0d, seen %b%s", want_arready, s_axil_arready, release_note(e)));
+      if (s_axil_bvalid !== want_bvalid)
+        fail($sformatf("s_axil_bvalid expected %0d, seen %b%s", want_bvalid, s_axil_bvalid, release_note(e)));
+      if (s_axil_rvalid !== want_rvalid)
+        fail($sformatf("s_axil_rvalid expected %0d, seen %b%s", want_rvalid, s_axil_rvalid, release_note(e)));
+    end
+    response_reset = !reg_port(e - 2);
+    want_awready = s_axil_awvalid && s_axil_wvalid && s_axil_awready === 1'b0 && s_axil_bvalid === 1'b0 && !port_busy(e);
+    want_arready = s_axil_arvalid && s_axil_arready === 1'b0 && s_axil_rvalid === 1'b0 && !port_busy(e);
+    want_bvalid = !response_reset && (s_axil_awready === 1'b1 || (s_axil_bvalid === 1'b1 && !s_axil_bready));
+    want_rvalid = !response_reset && (s_axil_arready === 1'b1 || (s_axil_rvalid === 1'b1 && !s_axil_rready));
+    port_predicted = 1'b1;
 
     // responses
     if (last_bvalid && s_axil_bvalid !== 1'b1) fail("s_axil_bvalid fell before s_axil_bready");
@@ -672,6 +729,18 @@ module txm_tb;
       end
     end
 
+    // A register reset clears a response the master has not taken.
+    if (response_reset && s_axil_bvalid === 1'b1 && !s_axil_bready) begin
+      if (write_queue.size() > 0) void'(write_queue.pop_front());
+      trace("write response cleared by the register reset");
+      last_bvalid = 1'b0;
+    end
+    if (response_reset && s_axil_rvalid === 1'b1 && !s_axil_rready) begin
+      if (read_queue.size() > 0) void'(read_queue.pop_front());
+      trace("read response cleared by the register reset");
+      last_rvalid = 1'b0;
+    end
+
     // requests
     if (s_axil_awvalid && s_axil_wvalid && s_axil_awready !== s_axil_wready)
       fail("s_axil_awready and s_axil_wready differ");
@@ -693,7 +762,15 @@ module txm_tb;
         r.value[1] = {30'b0, 1'b1, enable};
         r.count = 2;
       end
-      if (r.kind == REG_STATUS) begin
+      // A read at the edge of a change, or before it, sees the old value, and one two
+      // cycles after it the new value. Reads that meet the first edges of a core reset,
+      // which the model applies at once and the line control three edges later, may see
+      // any of the five cycles before.
+      if (r.kind == REG_STATUS && !(e >= core_rst_from && e <= core_rst_from + 4)) begin
+        r.value[0] = status_hist[(e - 1) % 64];
+        r.value[1] = status_hist[(e - 2) % 64];
+        r.count = r.value[1] === r.value[0] ? 1 : 2;
+      end else if (r.kind == REG_STATUS) begin
         r.count = 0;
         for (int back = 1; back <= 5; back++) begin
           logic [31:0] v = status_hist[(e - back) % 64];
@@ -876,6 +953,14 @@ module txm_tb;
   function automatic void check_ports(int e);
     bit judge_data = !(e >= core_skip_from && e <= core_skip_to) && !(e >= release_skip_from && e <= release_skip_to);
 
+    if (e > 3 && ready_shut && s_axis_tready !== 1'b0) begin
+      if (core_rst)
+        fail($sformatf("s_axis_tready %b after edge %0d, core reset sampled at edge %0d",
+                       s_axis_tready, e - 1, core_rst_from));
+      else
+        fail($sformatf("s_axis_tready %b after edge %0d, core reset's release sampled at edge %0d",
+                       s_axis_tready, e - 1, core_rst_to));
+    end
     if (e > valid_skip_to) begin
       if (dac_valid !== expect_valid)
         fail($sformatf("dac_valid expected %0d, seen %b (%s)", expect_valid, dac_valid, describe_frame(expect_frame)));
@@ -965,6 +1050,8 @@ module txm_tb;
   always @(posedge clk) begin
     int e;
     e = now;
+    core_port_hist[e % 8] = core_rst_n;
+    reg_port_hist[e % 8] = reg_rst_n;
     check_ports(e);
     model_resets(e);
     if (reg_rst && e == reg_rst_from) discard_outstanding();
@@ -976,7 +1063,10 @@ module txm_tb;
     // tready for the next cycle
     // A waiting writer is ready one cycle early, so that the beat taken at the release edge
     // goes to word 0 of the released bank.
-    ready_model = !core_rst && enable_before && (!waiting || release_next(e));
+    // It stays low from the edge that samples a core reset to the third edge after
+    // the one that samples the release, when the buffer's own reset has cleared.
+    ready_shut = core_rst || e < core_rst_to + 3;
+    ready_model = !ready_shut && enable_before && (!waiting || release_next(e));
 
     // settled APPLY
     if (apply_state == APPLY_ISSUED && e >= apply_done_at) apply_state = APPLY_IDLE;
@@ -1054,6 +1144,7 @@ module txm_tb;
   endtask
 
   int last_write_accepted = 0;
+  int last_read_accepted = 0;
   int write_delay = -1;             // from offering an idle port a write to the edge that accepts it
 
   // offered right after a register clock edge unless `any_cycle` is set
@@ -1075,7 +1166,9 @@ module txm_tb;
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
     last_write_accepted = now - 1;
-    if (write_delay < 0 && !any_cycle && !core_rst && !reg_rst) write_delay = last_write_accepted - offered;
+    // Only a write offered after both reset pipelines have cleared gives the idle delay.
+    if (write_delay < 0 && !any_cycle && !core_rst && !reg_rst && offered >= core_rst_to + 2 && offered >= reg_rst_to + 3)
+      write_delay = last_write_accepted - offered;
     if (!write_taken) begin
       fail($sformatf("write to 0x%03h never accepted", addr));
       resp = 2'bxx;
@@ -1101,6 +1194,7 @@ module txm_tb;
       waited++;
     end while (!read_taken && waited < 2 * AXIL_TIMEOUT);
     s_axil_arvalid = 1'b0;
+    last_read_accepted = now - 1;
     if (!read_taken) begin
       fail($sformatf("read of 0x%03h never accepted", addr));
       data = 'x;
@@ -1197,6 +1291,59 @@ module txm_tb;
     reg_rst_n = 1'b0;
     cycles(length);
     reg_rst_n = 1'b1;
+  endtask
+
+  // each reset `length` cycles long, starting `core_at` and `reg_at` cycles from now (-1 for none)
+  task automatic reset_pair(int core_at, int reg_at, int length = 16);
+    int span = (core_at > reg_at ? core_at : reg_at) + length;
+    for (int c = 0; c < span; c++) begin
+      core_rst_n = !(core_at >= 0 && c >= core_at && c < core_at + length);
+      reg_rst_n = !(reg_at >= 0 && c >= reg_at && c < reg_at + length);
+      step();
+    end
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+  endtask
+
+  // requests that return once accepted, leaving the response to the caller's bready and rready
+  task automatic offer_write(logic [11:0] addr, logic [31:0] data, input bit any_cycle = 1'b0);
+    int waited = 0;
+    if (!any_cycle) reg_align();
+    s_axil_awaddr = addr;
+    s_axil_wdata = data;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    do begin
+      step();
+      waited++;
+    end while (!write_taken && waited < 2 * AXIL_TIMEOUT);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    last_write_accepted = now - 1;
+    if (!write_taken) fail($sformatf("write to 0x%03h never accepted", addr));
+  endtask
+
+  task automatic offer_read(logic [11:0] addr);
+    int waited = 0;
+    reg_align();
+    s_axil_araddr = addr;
+    s_axil_arvalid = 1'b1;
+    do begin
+      step();
+      waited++;
+    end while (!read_taken && waited < 2 * AXIL_TIMEOUT);
+    s_axil_arvalid = 1'b0;
+    last_read_accepted = now - 1;
+    if (!read_taken) fail($sformatf("read of 0x%03h never accepted", addr));
+  endtask
+
+  // STATUS read accepted at edge `target`, a register clock edge
+  task automatic status_at(int target, output logic [31:0] data);
+    logic [1:0] resp;
+    reach(target - 3);
+    axil_read(ADDR_STATUS, data, resp, 1'b1);
+    if (last_read_accepted != target)
+      fail($sformatf("bench schedule: STATUS read accepted at edge %0d, not at edge %0d", last_read_accepted, target));
   endtask
 
   function automatic int next_train();
@@ -1837,6 +1984,149 @@ module txm_tb;
     end
   endtask
 
+  // power-up with the resets apart, then the first start, an idle superframe and the stop
+  task automatic test_power_up();
+    logic [31:0] data;
+    int target;
+    max_edges = 3500;
+
+    // Core reset from time zero, register reset from 24 cycles after it starts. The
+    // register file powers up at random, so its port and tready are judged only once
+    // the register reset has acted.
+    reg_rst_n = 1'b1;
+    axil_judge_from = NEVER;
+    valid_skip_to = NEVER;
+    follow_to = NEVER;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    cycles(16);
+    core_rst_n = 1'b1;
+    reach(24);
+    reg_rst_n = 1'b0;
+    step();
+    if (!reg_rst || reg_rst_from != 24) fail("bench schedule: the register reset was not sampled at edge 24");
+    axil_judge_from = reg_rst_from + 2;
+    valid_skip_to = reg_rst_from + 3;
+    follow_to = reg_rst_from + 3;
+    cycles(15);
+    if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
+      fail($sformatf("s_axil_bvalid %b and s_axil_rvalid %b at the end of the register reset, not 0",
+                     s_axil_bvalid, s_axil_rvalid));
+    reg_rst_n = 1'b1;
+
+    // A write offered at the release, with bready low until it is taken. The
+    // configuration pipeline clears two core edges after the port register, so the
+    // port is ready after the second register edge and accepts at the third.
+    target = now + 6;
+    offer_write(ADDR_TRAIN + 12'h004, 32'h5A5A_0F0F, 1'b1);
+    if (last_write_accepted != target)
+      fail($sformatf("write offered at the register reset's release accepted at edge %0d, not %0d",
+                     last_write_accepted, target));
+    cycles(10);
+    s_axil_bready = 1'b1;
+    cycles(4);
+    offer_read(ADDR_TRAIN + 12'h004);
+    cycles(10);
+    s_axil_rready = 1'b1;
+    cycles(4);
+    if (write_queue.size() != 0 || read_queue.size() != 0) fail("a response after power-up was never given");
+
+    // first start, on a register clock edge
+    // The first beat's bank is full after 255 beats and one write edge, and the start is
+    // the edge after that. One gap moves it to an even edge when needed.
+    configure(250, 7);
+    write(ADDR_CTRL, 32'd1);
+    encoder_mode = ENCODER_ALWAYS;
+    while (beats_accepted == 0) step();
+    target = now - 1 + BANK_BEATS + 1;
+    if (target % 2 != 0) begin
+      gap_edges.push_back(now + 20);
+      target++;
+    end
+    status_at(target, data);
+    if (!running || train_edge != target) fail($sformatf("bench schedule: the line did not start at edge %0d", target));
+    if (data[0] !== 1'b0)
+      fail($sformatf("STATUS read at the edge that starts the line: RUNNING %b, not the 0 held before it", data[0]));
+    read(ADDR_STATUS, data);
+
+    // idle superframe
+    after_train(0);
+    encoder_mode = ENCODER_OFF;
+    cycles(1);
+    target = next_train();
+    status_at(target, data);
+    if (!idle_frame || train_edge != target) fail("bench schedule: no idle superframe");
+    read(ADDR_STATUS, data);
+    encoder_mode = ENCODER_ALWAYS;
+
+    // stop
+    after_train(20);
+    write(ADDR_CTRL, 32'd0);
+    target = next_train();
+    status_at(target, data);
+    if (running) fail("the line did not stop");
+    if (data[0] !== 1'b1)
+      fail($sformatf("STATUS read at the edge that stops the line: RUNNING %b, not the 1 held before it", data[0]));
+    read(ADDR_STATUS, data);
+  endtask
+
+  // resets against s_axis_tready, the request port and pending responses
+  task automatic test_reset_timing();
+    logic [1:0] resp;
+    int target;
+    int core_at[6] = '{-1, 0, 0, 6, 0, 0};
+    int reg_at[6] = '{0, 0, 6, 0, 24, -1};
+    max_edges = 9000;
+    startup();
+
+    // Core reset in mid-traffic, released on either phase of the register clock, with a
+    // write offered at the release. The port is ready after the first register edge from
+    // the third core edge after the release is sampled, and accepts at the next.
+    for (int phase = 0; phase < 2; phase++) begin
+      after_train(40);
+      if (now % 2 != phase) cycles(1);
+      core_reset(16);
+      target = now + 3 + (now + 3) % 2 + 2;
+      axil_write(ADDR_TRAIN + 12'h008, $urandom, resp, 4'hF, 1'b1);
+      if (last_write_accepted != target)
+        fail($sformatf("write offered at the core reset's release accepted at edge %0d, not %0d",
+                       last_write_accepted, target));
+      wait_running();
+    end
+
+    // short releases between two core resets
+    for (int gap = 1; gap <= 3; gap++) begin
+      after_train(60);
+      core_reset(16);
+      cycles(gap);
+      core_reset(16);
+      wait_running();
+    end
+
+    // pending responses against each order of the resets
+    // Orders: register alone, together, core first by 6, register first by 6, core
+    // first by 24 (apart), core alone.
+    for (int order = 0; order < 6; order++) begin
+      after_train(30);
+      s_axil_bready = 1'b0;
+      s_axil_rready = 1'b0;
+      offer_write(ADDR_TRAIN + 12'(4 * order), $urandom);
+      offer_read(ADDR_SEED);
+      cycles(4);
+      if (s_axil_bvalid !== 1'b1 || s_axil_rvalid !== 1'b1) fail("bench schedule: no response pending before the resets");
+      reset_pair(core_at[order], reg_at[order]);
+      cycles(6);
+      s_axil_bready = 1'b1;
+      s_axil_rready = 1'b1;
+      cycles(4);
+      if (write_queue.size() != 0 || read_queue.size() != 0)
+        fail($sformatf("resets in order %0d: %0d write and %0d read responses left", order, write_queue.size(), read_queue.size()));
+      if (reg_at[order] >= 0) write(ADDR_CTRL, 32'd1);
+      wait_running();
+    end
+    after_train(40);
+  endtask
+
   // MAIN
 
   initial begin
@@ -1863,17 +2153,19 @@ module txm_tb;
     reset_core();
 
     case (test_name)
-      "workload":    test_workload();
-      "gaps":        test_gaps();
-      "core_reset":  test_core_reset();
-      "reg_reset":   test_reg_reset();
-      "resets":      test_resets();
-      "transfer":    test_transfer();
-      "apply":       test_apply();
-      "enable":      test_enable();
-      "axil":        test_axil();
-      "rounding":    test_rounding();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":     test_workload();
+      "gaps":         test_gaps();
+      "core_reset":   test_core_reset();
+      "reg_reset":    test_reg_reset();
+      "resets":       test_resets();
+      "transfer":     test_transfer();
+      "apply":        test_apply();
+      "enable":       test_enable();
+      "axil":         test_axil();
+      "rounding":     test_rounding();
+      "power_up":     test_power_up();
+      "reset_timing": test_reset_timing();
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(20);
     finish_run();

@@ -5,7 +5,7 @@ module txm_fourstate_tb;
   logic          clk = 1'b0;
   logic          reg_phase = 1'b0;
   logic          core_rst_n = 1'b0;
-  logic          reg_rst_n = 1'b0;
+  logic          reg_rst_n = 1'b1;
   logic [495:0]  s_axis_tdata = '0;
   logic          s_axis_tvalid = 1'b0;
   logic          s_axis_tready;
@@ -20,14 +20,14 @@ module txm_fourstate_tb;
   logic          s_axil_wready;
   logic [1:0]    s_axil_bresp;
   logic          s_axil_bvalid;
-  logic          s_axil_bready = 1'b1;
+  logic          s_axil_bready = 1'b0;
   logic [11:0]   s_axil_araddr = '0;
   logic          s_axil_arvalid = 1'b0;
   logic          s_axil_arready;
   logic [31:0]   s_axil_rdata;
   logic [1:0]    s_axil_rresp;
   logic          s_axil_rvalid;
-  logic          s_axil_rready = 1'b1;
+  logic          s_axil_rready = 1'b0;
   logic          scan_en = 1'b0;
   logic          scan_mode = 1'b0;
   logic [7:0]    scan_in = '0;
@@ -61,6 +61,20 @@ module txm_fourstate_tb;
     end
   endtask
 
+  // Until the register reset has acted, only the core-domain outputs must be known.
+  task automatic check_core_known(input string after, input integer count);
+    logic [8:0] core_outputs;
+    repeat (count) begin
+      @(negedge clk);
+      core_outputs = {dac_valid, scan_out};
+      if ($isunknown(core_outputs)) begin
+        errors = errors + 1;
+        if (errors <= 10)
+          $display("FOURSTATE unknown core output after %s at %0t: valid %b scan_out %b", after, $time, dac_valid, scan_out);
+      end
+    end
+  endtask
+
   task automatic pulse(input bit core, input bit config_domain);
     @(negedge clk);
     if (core) core_rst_n = 1'b0;
@@ -71,14 +85,30 @@ module txm_fourstate_tb;
   endtask
 
   // SEQUENCE
-  // Every flop and SRAM word starts unknown. Both resets are held from time
-  // zero, then each is pulsed alone at its minimum length. Outputs are
-  // checked from the first cycle after each reset ends.
+  // Every flop and SRAM word starts unknown. The core reset is held from time
+  // zero and the register reset follows apart from it, 24 cycles after the
+  // core reset starts. The master holds bready and rready low, so only the
+  // register reset can clear a response flag. Then both resets are pulsed
+  // together and each alone, at the minimum length. Outputs are checked from
+  // the first cycle after each reset ends.
   initial begin
-    repeat (20) @(negedge clk);
+    repeat (16) @(negedge clk);
     core_rst_n = 1'b1;
+    check_core_known("core reset from power-up", 8);
+    reg_rst_n = 1'b0;
+    repeat (16) @(negedge clk);
     reg_rst_n = 1'b1;
-    check_known("both resets", 200);
+    if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0) begin
+      errors = errors + 1;
+      $display("FOURSTATE response flags at the end of the register reset: bvalid %b rvalid %b, not 0",
+               s_axil_bvalid, s_axil_rvalid);
+    end
+    check_known("resets apart", 200);
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+
+    pulse(1'b1, 1'b1);
+    check_known("both resets", 100);
 
     pulse(1'b1, 1'b0);
     check_known("core reset alone", 100);
