@@ -25,32 +25,46 @@ Top bench
 The top bench has its own cycle-accurate model of the specification. Every run
 compares ``dac_valid``, ``s_axis_tready`` and all 384 samples of ``dac_data``
 with it in every cycle outside the reset windows below, and checks every
-AXI4-Lite response. The workload run also compares every valid cycle with the
-reference model's vectors, bit for bit.
+AXI4-Lite response. At every ``reg_clk`` edge it predicts ``awready``,
+``wready``, ``arready``, ``bvalid`` and ``rvalid`` from the reset pipelines and
+the requests, and ``s_axis_tready`` must be low after every edge from the one
+that samples a core reset to two edges after the one that samples its release.
+Because the sign-off runs every bench run on the synthesized and the final
+netlist, these edge-exact checks also hold the netlist to the RTL. The
+workload run also compares every valid cycle with the reference model's
+vectors, bit for bit.
 
-==============  ==========================================================================
-Run             What it covers
-==============  ==========================================================================
-``workload``    configuration, APPLY, ENABLE, an always-valid encoder, the two figures
-``gaps``        one gap per write window, two in one window (no underrun), three in one
-                window (one idle superframe, underruns 1, no beat lost)
-``core_reset``  core reset alone in mid-traffic and at the stall, access right after it
-``reg_reset``   register reset alone, with the line running, stopped, during an APPLY and
-                during a bus write
-``resets``      both resets together from time zero and in mid-traffic
-``transfer``    a core reset on each cycle of a bus write and of an APPLY in flight
-``apply``       shift only, doubled coefficients with shift plus one, APPLY while pending
-``enable``      first and last valid cycles after enable, disable and underrun
-``axil``        requests that meet on one address, SLVERR cases, TRAIN at the training edge
-``rounding``    ties both ways at shifts 1 to 14, saturation at both rails at shifts 0 to 6
-==============  ==========================================================================
+================  ==========================================================================
+Run               What it covers
+================  ==========================================================================
+``workload``      configuration, APPLY, ENABLE, an always-valid encoder, the two figures
+``gaps``          one gap per write window, two in one window (no underrun), three in one
+                  window (one idle superframe, underruns 1, no beat lost)
+``core_reset``    core reset alone in mid-traffic and at the stall, access right after it
+``reg_reset``     register reset alone, with the line running, stopped, during an APPLY and
+                  during a bus write
+``resets``        both resets together from time zero and in mid-traffic
+``transfer``      a core reset on each cycle of a bus write and of an APPLY in flight
+``apply``         shift only, doubled coefficients with shift plus one, APPLY while pending
+``enable``        first and last valid cycles after enable, disable and underrun
+``axil``          requests that meet on one address, SLVERR cases, TRAIN at the training edge
+``rounding``      ties both ways at shifts 1 to 14, saturation at both rails at shifts 0 to 6
+``power_up``      the resets apart from power-up with no request, responses low at the end
+                  of the register reset, the first write after it, STATUS at the edges that
+                  start and stop the line and at an idle superframe
+``reset_timing``  a core reset released on each register clock phase with a write offered
+                  at the release, short releases between two core resets, pending
+                  responses against six orders of the two resets
+================  ==========================================================================
 
 The bench holds these tolerances where the specification leaves a window:
 ``dac_data`` is not judged from the start of a core reset to 17 cycles after it
 ends (it must read zero in between), an output cycle may use the old or the
 reset coefficient set from 10 cycles before a register reset to 16 after it,
-but never a mix, and a STATUS read may return the value of any of the five
-cycles before its accepting edge.
+but never a mix. A STATUS read accepted at or before the edge of a change
+returns the old value and one accepted two cycles after it the new one. Only a
+read that meets the first edges of a core reset may return the value of any of
+the five cycles before its accepting edge.
 
 Tile bench
 ----------
@@ -80,10 +94,14 @@ survivors of the runs so far, and why no test reaches them:
 Four-state check
 ----------------
 
-``scripts/fourstate.sh`` runs the top RTL in Icarus from an all-unknown start
-and checks that ``s_axis_tready``, ``dac_valid``, the AXI4-Lite valids and
-readies and ``scan_out`` are known from the first cycle after each reset: both
-together, the core reset alone and the register reset alone, each at 16 cycles.
+``scripts/fourstate.sh`` runs the top RTL in Icarus from an all-unknown start.
+It first applies the resets apart, as at a power-up (the core reset for 16
+cycles, the register reset from cycle 24 for 16), with ``bready`` and
+``rready`` low, and checks that ``bvalid`` and ``rvalid`` are known and low
+when the register reset ends. It then checks that ``s_axis_tready``,
+``dac_valid``, the AXI4-Lite valids and readies and ``scan_out`` are known from
+the first cycle after each reset: both together, the core reset alone and the
+register reset alone, each at 16 cycles.
 Response codes and data are payload and are left out. The tiles are replaced by
 a module whose outputs are all unknown, which shows that no control output
 depends on tile data. It fails on the planted fault that removes ``dac_valid``'s
