@@ -166,8 +166,10 @@ uncertainty. The chip must add:
 - a multicycle of 2 for setup and 1 for hold through the register clock's
   ports (the AXI4-Lite port and ``reg_rst_n``), which the views give on
   ``clk`` although the block clocks them on every second edge, those that
-  ``reg_phase`` marks. ``txm_chip.sdc`` has the lines for an instance named
-  ``u_txm``.
+  ``reg_phase`` marks. The multipliers count periods of ``clk`` (``-end`` on
+  the inputs, ``-start`` on the outputs), so they hold with the master on
+  either clock (Clocks). ``txm_chip.sdc`` has the lines for an instance
+  named ``u_txm``.
 
 Seven ports have no arc: ``s_axil_wstrb[3:0]`` (no register takes them),
 ``scan_mode`` (static, held low in func) and ``s_axil_bresp[0]`` and
@@ -175,9 +177,12 @@ Seven ports have no arc: ``s_axil_wstrb[3:0]`` (no register takes them),
 low, it has no path.
 
 ``make handoff-compare`` reads every port class at SS and FF through the
-views in a wrapper, as a chip would, and flat with both netlists and
+views in a wrapper, as a chip would, with the chip's AXI4-Lite master on
+``clk`` and again on its own register clock, and flat with both netlists and
 extractions in the same port context, in three contexts off the tables'
-grid. On release 1.3's databases and views (``runs/release-1.3.rst``):
+grid. The reading on the register clock is also compared with the reading
+on ``clk`` (``master_clocks.rpt``). On release 1.3's databases and views
+(``runs/release-1.3.rst``):
 
 ==================================  =========  =========  =========  =========
 Port class                          SS setup   SS hold    FF setup   FF hold
