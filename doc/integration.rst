@@ -13,20 +13,21 @@ Clocks
   block and the DAC interface to one clock latency, so the block's insertion
   delay (at most 600 ps from the pin to a core flop) is part of the chip's
   budget.
-- Clock latency from the ``clk`` pin, from the release 1.3 build (commit
-  a4ddfb1):
+- Clock latency from the ``clk`` pin, from the build of runs row P12 (main
+  after release 1.3, views of commit 36dc087):
 
   ========  ===============================  ==============================
-  Corner    Mean at the top's registers      Range over the hierarchy
+  Corner    Mean at the port registers       Range over the hierarchy
   ========  ===============================  ==============================
-  SS        483 ps (register clock 505 ps)    446.9 to 534.4 ps
-  TT        372 ps (register clock 363 ps)    not measured
-  FF        310 ps (register clock 284 ps)    268.7 to 338.1 ps
+  SS        491 ps (register clock 498 ps)   452.2 to 535.6 ps
+  TT        379 ps (register clock 360 ps)   not measured
+  FF        317 ps (register clock 283 ps)   270.4 to 335.8 ps
   ========  ===============================  ==============================
 
-  The means are sign-off's (its timing reports' register clock pins at
-  each corner), the range the project's clock report over every register of
-  the top and the tiles, with the register clock's. Timing through the SRAMs rests on their
+  The means are sign-off's (its clock check's means over the port
+  registers of ``clk`` and of the register clock at each corner), the range
+  the project's clock report over every register of the top and the tiles,
+  with the register clock's. Timing through the SRAMs rests on their
   typical-only model and is an estimate.
 - The block makes its own register clock by dividing ``clk`` by two. The chip
   drives ``reg_phase`` from the divider of its own AXI4-Lite master: high in the
@@ -102,9 +103,9 @@ into one. It counts the port budgets from the same register as sign-off,
 the one nearest the mean arrival of the top's own registers
 (``scripts/flat_reference.tcl``). ``make view-compare`` sets the top's
 reading through the views beside flat timing for every class of path across
-a tile's edge. On release 1.3's databases all 132 comparisons lie within 5
-ps, the largest 4.2 ps (hold at SS in func mode, scan out of the Y tiles;
-``runs/release-1.3.rst``; release 1.2: 2.6 ps), and the top was closed
+a tile's edge. On the databases of runs row P12 all 132 comparisons lie
+within 5 ps, the largest 4.4 ps (setup at SS in func mode, scan out of the Y
+tiles; release 1.3: 4.2 ps, release 1.2: 2.6 ps), and the top was closed
 through these views; the views that release 1.1 used part from flat timing
 by more than 5 ps in 76 of 120 func comparisons on its own databases.
 
@@ -181,24 +182,26 @@ views in a wrapper, as a chip would, with the chip's AXI4-Lite master on
 ``clk`` and again on its own register clock, and flat with both netlists and
 extractions in the same port context, in three contexts off the tables'
 grid. The reading on the register clock is also compared with the reading
-on ``clk`` (``master_clocks.rpt``). On release 1.3's databases and views
-(``runs/release-1.3.rst``):
+on ``clk`` (``master_clocks.rpt``). On the databases and views of runs row
+P12 all 288 comparisons with flat timing lie within 5 ps, and the two
+readings of the chip agree in all 144 rows; each class's largest difference,
+the same with either master:
 
 ==================================  =========  =========  =========  =========
 Port class                          SS setup   SS hold    FF setup   FF hold
 ==================================  =========  =========  =========  =========
-clock to ``dac_data``               0.0        -0.2       +0.2       0.0
-clock to ``dac_valid``              0.0        -0.2       +0.1       -0.1
-clock to ``s_axis_tready``          +0.1       -0.2       +0.2       +0.1
-clock to AXI4-Lite outputs          +0.6       -0.3       +0.6       -0.2
-clock to ``scan_out``               +0.1       +0.8       +0.1       0.0
-stream inputs                       +0.6       -0.6       +0.3       -0.4
-AXI4-Lite inputs                    +0.9       -0.5       +0.6       -0.3
-``core_rst_n``                      +0.7       -0.8       +0.4       -0.3
-``reg_rst_n``                       +0.9       -0.9       +0.6       -0.5
-``reg_phase``                       +0.8       -0.5       +0.3       -0.3
-``scan_in``                         +2.0       -0.5       +1.5       -0.8
-``scan_en``                         +2.8       -0.5       +1.7       -0.2
+clock to ``dac_data``               -0.3       -0.2       +0.1       -0.1
+clock to ``dac_valid``              +0.1       -0.1       +0.1       -0.1
+clock to ``s_axis_tready``          +0.2       -0.3       +0.1       -0.1
+clock to AXI4-Lite outputs          +0.5       -0.7       +0.5       -0.7
+clock to ``scan_out``               +0.1       +0.1       +1.0       -0.1
+stream inputs                       +0.9       -0.6       +0.4       -0.3
+AXI4-Lite inputs                    +0.9       -0.5       +0.6       -0.2
+``core_rst_n``                      +0.9       -0.6       +0.3       -0.3
+``reg_rst_n``                       +0.7       -0.8       +0.6       -0.5
+``reg_phase``                       +0.8       -0.6       -0.3       -0.3
+``scan_in``                         +2.7       -0.9       +1.6       -0.8
+``scan_en``                         +3.1       -0.4       +2.0       -0.2
 ==================================  =========  =========  =========  =========
 
 Each figure is the largest difference of the class over the three
@@ -207,17 +210,18 @@ optimistic).
 
 The views of release 1.1 (commit 3a915aa), one late ``write_timing_model``
 Liberty a corner, fail 140 of these 144 comparisons on release 1.1's
-databases. Release 1.3's Liberty views, resolved constraints, the chip's
-lines and the Vt table are committed under ``views/txm`` with the abstract;
-every sign-off run builds them again and compares. A second build of the
-same commit in another folder wrote them byte for byte. The netlists,
+databases. The Liberty views, resolved constraints, the chip's lines and
+the Vt table of runs row P12's build are committed under ``views/txm`` with
+the abstract; every sign-off run builds them again and compares. Release
+1.3's, which a second build of that commit wrote byte for byte, are in the
+history at a4ddfb1. The netlists,
 extractions and GDS are not committed (49 to 164 MB each): ``make handoff``
 writes them.
 
 Not checked
 -----------
 
-- The top's IR drop (1.33% of the 2% share in release 1.3) is static, with ideal supplies at the M9
+- The top's IR drop (1.33% of the 2% share in runs row P12 and in release 1.3) is static, with ideal supplies at the M9
   straps. No dynamic drop was run.
 - The SRAMs are black boxes with a typical view only. Their timing is derated
   by 10% each way and their inside is not checked.

@@ -447,8 +447,8 @@ builds both levels from this RTL to GDS, and the sign-off of each gives
 SIGNOFF PASS; the project's checks of the hierarchy pass on its databases,
 the comparisons of the tile's and the hand-off timing views with flat timing
 among them. A second build of the commit gives the same databases and views
-byte for byte. The committed views, the integration notes' clock latencies
-and the Vt report come from that build. The RTL is the same as in the
+byte for byte. At that release the committed views, the integration notes' clock latencies
+and the Vt report came from its build. The RTL is the same as in the
 earlier releases.
 
 Release 1.3 is commit a4ddfb1: the outline of this section, 265.92 x 552.00
@@ -457,6 +457,16 @@ um and 2.08 times as tall as wide, with the tile at 95.04 x 60.48 um. One
 to GDS, and the sign-off of each gives SIGNOFF PASS; the project's checks of
 the hierarchy pass on its databases, the comparisons of the tile's and the
 hand-off timing views with flat timing among them. A second build of the
-commit gives the same databases and views byte for byte. The committed
-views, the integration notes' clock latencies and the Vt report come from
-that build. The RTL is the same as in the earlier releases.
+commit gives the same databases and views byte for byte. At that release the committed
+views, the integration notes' clock latencies and the Vt report came from
+its build. The RTL is the same as in the earlier releases.
+
+After release 1.3 the RTL changed at the ports (the register reset clears
+pending responses, ``s_axis_tready`` closes at the edge that samples a core
+reset, the register clock comes through a clock gate) and the chip's
+constraints count the register ports' multicycles in ``clk`` periods at
+both ends. Main with these changes is built from RTL at the same outline and
+signed off at both levels (runs row P12); it is not a release. The
+committed hand-off views of the top, the integration notes' clock latencies
+and the Vt report come from that build; the tile's views are release 1.3's,
+which that build wrote again byte for byte.

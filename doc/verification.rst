@@ -159,5 +159,8 @@ Not verified
   routed netlist of Top 04 once its X tiles take ``scan_in`` as the RTL does,
   so the undecided point came from the differences and not from synthesis.
   Release 1.3's sign-off passes both checks on its routed top, built in the
-  new order (equiv 6 of 6, rtl 6 of 6, ``runs/release-1.3.rst``). Gate-level simulation of the top
-  passes.
+  new order (equiv 6 of 6, rtl 6 of 6, ``runs/release-1.3.rst``), and so
+  does the sign-off of runs row P12, the build of the RTL with the register
+  clock through a clock gate (equiv 6 of 6, rtl 6 of 6, gate-level
+  simulation 24 of 24, ``runs/top-12-resets.rst``). Gate-level simulation
+  of the top passes.

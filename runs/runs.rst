@@ -371,3 +371,14 @@ stage that measures them.
      - 90 markers left by the probe's route (not a database of the build)
      - 3,978 (release)
      - Top 11
+   * - P12
+     - both levels from RTL, main after release 1.3 (ports at reset, register clock through a clock gate)
+     - 36dc087 (flow of f363d87)
+     - both levels to GDS in one folder; ``signoff run --release`` on each; flat timing, clock report, both view comparisons, scan shift, four-state, Vt report
+     - tile +5.3, top +11.9 (flat +11.9; loops X6 +186.6, X7 +190.9, Y6 +173.6, Y7 +162.1)
+     - 0
+     - tile +6.5 FF; top +4.6 SS, +9.1 FF (flat +4.6 SS, +7.4 FF)
+     - 0
+     - top: 0 violations after each route, DRC passes; SIGNOFF PASS at both levels
+     - 4,005
+     - Top 12

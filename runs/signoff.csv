@@ -1,18 +1,18 @@
 name,figure,value
 txm,bench_latency_cycles,10
 txm,bench_samples_per_cycle,96
-txm,cell_area_um2,3978.4
+txm,cell_area_um2,4005.45
 txm,core_area_um2,146671
 txm,die_area_um2,146788
 txm,excepted_endpoints,0
 txm,exceptions,2
-txm,hold_slack_ns,0.002387
+txm,hold_slack_ns,0.004646
 txm,period_ns,1
-txm,power_mw,225.585
-txm,setup_slack_ns,0.025035
-txm,synth_cells,13926
-txm,timed_endpoints,32496
-txm,wire_length_um,745028
+txm,power_mw,225.741
+txm,setup_slack_ns,0.011911
+txm,synth_cells,13908
+txm,timed_endpoints,32494
+txm,wire_length_um,741169
 txm_tile,cell_area_um2,3523.62
 txm_tile,core_area_um2,5581.22
 txm_tile,die_area_um2,5748.02

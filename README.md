@@ -14,21 +14,50 @@ columns of the top (`txm`).
 
 ## Status
 
-**Release 1.3 is commit a4ddfb1, and it is signed off at both levels at the
-outline of about two to one.** The tile is 95.04 x 60.48 um and the top
-265.92 x 552.00 um, **2.08 times as tall as it is wide** (release 1.2: 2.47
-to 1). One `make signoff` of a4ddfb1 from a fresh clone beside the lock's
-folder into an empty build folder passed all 15 of its steps within the one
-command (record `runs/release-1.3.rst`): `txm_tile` gives SIGNOFF PASS (29
-passed, lock, rebuilt and record included) and `txm` SIGNOFF PASS
-(32 passed, lock, levels, record and rebuilt 11 of 11 included);
-flat timing, the clock report, the comparison of the tile's views with flat
-timing, the comparison of the hand-off views with flat timing, the scan
-shift of the eight chains, the four-state run and the Vt mix pass on its
-databases. A second build of the same commit in another folder gave every
-database of both levels and every view byte for byte. The first table's
-figures are from the release 1.3 build unless a row says otherwise; bench
-figures are from 19465f9.
+**Main at 36dc087 (the commits after it change documents and records only)
+is built again from RTL and signed off at both levels:
+`txm_tile` and `txm` give SIGNOFF PASS on this build (record
+`runs/top-12-resets.rst`, runs row P12). Release 1.3 (a4ddfb1) is the last
+release.** After release 1.3 the RTL mends three faults at the ports, and
+the chip's constraints one:
+
+- the register reset clears pending AXI4-Lite responses (`bvalid`,
+  `rvalid`), which before were cleared only while both resets overlapped,
+  so a power-up with the resets apart could leave a response that no master
+  asked for;
+- `s_axis_tready` falls right after the edge that samples a core reset,
+  where before it stayed high for three more edges and the beats taken then
+  were lost;
+- the register clock comes from `clk` through a clock gate, so that RTL
+  simulation reads the core domain at the common edge as the netlist does
+  (with a flop's output as the clock it read one edge early);
+- `txm_chip.sdc` counts the register ports' multicycles in `clk` periods at
+  both ends (`-end` on inputs, `-start` on outputs), so they hold with the
+  chip's master on `clk` or on its own register clock.
+
+Each has a test that failed before its mend (bench runs `power_up` and
+`reset_timing` and edge-exact checks of the register port, `s_axis_tready`
+and STATUS in every run, the four-state check from a power-up with the
+resets apart, and a second chip reading in `make handoff-compare`). Both
+levels were then built from RTL in one build folder on this machine with
+the flow's own make targets and thread counts (flow of f363d87, unchanged
+since). The tile's RTL did not change and its build repeated release 1.3's
+databases (by hash) and views byte for byte; its extractions' hashes differ
+(each carries the date it was written; other differences were not looked
+for): `txm_tile` gives SIGNOFF
+PASS (29 passed, `--release`). The top was laid out again from synthesis: `txm`
+gives SIGNOFF PASS (32 passed, `--release`, lock, levels, record and rebuilt 11 of 11 included). Flat timing, the clock report, both comparisons of
+timing views with flat timing, the scan shift of the eight chains, the
+four-state run and the Vt mix pass on its databases. The hand-off views
+under `views/txm` are this build's (36dc087). The first table's figures are
+from this build (P12) unless a row says otherwise; bench figures are from
+4aee93f.
+
+This build is not a release: it was not made by one `make signoff` from a
+fresh clone, and no second build of it was compared. Release 1.3 is commit
+a4ddfb1, signed off at both levels from one clean build at the outline of
+about two to one (record `runs/release-1.3.rst`); its RTL is the one before
+these mends.
 
 What release 1.3 brings over release 1.2 (ce38248, `runs/release-1.2.rst`):
 
@@ -59,33 +88,33 @@ Release 1.2 (ce38248), 1.1 (3a915aa, `runs/release-1.1.rst`) and 1.0
 |---|---|---|---|
 | Samples per quadrature per polarization per cycle | 96 | 96 | bench `test=workload` |
 | Latency, frame-buffer read to output | 11 cycles at most | 10 | bench `test=workload` |
-| Bench, coverage, mutants (tile and top) | pass, 90%, 85%/70% | pass | `make ci`; release 1.3 sign-off |
+| Bench, coverage, mutants (tile and top) | pass, 90%, 85%/70% | pass (top: 12 runs, lines and branches 100%, mutants 30/30 and 20/20) | `make ci`; P12 sign-off; 4aee93f |
 | Tile cells | about 22,000 (25 taps planned) | 24,833 at 19 taps | Tile 01, release 1.3 |
-| Tile die area | 5,800 um2 | 5,748 um2 (95.04 x 60.48 um) | release 1.3 |
-| Tile routed setup and hold, sign-off | met at SS and FF | setup +5.3 ps SS, hold +6.5 ps FF | release 1.3 |
-| Tile clock insertion | 150 ps planned inside the tile | 200.5 ps mean at SS behind a 4 ps clock pin slew, 202.8 ps at 12 ps (the tile's insertion table) | release 1.3 |
-| Tile whole sign-off run | SIGNOFF PASS | SIGNOFF PASS on `8_vt` (29 passed, lock included) | release 1.3 |
-| Tile Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.4%, RVT 84.4% | release 1.3 |
-| Tile TT leakage, workload | reported | 12.5 uW (before Vt recovery 33.2 uW) | release 1.3, `runs/vt-report.rst` |
-| Tile IR drop at the top's landings | 1% (tile share of 3%) | 0.34% | release 1.3 |
-| Top outline | a rectangle about twice as tall as it is wide | 265.92 x 552.00 um, **2.08 to 1** (release 1.2: 242.88 x 600.96 um, 2.47 to 1) | release 1.3 |
-| Top die area | 148,000 um2 | 146,788 um2 | release 1.3 |
-| Top routed setup, sign-off | met at SS | +25.0 ps (SS) | release 1.3 |
-| Top routed hold, sign-off | met at every corner | +9.2 ps (SS), +14.6 ps (TT), +2.4 ps (FF, an SRAM input) | release 1.3 |
-| Flat timing, func | met | SS: setup +20.0 ps, hold +9.2 ps; FF: hold +2.4 ps; loops to X6 +178.0 ps, X7 +165.4 ps, Y6 +108.3 ps, Y7 +79.5 ps (SS) | release 1.3 |
-| Flat timing, shift | met | SS: hold +17.9 ps; FF: hold +2.4 ps | release 1.3 |
-| Tile view against flat timing, every boundary class | within 5 ps, setup SS, hold SS and FF | 132 of 132, largest 4.2 ps | release 1.3, `make view-compare` |
-| Hand-off views against flat timing, every port class | within 5 ps at SS and FF | 144 of 144, largest 2.8 ps (`scan_en` setup, SS) | release 1.3, `make handoff-compare` |
-| Clock insertion and skew across the hierarchy | 600 ps, 100 ps, port registers 25 ps | SS: 446.9 to 534.4 ps, core spread 87.5 ps, port registers 17.8 ps from their mean; FF: 268.7 to 338.1 ps, spread 69.4 ps with the register clock | release 1.3 |
-| Top Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.3%, RVT 38.0% | release 1.3 |
-| Top equivalence, RTL comparison, grid, IR drop, LVS, DRC | pass | pass (IR drop 1.33% of 2%; DRC on the tool's 303 sampled windows) | release 1.3 |
-| Top slew and capacitance, clock pin slew, sign-off | 320 ps, 60 ps at TT | pass | release 1.3 |
-| Top TT leakage of its own cells, workload | reported | 28.1 uW (before Vt recovery 38.4 uW) | release 1.3, `runs/vt-report.rst` |
-| Whole block TT leakage, workload | reported | 743 uW (before Vt recovery 1,085 uW) | release 1.3, `runs/vt-report.rst` |
-| Top power, workload | reported | 225.6 mW | release 1.3 |
-| Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (32 passed, lock, levels, record and rebuilt included), cell area 3,978.4 um2 | release 1.3 |
-| Scan chains of the top | eight chains through every flop | 7 x 4,721 and 4,720 flops on `7_vt`, shift clean | release 1.3 |
-| Two builds of one commit | the same result | every database, netlist, extraction, GDS and view of both levels byte for byte (6 threads tile, 8 top) | release 1.3 and its build B |
+| Tile die area | 5,800 um2 | 5,748 um2 (95.04 x 60.48 um) | P12 (equal to release 1.3) |
+| Tile routed setup and hold, sign-off | met at SS and FF | setup +5.3 ps SS, hold +6.5 ps FF | P12 (equal to release 1.3) |
+| Tile clock insertion | 150 ps planned inside the tile | 200.5 ps mean at SS behind a 4 ps clock pin slew, 202.8 ps at 12 ps (the tile's insertion table) | P12 (equal to release 1.3) |
+| Tile whole sign-off run | SIGNOFF PASS | SIGNOFF PASS on `8_vt` (29 passed, lock and record included) | P12, `--release` |
+| Tile Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.4%, RVT 84.4% | P12 (equal to release 1.3) |
+| Tile TT leakage, workload | reported | 12.5 uW (before Vt recovery 33.2 uW) | P12, `runs/vt-report.rst` |
+| Tile IR drop at the top's landings | 1% (tile share of 3%) | 0.34% | P12 (equal to release 1.3) |
+| Top outline | a rectangle about twice as tall as it is wide | 265.92 x 552.00 um, **2.08 to 1** (release 1.2: 242.88 x 600.96 um, 2.47 to 1) | P12, release 1.3 |
+| Top die area | 148,000 um2 | 146,788 um2 | P12, release 1.3 |
+| Top routed setup, sign-off | met at SS | +11.9 ps (SS; `core_rst_n` into the register file), +119.8 ps (TT), +177.8 ps (FF) | P12 (release 1.3: +25.0 ps) |
+| Top routed hold, sign-off | met at every corner | +4.6 ps (SS), +14.8 ps (TT), +9.1 ps (FF); shift +28.4, +16.1, +9.1 ps | P12 (release 1.3: +9.2, +14.6, +2.4 ps) |
+| Flat timing, func | met | SS: setup +11.9 ps, hold +4.6 ps; FF: hold +7.4 ps; loops to X6 +186.6 ps, X7 +190.9 ps, Y6 +173.6 ps, Y7 +162.1 ps (SS) | P12 |
+| Flat timing, shift | met | SS: hold +18.0 ps; FF: hold +7.4 ps | P12 |
+| Tile view against flat timing, every boundary class | within 5 ps, setup SS, hold SS and FF | 132 of 132, largest 4.4 ps | P12, `make view-compare` |
+| Hand-off views against flat timing, every port class | within 5 ps at SS and FF | 288 of 288 (the chip's master on `clk` and on its register clock), largest 3.1 ps (`scan_en` setup, SS); the two masters equal in 144 of 144 | P12, `make handoff-compare` |
+| Clock insertion and skew across the hierarchy | 600 ps, 100 ps, port registers 25 ps | SS: 452.2 to 535.6 ps, core spread 83.4 ps, port registers within 21.7 ps of their mean; FF: 270.4 to 335.8 ps, spread 65.4 ps with the register clock | P12 |
+| Top Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 0.4%, RVT 37.5% | P12 |
+| Top equivalence, RTL comparison, grid, IR drop, LVS, DRC | pass | pass (IR drop 1.33% of 2%; DRC on the tool's 303 sampled windows) | P12 |
+| Top slew and capacitance, clock pin slew, sign-off | 320 ps, 60 ps at TT | pass | P12 |
+| Top TT leakage of its own cells, workload | reported | 28.7 uW (before Vt recovery 38.8 uW) | P12, `runs/vt-report.rst` |
+| Whole block TT leakage, workload | reported | 743 uW (before Vt recovery 1,085 uW) | P12, `runs/vt-report.rst` |
+| Top power, workload | reported | 225.7 mW | P12 (release 1.3: 225.6 mW) |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (32 passed, lock, levels, record and rebuilt included), cell area 4,005.4 um2 | P12, `--release` |
+| Scan chains of the top | eight chains through every flop | 7 x 4,721 and 4,720 flops on `7_vt`, shift clean | P12 |
+| Two builds of one commit | the same result | every database, netlist, extraction, GDS and view of both levels byte for byte (6 threads tile, 8 top); P12 was built once (its tile equals release 1.3's) | release 1.3 and its build B |
 
 Closed: the specification and interface, the review table, the reference model,
 the RTL at full size (frozen at 0837e1a; the tile chains were linked in the RTL
@@ -95,31 +124,40 @@ flow to GDS with its ECO stage, the project's checks of the hierarchy (flat
 timing with the nets across tile pins joined, clock insertion and skew, scan
 trace and shift), the timing views of the tile and of the hand-off against
 flat timing, the hand-off views and the Vt report, a build that repeats on
-this machine, the outline at about two to one (2.08 to 1), and release 1.3:
+this machine, the outline at about two to one (2.08 to 1), release 1.3:
 SIGNOFF PASS at both levels from one clean build, with the project's checks
-passing on its databases.
+passing on its databases; and after it the ports at reset, the register
+clock's edge in RTL simulation and the chip's register-port multicycles,
+each with a test that failed before its mend, built from RTL and signed
+off at both levels (P12).
 
 Open:
 
+- Main after release 1.3 (the mends above) is built and signed off once
+  (P12), not released: no `make signoff` of a fresh clone of it and no
+  second build were run.
 - The build has been repeated in two folders of this machine only, not on
   another machine.
 - An ECO round that inserts or resizes a cell still routes the whole top
   (about 50 minutes; design review row 53). In release 1.3 the later rounds
-  needed flavor swaps only. Probed after the release
-  (`runs/top-11-probes.rst`): the router's first two iterations sweep the
+  needed flavor swaps only; in P12 the port session resized 12 cells and
+  its detailed route took 9,095 s in all. Probed after the release
+  (`runs/top-11-probes.rst`, scripts under `runs/probes`, outside the build
+  and CI, run at 85dc610 on release 1.3's databases): the router's first two iterations sweep the
   whole die however few nets keep their guides, so clearing the others' guides
   does not shorten it; routing only the region of a change was not tried.
-- The top's Y quadrant loops have less margin than in release 1.2 (flat Y7
-  +79.5 ps against +127.3 ps). Traced after the release (design review row 54,
+- The top's Y quadrant loops had less margin in release 1.3 than in release
+  1.2 (flat Y7 +79.5 ps against +127.3 ps; P12 +162.1 ps). Traced after the
+  release (design review row 54,
   `runs/top-11-probes.rst`): the loop read +163.5 ps at global route, above
   the route stage's 150 ps threshold for moving long nets to M4 to M7, and the
   router put its three long nets on M3, which the extraction reads 65.5 ps
   slower (78.1 ps with the buffer behind the first). The margin of a path
   above that threshold depends on the router's layer choice; the flow is
   unchanged.
-- The worst hold at FF is +2.4 ps at an SRAM input (`wd_in[3]` of
-  `u_sram_a_x`), which needs 50 ps of hold by its model; timing through the
-  SRAMs rests on their typical-only model and is an estimate.
+- Timing through the SRAMs rests on their typical-only model with a 10%
+  derate and is an estimate (release 1.3's worst hold at FF, +2.4 ps, was
+  at an SRAM input; P12: the worst hold at FF is +9.1 ps on a scan input).
 
 `signoff/pending` holds no row.
 
